@@ -1,0 +1,97 @@
+# Visibility resolver build
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := synth
+.PHONY: synth synth-partition synth-resolver equiv-partition equiv-resolver srams FORCE
+
+# Kit libraries at the slow corner, LVT and RVT, from which synthesis picks
+# each cell's threshold by its slack. SLVT is left to timing repair, which
+# must keep it under 32% of the cells.
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT,\
+  $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# SRAM run-time view, with internal power and leakage removed
+SRAM_SOURCE := $(ASAP7_LIBS)/fakeregfile_128x64.lib
+SRAM_LIB := build/srams/fakeregfile_128x64.lib
+MACROS := fakeregfile_128x64
+SYNTH_LIBS = $(SLOW_LIBS) $(SRAM_LIB)
+
+# Cells kept out of synthesis: the platform's small and fractional sizes,
+# flops without a scan twin (DFFHQx4, falling edge, asynchronous set and
+# reset), latches, and the scan flops that the scan swap adds.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+
+# Sources, package first
+PACKAGE := rtl/resolver_pkg.sv
+RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(wildcard rtl/*.sv))
+PARTITION_RTL := $(PACKAGE) rtl/clock_gate.sv rtl/bank_sram.sv $(wildcard rtl/partition*.sv)
+RESOLVER_RTL := $(RTL)
+
+# SRAM view
+srams: $(SRAM_LIB)
+
+build/srams/inputs.stamp: FORCE
+	@scripts/stamp.sh $@ $(SRAM_SOURCE) scripts/sram_liberty.py
+
+$(SRAM_LIB): build/srams/inputs.stamp
+	scripts/sram_liberty.py $(SRAM_SOURCE) $@
+
+# Partition synthesis
+synth: synth-partition synth-resolver
+
+synth-partition: build/partition/synth.v
+
+PARTITION_SDC := constraints/partition_func.sdc constraints/partition_drivers.sdc
+
+build/partition/inputs.stamp: $(SRAM_LIB) FORCE
+	@scripts/stamp.sh $@ $(PARTITION_RTL) constraints/partition.sdc $(PARTITION_SDC) \
+	  tools/synth.tcl $(SRAM_LIB)
+
+build/partition/synth.v: SYNTH_TOP := partition
+build/partition/synth.v: SYNTH_OUT := build/partition
+build/partition/synth.v: SYNTH_RTL := $(PARTITION_RTL)
+build/partition/synth.v: SYNTH_SDC := $(PARTITION_SDC)
+build/partition/synth.v: build/partition/inputs.stamp
+	$(synthesize)
+
+# Top synthesis, with the partition as a black box
+synth-resolver: build/resolver/synth.v
+
+RESOLVER_SDC := constraints/resolver_func.sdc
+
+build/resolver/inputs.stamp: $(SRAM_LIB) FORCE
+	@scripts/stamp.sh $@ $(RESOLVER_RTL) constraints/resolver.sdc $(RESOLVER_SDC) \
+	  tools/synth.tcl
+
+build/resolver/synth.v: SYNTH_TOP := resolver
+build/resolver/synth.v: SYNTH_OUT := build/resolver
+build/resolver/synth.v: SYNTH_RTL := $(RESOLVER_RTL)
+build/resolver/synth.v: SYNTH_SDC := $(RESOLVER_SDC)
+build/resolver/synth.v: SYNTH_BLACKBOX := partition
+build/resolver/synth.v: build/resolver/inputs.stamp
+	$(synthesize)
+
+# Equivalence of each netlist with its RTL
+equiv-partition: SYNTH_TOP := partition
+equiv-partition: SYNTH_OUT := build/partition
+equiv-partition: SYNTH_RTL := $(PARTITION_RTL)
+equiv-partition: EQUIV_CLOCKS := clk
+equiv-partition: build/partition/synth.v
+	$(prove_equal)
+
+equiv-resolver: SYNTH_TOP := resolver
+equiv-resolver: SYNTH_OUT := build/resolver
+equiv-resolver: SYNTH_RTL := $(RESOLVER_RTL)
+equiv-resolver: SYNTH_BLACKBOX := partition
+equiv-resolver: EQUIV_CLOCKS := clk pclk
+equiv-resolver: build/resolver/synth.v
+	$(prove_equal)
+
+include flow/stages.mk

@@ -1,0 +1,95 @@
+# SRAM placement and keep-outs
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common.tcl
+source $flow_dir/settings.tcl
+
+read_db $build_dir/1_floorplan.odb
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# Find the SRAMs and order them by bank
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams [list [regsub -all {[^0-9]} [$inst getName] ""] $inst]
+  }
+}
+if {[llength $srams] != 4} {
+  stop "expected four $sram_master, found [llength $srams]"
+}
+set srams [lmap entry [lsort -integer -index 0 $srams] {lindex $entry 1}]
+
+# Each pair sits on the border between its two banks' columns, pin edges facing outward
+set master [[lindex $srams 0] getMaster]
+set sram_width [$master getWidth]
+set sram_height [$master getHeight]
+set column_width [expr {[$core dx] / 4}]
+set site_dbu [[find_site $site_name] getWidth]
+set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+
+# Snap the SRAMs down onto the M4 track grid, so that their pins sit on tracks
+set sram_y [expr {(([$core yMax] - $sram_height) / $m4_pitch) * $m4_pitch}]
+foreach pair {0 1} {
+  set border [expr {[$core xMin] + (2 * $pair + 1) * $column_width}]
+  set border [expr {($border / $site_dbu) * $site_dbu}]
+  set left [lindex $srams [expr {2 * $pair}]]
+  set right [lindex $srams [expr {2 * $pair + 1}]]
+  $left setOrient R0
+  $left setLocation [expr {$border - $sram_width}] $sram_y
+  $left setPlacementStatus FIRM
+  $right setOrient MY
+  $right setLocation $border $sram_y
+  $right setPlacementStatus FIRM
+  puts [format "macros: [$left getName] R0 and [$right getName] MY back to back at x %.3f um" [ord::dbu_to_microns $border]]
+}
+
+# Size the hold-buffer zone on each pin edge from the SRAM's inputs
+set inputs 0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+    incr inputs
+  }
+}
+set buffer [[ord::get_db] findMaster $hold_buffer_master]
+set buffer_area [expr {[$buffer getWidth] * double([$buffer getHeight])}]
+set zone_width [expr {$inputs * $hold_buffers_per_input * $buffer_area / $sram_height / $hold_zone_fill}]
+set zone_width [expr {int(ceil($zone_width / $site_dbu)) * $site_dbu}]
+set halo [ord::microns_to_dbu $sram_halo]
+puts [format "macros: %d inputs a SRAM, hold-buffer zone %.3f um wide" $inputs [ord::dbu_to_microns $zone_width]]
+
+# Keep cells off a halo around each SRAM. The zone beyond the pin edge is a soft blockage, which
+# global placement leaves empty and later hold repair may fill, because the end caps beside the
+# halo must stay legal.
+foreach inst $srams {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set hard [odb::dbBlockage_create $block $x0 $y0 $x1 [$core yMax]]
+  if {[$inst getOrient] eq "R0"} {
+    set zone [odb::dbBlockage_create $block [expr {$x0 - $zone_width}] $y0 $x0 [$core yMax]]
+  } else {
+    set zone [odb::dbBlockage_create $block $x1 $y0 [expr {$x1 + $zone_width}] [$core yMax]]
+  }
+  $zone setSoft
+}
+
+# Stop on an SRAM that is off the core, off the grid or overlapping
+foreach inst $srams {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    stop "[$inst getName] lies outside the core"
+  }
+  if {[$box yMin] % $m4_pitch != 0} {
+    stop "[$inst getName] is off the M4 track grid"
+  }
+  foreach other $srams {
+    set near [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+      stop "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+save_stage 2_macros

@@ -1,0 +1,56 @@
+# Partition settings
+
+# Floorplan
+set core_utilization 0.53
+set aspect_ratio 1.5
+set core_margin 0.54
+set site_name asap7sc7p5t
+
+# Routing
+set signal_layers M1-M5
+set clock_layers M4-M5
+
+# SRAMs
+set sram_master fakeregfile_128x64
+set sram_halo 0.54
+set hold_buffer_master BUFx2_ASAP7_75t_R
+set hold_buffers_per_input 5
+set hold_zone_fill 0.5
+
+# Pins
+set pin_layer M5
+set pin_edge bottom
+set pin_spacing_tracks 2
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+
+# Scan
+set scan_domains {clk {0 5}}
+set scan_chain_limit 1000
+set scan_band_height 5.4
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set synchronizer_patterns {*sync.stage1* *_reset.stage1*}
+
+# Abstract
+set partition_view_sdc constraints/partition_func.sdc
+
+# Placement
+set place_density_margin 0.08
+set global_place_options {-timing_driven}
+set repair_slew_margin 20
+set repair_cap_margin 20
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Repair gets no SLVT, so that the share that synthesis chose stays under its limit
+lappend dont_use *_ASAP7_75t_SL

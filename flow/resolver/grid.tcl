@@ -1,0 +1,45 @@
+# Top power grid
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common.tcl
+source $flow_dir/settings.tcl
+
+read_db $build_dir/3_pins.odb
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Connect every supply pin, the partitions' included
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Line the M9 straps up with the bump columns, VDD on even lines and VSS on odd ones
+set columns [bump_lines [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die xMax]] $bump_offset $bump_size]
+set m9_offset [expr {[lindex $columns 0] - $m9_strap_width / 2 - [ord::dbu_to_microns [$core xMin]]}]
+set rows [bump_lines [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die yMax]] $bump_offset $bump_size]
+set m8_offset [expr {[lindex $rows 0] - $m8_strap_width / 2 - [ord::dbu_to_microns [$core yMin]]}]
+
+# Build rails in the spine and channels, M7 straps over everything, and an M8 and M9 mesh
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset [expr {$m7_strap_pitch / 4}] -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}]
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_offset -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset $m9_offset -spacing [expr {$bump_offset - $m9_strap_width}] -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Space the M8 to M9 cuts wider than the grid builder's default, which breaks the cut spacing rule
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Land the M7 straps on the partitions' M6 supply pins, with the same care for the V6 cut spacing
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+check_supplies -floorplanning
+
+save_stage 5_grid

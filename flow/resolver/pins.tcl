@@ -1,0 +1,163 @@
+# Top pins and pass-through flops
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common.tcl
+source $flow_dir/settings.tcl
+
+read_db $build_dir/2_macros.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set base [regsub {\[.*} [$bterm getName] ""]
+    foreach pattern $patterns {
+      if {[string match $pattern $base]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Follow a net through buffers and inverters to the flop that it feeds
+proc next_flop {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(DFF|SDF)} $master] && $pin eq "D"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return NULL
+}
+
+# Choose one M7 track for each pass-through bit, spread over the core and clear of the M7 straps
+set north [lsort -dictionary [ports_matching $north_pins]]
+set layer [[ord::get_db_tech] findLayer $bus_pin_layer]
+set pitch [$layer getPitch]
+set offset [lindex [[$block findTrackGrid $layer] getGridX] 0]
+set strap_width [ord::microns_to_dbu $m7_strap_width]
+set strap_step [expr {[ord::microns_to_dbu $m7_strap_pitch] / 2}]
+set strap_offset [expr {[$core xMin] + $strap_step / 2}]
+set clearance [expr {$strap_width + 2 * $pitch}]
+set tracks {}
+set margin [ord::microns_to_dbu $bus_edge_margin]
+for {set x [expr {$offset + (([$core xMin] + $margin - $offset) / $pitch) * $pitch}]} {$x < [$core xMax] - $margin} {incr x $pitch} {
+  set from_strap [expr {($x - $strap_offset - $strap_width / 2) % $strap_step}]
+  if {$from_strap > $clearance && $from_strap < $strap_step - $clearance} {
+    lappend tracks $x
+  }
+}
+if {[llength $tracks] < [llength $north]} {
+  stop "[llength $tracks] free M7 tracks for [llength $north] pass-through bits"
+}
+set spacing [expr {double([llength $tracks]) / [llength $north]}]
+
+# Place each bit's north pin, south pin and both flops on its track, the flops in the spine rows
+# beside the partition pin edges, staggered over a few rows a stage
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set spine_top [$die yMax]
+set spine_bottom [$die yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set box [$inst getBBox]
+    if {[$box yMin] > $middle} {
+      set spine_top [expr {min($spine_top, [$box yMin])}]
+    } else {
+      set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    }
+  }
+}
+set row_height [[find_site $site_name] getHeight]
+set halo [ord::microns_to_dbu $partition_halo]
+set first_rows {}
+set second_rows {}
+for {set k 0} {$k < $pass_through_rows} {incr k} {
+  lappend first_rows [expr {$spine_top - $halo - ($k + 2) * $row_height}]
+  lappend second_rows [expr {$spine_bottom + $halo + ($k + 1) * $row_height}]
+}
+set site_width [[find_site $site_name] getWidth]
+
+# Note the cells already in those rows, the taps and end caps, so that no flop lands on them
+array set taken {}
+foreach inst [$block getInsts] {
+  set y [lindex [$inst getLocation] 1]
+  if {$y in [concat $first_rows $second_rows] && ![[$inst getMaster] isBlock]} {
+    lappend taken($y) [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+proc free_spot {y left width} {
+  global taken site_width
+  if {![info exists taken($y)]} {
+    set taken($y) {}
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach span $taken($y) {
+      lassign $span x0 x1
+      if {$left < $x1 && $x0 < $left + $width} {
+        set left [expr {$left + (($x1 - $left + $site_width - 1) / $site_width) * $site_width}]
+        set moved 1
+      }
+    }
+  }
+  lappend taken($y) [list $left [expr {$left + $width}]]
+  return $left
+}
+
+set placed 0
+set shift 0
+foreach name $north {
+  set x [lindex $tracks [expr {int($placed * $spacing + $spacing / 2)}]]
+  set south [string map {l2_north_ l2_south_} $name]
+  set x_um [ord::dbu_to_microns $x]
+  place_pin -pin_name $name -layer $bus_pin_layer -location [list $x_um [ord::dbu_to_microns [$die yMax]]] -force_to_die_boundary
+  place_pin -pin_name $south -layer $bus_pin_layer -location [list $x_um 0] -force_to_die_boundary
+
+  set first [next_flop [[$block findBTerm $name] getNet]]
+  set second [expr {$first eq "NULL" ? "NULL" : [next_flop [[$first findITerm QN] getNet]]}]
+  if {$second eq "NULL"} {
+    stop "no two flop stages behind $name"
+  }
+  foreach flop [list $first $second] rows [list $first_rows $second_rows] {
+    set y [lindex $rows [expr {$placed % $pass_through_rows}]]
+    set row_orient [[lindex [lmap row [$block getRows] {expr {[lindex [$row getOrigin] 1] == $y ? $row : [continue]}}] 0] getOrient]
+    set scan_width [[$db findMaster [regsub {^DFFHQNx([0-9])} [[$flop getMaster] getName] {SDFHx\1}]] getWidth]
+    set left [expr {[$core xMin] + (($x - $scan_width / 2 - [$core xMin]) / $site_width) * $site_width}]
+    set spot [free_spot $y $left $scan_width]
+    set shift [expr {max($shift, $spot - $left)}]
+    $flop setOrient $row_orient
+    $flop setLocation $spot $y
+    $flop setPlacementStatus FIRM
+  }
+  incr placed
+}
+set first_x [lindex $tracks [expr {int($spacing / 2)}]]
+set last_x [lindex $tracks [expr {int(($placed - 1) * $spacing + $spacing / 2)}]]
+puts [format "pins: %d pass-through bits on M7, %.3f um apart on average, flops at most %.3f um off their pins" \
+  $placed [ord::dbu_to_microns [expr {($last_x - $first_x) / ($placed - 1)}]] [ord::dbu_to_microns $shift]]
+
+# Spread the other ports over the west and east edges
+set west [ports_matching $west_pins]
+set east [ports_matching $east_pins]
+set_io_pin_constraint -pin_names $west -region left:*
+set_io_pin_constraint -pin_names $east -region right:*
+place_pins -hor_layers $side_layers -ver_layers $bus_pin_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+  -exclude top:* -exclude bottom:*
+puts "pins: [llength $west] on the west edge, [llength $east] on the east edge"
+
+save_stage 3_pins
