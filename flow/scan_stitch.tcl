@@ -158,4 +158,47 @@ foreach {domain ports} $scan_domains {
   }
 }
 
+# Gate the scan ports with the scan mode
+# Functional mode then has no path from a west scan input or to an east scan
+# output across the die, while shift mode passes the chains unchanged.
+proc gate_scan_port {bterm master mode_net} {
+  set block [ord::get_db_block]
+  regexp {^([a-z_]+)\[([0-9]+)\]} [$bterm getName] -> base index
+  set gate [odb::dbInst_create $block $master "${base}_gate_$index"]
+  set port_side [odb::dbNet_create $block "${base}_gated_$index"]
+  set chain_net [$bterm getNet]
+
+  # Start the gate beside its port, inside the core, for legalization
+  set core [$block getCoreArea]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 2000, [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 2000, [$pin_box yMin]))}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  $bterm disconnect
+  $bterm connect $port_side
+  [$gate findITerm B] connect $mode_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$gate findITerm A] connect $port_side
+    [$gate findITerm Y] connect $chain_net
+  } else {
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm Y] connect $port_side
+  }
+}
+
+if {[info exists scan_port_gate_master]} {
+  set gate_master [[ord::get_db] findMaster $scan_port_gate_master]
+  set mode_net [port_net $scan_mode_port]
+  set gated 0
+  foreach bterm [$block getBTerms] {
+    if {[string match "$scan_out_port\\\[*" [$bterm getName]] || [string match "$scan_in_port\\\[*" [$bterm getName]]} {
+      gate_scan_port $bterm $gate_master $mode_net
+      incr gated
+    }
+  }
+  puts "scan: $gated scan ports gated by $scan_mode_port"
+}
+
 save_stage $::env(STAGE_OUT)

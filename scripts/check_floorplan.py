@@ -270,6 +270,18 @@ def check_chains(checks, design, settings):
                 inst_pins.setdefault(inst, {})[pin] = net
     masters = {name: c["master"] for name, c in design["components"].items()}
 
+    # Scan ports may be gated by the scan mode, which can reach the gates through buffers
+    mode_nets = set()
+    queue = [pin_net.get(settings.get("scan_mode_port", "scan_mode"))]
+    while queue:
+        net = queue.pop()
+        if net is None or net in mode_nets:
+            continue
+        mode_nets.add(net)
+        for inst, pin in nets.get(net, []):
+            if pin == "A" and masters.get(inst, "").startswith("BUF"):
+                queue.append(inst_pins[inst].get("Y"))
+
     # Follow a net through repair buffers and inverters to the next SI pin or to the scan output
     def next_link(net, end):
         queue = [net]
@@ -283,7 +295,12 @@ def check_chains(checks, design, settings):
                 if pin == "SI":
                     return inst
             for inst, pin in nets.get(net, []):
-                if pin == "A" and re.match(r"(BUF|INV|HB)", masters.get(inst, "")):
+                master = masters.get(inst, "")
+                passes = pin == "A" and re.match(r"(BUF|INV|HB)", master)
+                other = {"A": "B", "B": "A"}.get(pin)
+                gated = (other and master.startswith("AND2")
+                         and inst_pins[inst].get(other) in mode_nets)
+                if passes or gated:
                     output = inst_pins[inst].get("Y")
                     if output and output not in visited:
                         queue.append(output)

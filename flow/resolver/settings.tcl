@@ -50,6 +50,10 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_band_height 5.4
+
+# Scan ports gated by scan_mode
+set scan_port_gate_master AND2x2_ASAP7_75t_R
+set scan_mode_port scan_mode
 set synchronizer_patterns {*sync.stage1* *_reset.stage1*}
 
 # Placement
