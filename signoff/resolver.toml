@@ -1,0 +1,57 @@
+include = "signoff/resolver.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/resolver/synth.v"
+def = "build/resolver/final.def"
+gds = "build/resolver/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/resolver_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/resolver_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "build/srams/fakeregfile_128x64.lib"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Hardened partition, placed eight times
+[[macro]]
+name = "partition"
+lef = "build/partition/partition.lef"
+gds = "build/partition/final.gds"
+lib = { slow = "build/partition/partition_ss.lib", typical = "build/partition/partition_tt.lib", fast = "build/partition/partition_ff.lib" }
+report = "build/signoff/partition/report.json"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+# Resets enter through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into a three-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.update_request*", "u_apb.core_acknowledge*", "u_apb.status_request*", "u_control.update_acknowledge*", "u_control.core_request*", "u_control.status_acknowledge*", "u_control.core_running*"]
+reason = "four-phase handshake levels between pclk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.update_holding*", "u_apb.status_select*", "u_control.status_value*"]
+reason = "held data sampled under the enable that follows the handshake's synchronizer"
+
+[power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
