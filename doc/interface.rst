@@ -1,5 +1,5 @@
-Interface
-=========
+Visibility resolver interface
+============================
 
 The visibility resolver takes micro-polygon records from the binner, finds
 the nearest primitive at each of the four samples of every pixel of a 32x32
@@ -219,8 +219,11 @@ Registers
 ---------
 
 The registers are 32 bits wide at word addresses. Writes honour
-``apb_pstrb``. An access to any other address completes with
-``apb_pslverr`` high, reads 0 and has no effect.
+``apb_pstrb``. A write to ``COMMIT`` sends an update whatever its data and
+strobes. A write to a read-only register completes normally and has no
+effect. An access to any other address, or to an address that is not a
+multiple of 4, completes with ``apb_pslverr`` high, reads 0 and has no
+effect.
 
 ======= ============= ===== ============ ==========================================
 Offset  Name          Type  Reset        Function
@@ -337,8 +340,9 @@ Port                    Dir   Function
 
 The top sends at most one record a cycle, and only while it holds a credit
 for the partition. Its credit counter resets to 0 and is loaded with the FIFO
-depth when ``cfg_clear_done`` first rises after reset. Every other record
-that the partition takes returns one credit on ``rec_credit``. A record with
+depth when ``cfg_clear_done`` first rises after reset. After that, each
+record that the partition takes out of its FIFO returns one credit on
+``rec_credit``. A record with
 ``rec_pixel_valid`` low only carries ``rec_last``, and needs a credit too.
 
 ``drain_tile_done`` rises once the record with ``rec_last`` has written the

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at the SS
+corner with ideal clocks until the clock tree exists. Hold is the worst hold
+slack before any hold repair. Overflow is the global placer's density
+overflow until global routing, and the router's overflow after it. The
+record of each run gives its cause, fix and report lines.
+
+===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
+Run   Level     Stage reached   WNS ps   TNS ps   Hold ps  Overflow  DRC   Area um2   Record
+===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
+R01   partition synthesis       +5       0        n/a      n/a       n/a   5,026      `r01-first-synthesis.rst`_
+R01   resolver  synthesis       +10      0        n/a      n/a       n/a   3,034      `r01-first-synthesis.rst`_
+R02   partition placement       +34.7    0        -10.3    0.099     n/a   5,722      `r02-first-placement.rst`_
+R02   resolver  placement       -54.2    -436.2   -8.8     0.100     n/a   82,863     `r02-first-placement.rst`_
+R03   resolver  placement       +53.9    0        -8.8     0.100     n/a   82,974     `r03-scan-port-gates.rst`_
+===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
+
+The resolver's area includes its eight partitions.
+
+.. _r01-first-synthesis.rst: r01-first-synthesis.rst
+.. _r02-first-placement.rst: r02-first-placement.rst
+.. _r03-scan-port-gates.rst: r03-scan-port-gates.rst
