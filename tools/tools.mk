@@ -25,3 +25,11 @@ define prove_equal
 	@EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv.sh '$(SYNTH_TOP)' '$(SYNTH_OUT)' '$(EQUIV_CLOCKS)' \
 	  '$(SYNTH_LIBS)' '$(SYNTH_BLACKBOX) $(MACROS)' '$(SYNTH_PARAMETERS)' $(SYNTH_RTL)
 endef
+
+# Check that every team tool is installed
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	  echo "tools: $$(  $$tool --version 2>&1 | head -1)"; \
+	done
