@@ -1,5 +1,5 @@
 Visibility resolver interface
-============================
+=============================
 
 The visibility resolver takes micro-polygon records from the binner, finds
 the nearest primitive at each of the four samples of every pixel of a 32x32

@@ -37,7 +37,7 @@ The number of sample lanes of a partition is the RTL parameter ``LANES`` of
 ``partition``. With four lanes a partition takes a record every cycle, which
 the throughput target needs. With two lanes each lane handles two samples on
 consecutive cycles and the partition takes a record every other cycle.
-``LANES`` is 4 (see `Size`_).
+``LANES`` is 4, as the section on sizes explains.
 
 Top data flow
 -------------
