@@ -95,3 +95,23 @@ equiv-resolver: build/resolver/synth.v
 	$(prove_equal)
 
 include flow/stages.mk
+include checks.mk
+
+# Testbench on the simulator
+.PHONY: bench
+bench:
+	SIM_COMMAND='$(SIM)' tb/run.sh
+
+# Continuous integration
+.PHONY: ci ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early
+
+ci-function: srams
+	signoff run signoff/resolver.toml --only lock,design,bench,mutants --out build/ci/resolver-function
+	signoff run signoff/partition.toml --only lock,design,bench,mutants --out build/ci/partition-function
+
+ci-flow: synth-partition synth-resolver partition-place partition-check partition-check-bad
+
+ci-early: partition-place synth-resolver
+	signoff run signoff/partition.toml --early build/partition/9_placed.def --out build/ci/partition-early
+	signoff run signoff/resolver.toml --early build/resolver/synth.v --out build/ci/resolver-early

@@ -1,0 +1,109 @@
+# Project checks
+
+CHECKS := build/checks
+.PHONY: checks checks-bad scan-partition scan-resolver scan-partition-bad scan-resolver-bad \
+  four-state four-state-bad vt-share vt-share-bad equiv-partition-placed equiv-partition-placed-bad
+
+checks: scan-partition scan-resolver four-state vt-share equiv-partition-placed
+checks-bad: scan-partition-bad scan-resolver-bad four-state-bad vt-share-bad equiv-partition-placed-bad
+
+# Netlists of the placed databases, or of a later stage given as CHECK_STAGE
+CHECK_STAGE ?= 9_placed
+PARTITION_CHECK_NETLIST = $(CHECKS)/partition_$(CHECK_STAGE).v
+RESOLVER_CHECK_NETLIST = $(CHECKS)/resolver_$(CHECK_STAGE).v
+
+$(PARTITION_CHECK_NETLIST): $(PARTITION)/$(CHECK_STAGE).odb scripts/write_netlist.tcl
+	@mkdir -p $(CHECKS)
+	DB=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(CHECKS)/partition_$(CHECK_STAGE).log 2>&1 \
+	  || { tail -5 $(CHECKS)/partition_$(CHECK_STAGE).log; exit 1; }
+
+$(RESOLVER_CHECK_NETLIST): $(RESOLVER)/$(CHECK_STAGE).odb scripts/write_netlist.tcl
+	@mkdir -p $(CHECKS)
+	DB=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl > $(CHECKS)/resolver_$(CHECK_STAGE).log 2>&1 \
+	  || { tail -5 $(CHECKS)/resolver_$(CHECK_STAGE).log; exit 1; }
+
+# Scan shift through every chain
+# The top runs with the placed partition netlist behind each of its eight instances,
+# so the partitions' chains are shifted through the top's ports 6N to 6N+5.
+PARTITION_STITCH_LOG := $(PARTITION)/logs/8_scan_stitch.log
+RESOLVER_STITCH_LOG := $(RESOLVER)/logs/8_scan_stitch.log
+
+scan-partition: $(PARTITION_CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/scan_partition
+	scripts/scan_bench.py --netlist $< --top partition --stitch-log $(PARTITION_STITCH_LOG) \
+	  --out $(CHECKS)/scan_partition/bench.sv
+	KIT_DIR=$(KIT_DIR) tools/scan_sim.sh $(CHECKS)/scan_partition $(CHECKS)/scan_partition/bench.sv $<
+
+scan-resolver: $(RESOLVER_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/scan_resolver
+	scripts/scan_bench.py --netlist $< --top resolver --stitch-log $(RESOLVER_STITCH_LOG) \
+	  --partition-log $(PARTITION_STITCH_LOG) --out $(CHECKS)/scan_resolver/bench.sv
+	KIT_DIR=$(KIT_DIR) tools/scan_sim.sh $(CHECKS)/scan_resolver $(CHECKS)/scan_resolver/bench.sv $^
+
+# Show that the shift fails with a cut link or two swapped links
+scan-partition-bad: $(PARTITION_CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/scan_partition_bad
+	@for mode in cut swap; do \
+	  bad=$(CHECKS)/scan_partition_bad/$$mode; mkdir -p $$bad; \
+	  tests/cases/scan_chain_break.py --mode $$mode $< $$bad/partition.v || exit 1; \
+	  scripts/scan_bench.py --netlist $$bad/partition.v --top partition \
+	    --stitch-log $(PARTITION_STITCH_LOG) --out $$bad/bench.sv || exit 1; \
+	  if KIT_DIR=$(KIT_DIR) tools/scan_sim.sh $$bad $$bad/bench.sv $$bad/partition.v; then \
+	    echo "scan-partition-bad: the $$mode netlist passed"; exit 1; \
+	  fi; \
+	  grep -q "SCAN SHIFT FAIL" $$bad/scan.log || exit 1; \
+	  echo "scan-partition-bad: failed on the $$mode netlist as it must"; \
+	done
+
+scan-resolver-bad: $(RESOLVER_CHECK_NETLIST) $(PARTITION_CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/scan_resolver_bad
+	tests/cases/scan_chain_break.py --mode swap $< $(CHECKS)/scan_resolver_bad/resolver.v
+	scripts/scan_bench.py --netlist $(CHECKS)/scan_resolver_bad/resolver.v --top resolver \
+	  --stitch-log $(RESOLVER_STITCH_LOG) --partition-log $(PARTITION_STITCH_LOG) \
+	  --out $(CHECKS)/scan_resolver_bad/bench.sv
+	! KIT_DIR=$(KIT_DIR) tools/scan_sim.sh $(CHECKS)/scan_resolver_bad $(CHECKS)/scan_resolver_bad/bench.sv \
+	  $(CHECKS)/scan_resolver_bad/resolver.v $(PARTITION_CHECK_NETLIST)
+	grep -q "SCAN SHIFT FAIL" $(CHECKS)/scan_resolver_bad/scan.log
+	@echo "scan-resolver-bad: failed on the swapped netlist as it must"
+
+# No unknown control output after both resets, on the RTL
+four-state:
+	tools/four_state.sh rtl $(CHECKS)/four_state
+
+# Show that it fails when one control register has no reset
+four-state-bad:
+	rm -rf $(CHECKS)/four_state_bad
+	mkdir -p $(CHECKS)/four_state_bad
+	cp -r rtl $(CHECKS)/four_state_bad/rtl
+	patch -s -d $(CHECKS)/four_state_bad -p1 < tests/cases/four_state_no_reset.patch
+	! tools/four_state.sh $(CHECKS)/four_state_bad/rtl $(CHECKS)/four_state_bad
+	grep -q "apb_pslverr is x" $(CHECKS)/four_state_bad/reset_apb.log
+	@echo "four-state-bad: failed on the RTL without the reset as it must"
+
+# Threshold voltage shares of the placed levels, the design counting eight partitions
+vt-share: $(PARTITION)/9_placed.odb $(RESOLVER)/9_placed.odb
+	scripts/vt_share.py $(PARTITION)/9_placed.def:8 $(RESOLVER)/9_placed.def
+
+vt-share-bad:
+	@mkdir -p $(CHECKS)
+	! scripts/vt_share.py tests/cases/vt_share_slvt.v > $(CHECKS)/vt_share_bad.log
+	@cat $(CHECKS)/vt_share_bad.log
+	grep -q "SLVT .* is over" $(CHECKS)/vt_share_bad.log
+	@echo "vt-share-bad: failed on the SLVT-heavy netlist as it must"
+
+# Equivalence of the placed, scan-stitched partition with its RTL
+# SLVT views are read too, so that a cell from any threshold can be compared.
+PLACED_LIBS = $(SLOW_LIBS) $(foreach lib,$(SLOW_LIBS),$(if $(findstring _LVT_,$(lib)),$(subst _LVT_,_SLVT_,$(lib)))) $(SRAM_LIB)
+
+equiv-partition-placed: $(PARTITION_CHECK_NETLIST) $(SRAM_LIB)
+	EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv_scan.sh partition $< $(CHECKS)/equiv_partition_placed \
+	  $(PARTITION)/stages '$(PLACED_LIBS)' '$(MACROS)' $(PARTITION_RTL)
+
+# Show that it fails with one gate changed
+equiv-partition-placed-bad: $(PARTITION_CHECK_NETLIST) $(SRAM_LIB)
+	@mkdir -p $(CHECKS)/equiv_bad
+	tests/cases/gate_change.py $< $(CHECKS)/equiv_bad/partition.v
+	! EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv_scan.sh partition $(CHECKS)/equiv_bad/partition.v \
+	  $(CHECKS)/equiv_partition_placed_bad $(PARTITION)/stages '$(PLACED_LIBS)' '$(MACROS)' $(PARTITION_RTL)
+	grep -q "NOT-EQUIVALENT (exit 1)" $(CHECKS)/equiv_partition_placed_bad/run.log
+	@echo "equiv-partition-placed-bad: failed on the changed netlist as it must"
