@@ -110,8 +110,11 @@ ci-function: srams
 	signoff run signoff/resolver.toml --only lock,design,bench,mutants --out build/ci/resolver-function
 	signoff run signoff/partition.toml --only lock,design,bench,mutants --out build/ci/partition-function
 
-ci-flow: synth-partition synth-resolver partition-place partition-check partition-check-bad
+ci-flow: synth-partition synth-resolver
+	$(MAKE) partition-place partition-check partition-check-bad
+	$(MAKE) equiv-partition-placed equiv-partition-placed-bad
+	$(MAKE) scan-partition scan-partition-bad four-state four-state-bad
 
-ci-early: partition-place synth-resolver
+ci-early: ci-flow
 	signoff run signoff/partition.toml --early build/partition/9_placed.def --out build/ci/partition-early
 	signoff run signoff/resolver.toml --early build/resolver/synth.v --out build/ci/resolver-early
