@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed by reading and calculation before design work began,
 and a second time for hazards at mode changes and resets. Each finding below
-came with a failing case, and the plan was changed as stated. The last column
-names the testbench run (``+test=NAME``) or flow run that covers the finding.
+came with a failing case, and the plan was changed as stated. Findings
+P-1 and P-2 came from the layout runs and changed the partition's
+architecture, and were reviewed the same way. The last column names the
+testbench run (``+test=NAME``) or flow run that covers the finding.
 
 ====== ================================================== ======== ======================================================== ============================
 ID     Failing case                                       Severity Fix                                                      Covered by
@@ -61,4 +63,15 @@ R2-4   The first synchronizer stage releases the ports    high     Three stages.
 R2-5   A configuration of several registers can take      medium   A ``COMMIT`` register. Writes to the other registers do  ``config``
        effect in part when an update from the first write          not start an update, and a commit transfers all three
        reaches the core before the last write.                     together.
+P-1    The SRAM needs 50 ps of hold on its write data at  high     The winner goes into the forward register and is written ``hazards`` (hits 1 to 4
+       every corner. With the winner written straight              from it one cycle later, outside the loop. Hits one and  apart on every sample),
+       from the compare, hold repair puts about 150 ps of          two cycles apart take the forwarded words, the nearer    partition runs R04 and later
+       buffers on the write-data pins, inside the one-             first.
+       cycle loop, and the partition misses setup by 42.6
+       ps at global route.
+P-2    ``rec_valid`` enabled the clock gate of the        medium   The input register loads by an enable on the ungated     partition runs R04 and later
+       partition's input register. The gate is clocked             clock.
+       about 100 ps ahead of the registers, so that path
+       lost 100 ps of the 200 ps that the partition keeps
+       of its input budget, and missed by 4 to 16 ps.
 ====== ================================================== ======== ======================================================== ============================

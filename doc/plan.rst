@@ -77,11 +77,14 @@ the logic between them flows north.
 4. Each lane evaluates the three edges at its sample with the fill rule and
    interpolates the depth.
 5. Each bank reads its SRAM at the pixel address, compares the new depth with
-   the stored one and writes the winner. The compare-and-select loop closes
-   in one cycle beside the SRAM. A hit on the same address in the next cycle
-   takes the forwarded result, because the write of the previous hit lands on
-   the same edge as the new read. Hits two or more cycles apart read the
-   SRAM after the earlier write.
+   the stored one and keeps the winner in a forward register, from which it
+   is written to the SRAM in the next cycle. The compare-and-select loop
+   closes in one cycle beside the SRAM, from the read data or a forward
+   register back to the forward register. The two updates just ahead of a
+   sample are not yet in the SRAM when it is read, so a hit on the same
+   address one or two cycles apart takes the forwarded word, the nearer one
+   first. Hits three or more cycles apart read the SRAM after the earlier
+   write.
 
 The SRAM model returns the old word inverted when a read and a write of one
 address share an edge. The design never depends on that case, and the
@@ -275,7 +278,8 @@ core period                      1,000 ps at SS 0.63 V 100 C, uncertainty 30 ps 
 triangle input                   1,000 - 400 - 30 = 570 ps to the first register
 visibility output                1,000 - 450 - 30 = 520 ps from the last register
 pass-through segment             1,000 - 550 - 30 = 420 ps for about 80 um of M7
-bank loop                        1,000 - 30 - 240 - 55 = 675 ps for compare and select
-                                 after the SRAM's read delay and write setup
+bank loop                        1,000 - 30 - 240 - 30 = 700 ps for forward select,
+                                 compare and select, from the SRAM's read delay to
+                                 the forward register's setup
 APB                              2,500 ps each way
 ================================ =====================================================

@@ -26,6 +26,7 @@ module partition_bank
 
   logic                      update_write;
   logic                      update_forward;
+  logic                      update_forward_second;
   logic                      update_clock;
   logic [31:0]               update_depth;
   logic [PRIM_BITS-1:0]      update_prim;
@@ -36,8 +37,12 @@ module partition_bank
   logic [63:0]               stored;
   logic                      wins;
   logic [63:0]               result;
+  logic                      forward_write;
   logic                      forward_clock;
   logic [63:0]               forward_word;
+  logic [BANK_ADDR_BITS-1:0] forward_address;
+  logic                      second_clock;
+  logic [63:0]               second_word;
   logic                      write_enable;
   logic [BANK_ADDR_BITS-1:0] write_address;
   logic [63:0]               write_data;
@@ -57,8 +62,11 @@ module partition_bank
   end
 
   // Hold the sample during the update
-  // The previous update writes on the same edge as this sample is read, so a
-  // match on its address takes the forwarded word instead of the read data.
+  // The winner is written to the SRAM one cycle after the compare, from the
+  // forward register, so the SRAM's write setup and hold stay out of the
+  // one-cycle loop. The two updates ahead of a sample are then not yet in the
+  // SRAM when it is read, and a match on either address takes its forwarded
+  // word, the nearer one first.
   clock_gate u_update_gate (
     .clk        (clk),
     .enable     (pending_write),
@@ -71,10 +79,14 @@ module partition_bank
       pending_write <= 1'b0;
       update_write <= 1'b0;
       update_forward <= 1'b0;
+      update_forward_second <= 1'b0;
+      forward_write <= 1'b0;
     end else begin
       pending_write <= sample_write;
       update_write <= pending_write;
       update_forward <= pending_write && update_write && pending_address == update_address;
+      update_forward_second <= pending_write && forward_write && pending_address == forward_address;
+      forward_write <= update_write;
     end
   end
 
@@ -89,11 +101,20 @@ module partition_bank
   assign read_address = drain_read ? drain_address : pending_address;
 
   // Compare and select
-  assign stored = update_forward ? forward_word : read_data;
+  always_comb begin
+    if (update_forward) begin
+      stored = forward_word;
+    end else if (update_forward_second) begin
+      stored = second_word;
+    end else begin
+      stored = read_data;
+    end
+  end
+
   assign wins = update_depth < stored[63:32];
   assign result = wins ? {update_depth, update_prim} : stored;
 
-  // Keep the word just written
+  // Keep the two words last updated
   clock_gate u_forward_gate (
     .clk        (clk),
     .enable     (update_write),
@@ -103,12 +124,24 @@ module partition_bank
 
   always_ff @(posedge forward_clock) begin
     forward_word <= result;
+    forward_address <= update_address;
+  end
+
+  clock_gate u_second_gate (
+    .clk        (clk),
+    .enable     (forward_write),
+    .test_enable(scan_mode),
+    .gated_clk  (second_clock)
+  );
+
+  always_ff @(posedge second_clock) begin
+    second_word <= forward_word;
   end
 
   // Write the winner or the clear values
-  assign write_enable = clear_write || update_write;
-  assign write_address = clear_write ? clear_address : update_address;
-  assign write_data = clear_write ? clear_word : result;
+  assign write_enable = clear_write || forward_write;
+  assign write_address = clear_write ? clear_address : forward_address;
+  assign write_data = clear_write ? clear_word : forward_word;
 
   bank_sram u_sram (
     .clk          (clk),

@@ -35,6 +35,7 @@ module partition_control
   logic                      draining;
   logic                      last_read;
   logic                      last_update;
+  logic                      last_write;
 
   // Capture the configuration and drain address
   always_ff @(posedge clk) begin
@@ -98,16 +99,18 @@ module partition_control
     if (reset) begin
       last_read <= 1'b0;
       last_update <= 1'b0;
+      last_write <= 1'b0;
     end else begin
       last_read <= tile_last;
       last_update <= last_read;
+      last_write <= last_update;
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_reset) begin
       drain_tile_done <= 1'b0;
-    end else if (last_update) begin
+    end else if (last_write) begin
       drain_tile_done <= 1'b1;
     end else if (drain_read) begin
       drain_tile_done <= 1'b0;

@@ -37,7 +37,6 @@ module partition_fifo
 
   logic                 input_valid;
   logic [WORD_BITS-1:0] input_word;
-  logic                 input_clock;
 
   logic [WORD_BITS-1:0]    entries [FIFO_DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
@@ -50,13 +49,6 @@ module partition_fifo
   logic [WORD_BITS-1:0]    output_word;
 
   // Capture the port
-  clock_gate u_input_gate (
-    .clk        (clk),
-    .enable     (rec_valid),
-    .test_enable(scan_mode),
-    .gated_clk  (input_clock)
-  );
-
   always_ff @(posedge clk) begin
     if (reset) begin
       input_valid <= 1'b0;
@@ -65,8 +57,12 @@ module partition_fifo
     end
   end
 
-  always_ff @(posedge input_clock) begin
-    input_word <= {rec_pixel_valid, rec_last, rec_y, rec_x, rec_prim, rec_plane, rec_vertex};
+  // Load by enable, not by a clock gate: the gate is clocked ahead of the
+  // registers, so a port enable would lose that time from its budget.
+  always_ff @(posedge clk) begin
+    if (rec_valid) begin
+      input_word <= {rec_pixel_valid, rec_last, rec_y, rec_x, rec_prim, rec_plane, rec_vertex};
+    end
   end
 
   assign arriving = input_valid;
