@@ -6,6 +6,9 @@ SRAM_LIB ?= build/srams/fakeregfile_128x64.lib
 PARTITION_SDC ?= constraints/partition_func.sdc constraints/partition_drivers.sdc
 RESOLVER_SDC ?= constraints/resolver_func.sdc
 PICTURE_TOOL ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PNR_HOOKS ?= tools/hooks
+PARTITION_VIEW_SDC ?= constraints/partition_func.sdc
 
 PARTITION ?= build/partition
 RESOLVER ?= build/resolver
@@ -55,17 +58,74 @@ $(eval $(call stage,$(PARTITION),7_global_place,flow/global_place.tcl,6_scan_swa
 $(eval $(call stage,$(PARTITION),8_scan_stitch,flow/scan_stitch.tcl,7_global_place,flow/partition/settings.tcl))
 $(eval $(call stage,$(PARTITION),9_placed,flow/place.tcl,8_scan_stitch,$(partition_inputs)))
 
-$(PARTITION)/partition.lef $(PARTITION)/partition_ss.lib &: $(PARTITION)/9_placed.odb flow/partition/abstract.tcl
+# Clock tree to final layout
+backend_inputs := $(partition_inputs) flow/backend.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+
+$(PARTITION)/%: export PNR_HOOKS := $(PNR_HOOKS)
+$(PARTITION)/%: export STAGE_THREADS := $(PNR_THREADS)
+$(PARTITION)/10_cts.odb: export STAGE_IN := 9_placed
+$(PARTITION)/10_cts.odb: export STAGE_OUT := 10_cts
+$(PARTITION)/11_global_route.odb: export STAGE_IN := 10_cts
+$(PARTITION)/11_global_route.odb: export STAGE_OUT := 11_global_route
+$(PARTITION)/12_route.odb: export STAGE_IN := 11_global_route
+$(PARTITION)/12_route.odb: export STAGE_OUT := 12_route
+$(PARTITION)/13_eco.odb: export STAGE_IN := 12_route
+$(PARTITION)/13_eco.odb: export STAGE_OUT := 13_eco
+$(PARTITION)/final.odb: export STAGE_IN := 13_eco
+$(PARTITION)/final.odb: export STAGE_OUT := final
+
+$(eval $(call stage,$(PARTITION),10_cts,flow/cts.tcl,9_placed,$(backend_inputs)))
+$(eval $(call stage,$(PARTITION),11_global_route,flow/global_route.tcl,10_cts,$(backend_inputs)))
+$(eval $(call stage,$(PARTITION),12_route,flow/route.tcl,11_global_route,$(backend_inputs)))
+$(eval $(call stage,$(PARTITION),13_eco,flow/eco.tcl,12_route,$(backend_inputs)))
+$(eval $(call stage,$(PARTITION),final,flow/final.tcl,13_eco,$(backend_inputs)))
+
+$(PARTITION)/final.def: $(PARTITION)/final.odb
+
+$(PARTITION)/final.gds: $(PARTITION)/final.def scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(PARTITION)/final.def --out $@ --kit $(KIT_DIR) \
+	  --lef $(SRAM_LEF) --allow-empty 'fakeregfile_*'
+
+$(PARTITION)/final.png: $(PARTITION)/final.odb flow/picture.tcl
+	DEF=$(PARTITION)/final.def PICTURE=$@ RESOLUTION=0.1 $(PICTURE_TOOL) flow/picture.tcl
+
+# Hand-off views of the routed partition, each timing view in a session of its own corner.
+# The slow-corner session also writes the abstract.
+view_inputs := $(PARTITION)/final.odb flow/partition/views.tcl flow/backend.tcl $(PARTITION_VIEW_SDC)
+
+$(PARTITION)/partition_ss.lib: export VIEW_CORNER := ss
+$(PARTITION)/partition_tt.lib: export VIEW_CORNER := tt
+$(PARTITION)/partition_ff.lib: export VIEW_CORNER := ff
+
+$(PARTITION)/partition_%.lib: $(view_inputs)
+	$(call run_stage,flow/partition/views.tcl,$(PARTITION)/logs/views_$*.log)
+
+$(PARTITION)/partition.lef: $(PARTITION)/partition_ss.lib
+
+# Early views from the placed partition, for a top floorplan ahead of routing
+$(PARTITION)/early/%: export VIEW_DIR := $(PARTITION)/early
+
+$(PARTITION)/early/partition.lef $(PARTITION)/early/partition_ss.lib &: $(PARTITION)/9_placed.odb flow/partition/abstract.tcl
 	$(call run_stage,flow/partition/abstract.tcl,$(PARTITION)/logs/abstract.log)
 
 $(PARTITION)/placed.png: $(PARTITION)/9_placed.odb flow/picture.tcl
 	DEF=$(PARTITION)/9_placed.def PICTURE=$@ RESOLUTION=0.1 $(PICTURE_TOOL) flow/picture.tcl
 
 .PHONY: partition-floorplan partition-global-place partition-place partition-abstract partition-check partition-check-bad FORCE
+.PHONY: partition-cts partition-global-route partition-route partition-eco partition-final partition-gds partition-views
+.PHONY: partition-early-abstract
 partition-floorplan: $(PARTITION)/5_grid.odb
 partition-global-place: $(PARTITION)/7_global_place.odb
 partition-place: $(PARTITION)/9_placed.odb $(PARTITION)/placed.png
-partition-abstract: $(PARTITION)/partition.lef
+partition-cts: $(PARTITION)/10_cts.odb
+partition-global-route: $(PARTITION)/11_global_route.odb
+partition-route: $(PARTITION)/12_route.odb
+partition-eco: $(PARTITION)/13_eco.odb
+partition-final: $(PARTITION)/final.odb $(PARTITION)/final.png
+partition-gds: $(PARTITION)/final.gds
+partition-views: $(PARTITION)/partition.lef $(PARTITION)/partition_ss.lib $(PARTITION)/partition_tt.lib $(PARTITION)/partition_ff.lib
+partition-abstract: partition-views
+partition-early-abstract: $(PARTITION)/early/partition.lef
 FORCE:
 
 partition-check: $(PARTITION)/9_placed.odb

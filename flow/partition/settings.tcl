@@ -54,3 +54,22 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # Repair gets no SLVT, so that the share that synthesis chose stays under its limit
 lappend dont_use *_ASAP7_75t_SL
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_skew_limit 20
+set sram_clock_pins {rclk wclk}
+
+# Timing repair after the tree
+set setup_margin 0
+set hold_margin 5
+
+# Global route
+set route_signal_layers M2-M5
+set route_layer_adjustment 0.25
+set route_setup_limit 30
+set route_hold_limit 10
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

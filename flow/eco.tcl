@@ -1,0 +1,49 @@
+# Routed ECO
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/backend.tcl
+
+guard_sdc_queries
+open_corners $::env(STAGE_IN)
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# Time the routed layout on extracted parasitics
+proc extract_routed {} {
+  set spef $::build_dir/eco.spef
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+}
+extract_routed
+report_figures eco_before
+set limits $build_dir/eco_limits.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
+set limit_lines [llength [regexp -all -inline {VIOLATED} [read [open $limits]]]]
+puts "eco: $limit_lines slew, capacitance or fanout violations"
+
+# Repair what is left, then route only the touched nets
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $limit_lines > 0} {
+  global_route -start_incremental
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
+    -top_routing_layer [lindex [split $route_signal_layers -] 1] -verbose 1
+  set count [detailed_route -check_only -output_drc $build_dir/eco_drc.rpt]
+  puts "eco: $count markers left after the repair"
+  extract_routed
+} else {
+  puts "eco: nothing to repair"
+}
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/eco_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build_dir/eco_timing.rpt
+report_clock_arrivals ss
+report_clock_arrivals ff
+report_figures eco
+save_stage $::env(STAGE_OUT)

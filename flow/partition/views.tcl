@@ -1,0 +1,24 @@
+# Partition abstract and timing views
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../backend.tcl
+
+# Load one corner only, or the view would take clock-to-output from the slowest corner
+set corner $::env(VIEW_CORNER)
+read_corner_libs $corner
+read_db $build_dir/final.odb
+
+# Write the abstract once, from the slow-corner session
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/partition.lef
+  puts "views: wrote $build_dir/partition.lef"
+}
+
+# Time the routed partition without the port drivers, which each arc would count again
+set ::clock_tree_built 1
+read_sdc $partition_view_sdc
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
+report_clock_arrivals $corner
+write_timing_model -library_name partition_$corner $build_dir/partition_$corner.lib
+puts "views: wrote $build_dir/partition_$corner.lib"
