@@ -71,7 +71,8 @@
       "+test=config +seed=6",
       "+test=reset_core +seed=7",
       "+test=reset_apb +seed=8",
-      "+test=workload +seed=9"
+      "+test=workload +seed=9",
+      "+test=idle_update +seed=10"
     ],
     "timescale": "1ns/1ps"
   },
