@@ -1,0 +1,113 @@
+Verification
+============
+
+The resolver is verified at its ports by one self-checking testbench,
+written from the interface document, against a reference model in
+SystemVerilog. The same testbench serves the partition, which is tested
+where it stands inside the top. The sign-off command runs it on the RTL and
+draws mutants, and the project's own scripts cover scan, four-state
+behaviour and the targets that the sign-off command does not measure.
+
+Testbench
+---------
+
+The model (``tb/resolver_model.sv``) takes every accepted record, register
+write, commit and reset, and gives the 1,024 words of each tile, every
+register read and the counters. The testbench (``tb/resolver_tb.sv``)
+compares every output word and every APB read with it exactly, and checks in
+every run that no word is lost or repeated, that ``vis_valid`` holds its word
+until a transfer, that ``tri_ready`` stays high for the whole of an open
+tile, that a drain with ``vis_ready`` high takes exactly 1,024 cycles, that
+the pass-through bus repeats its input two cycles later, and that the ports
+are closed during each reset. A watchdog ends a run that hangs.
+
+===================================== ============================================================
+Run (``+test=``)                      What it covers
+===================================== ============================================================
+``random`` (seeds 1 to 3)             random legal records over several tiles with stalls on both
+                                      streams, crowded tiles, a configuration changed between tiles
+``hazards``                           hits on one sample 1 to 4 cycles apart with falling, rising
+                                      and equal depths, every group of four partitions busy every
+                                      cycle, samples on edges and vertices, zero and negative area
+``contract``                          oversize records, one that ends a tile, empty footprints,
+                                      legal and oversize records over the whole coordinate range in
+                                      every vertex order, ``DROP_COUNT`` and ``STATUS``
+``drain``                             drains with ``vis_ready`` high, random and long stalls
+``config``                            programming after reset, three registers moved by one commit,
+                                      writes and commits during an update, a commit during a drain,
+                                      strobes, unmapped and read-only addresses
+``reset_core``                        ``rst_n`` during records, during a drain and during an update,
+                                      core reads in reset, accesses in the first cycle after it
+``reset_apb``                         ``presetn`` during a waiting write, accesses in the first cycle
+                                      after it, reset values reaching the core
+``workload``                          the power virus: 3,000 records of full 2x2 footprints, one a
+                                      cycle, every covered sample winning, the pass-through bus
+                                      toggling
+``idle_update``                       a tile's first record swept over the moment an idle update
+                                      reaches the core, and full-rate traffic after four idle clears
+===================================== ============================================================
+
+The eleven runs take about 4 s in Verilator and 9 s in the team's simulator,
+and all pass on the RTL of commit ``f7d62fc``. The virus run accepts 3,000
+records in 3,000 cycles (``records_per_cycle`` 1.0) and prints the window of
+its records for the power run.
+
+Coverage and mutants
+--------------------
+
+These figures come from the sign-off command's function checks on the RTL of
+commit ``7ce34e6``, before the tests of commit ``f7d62fc`` were added.
+
+========================= ============ ============ =========================
+Figure                    Top          Partition    Limit
+========================= ============ ============ =========================
+lines covered             99.7%        100%         90%
+branches covered          99.3%        100%         90%
+mutants caught            90% of 30    96.7% of 30  85%
+control mutants caught    100% of 20   95% of 20    70%
+========================= ============ ============ =========================
+
+Four mutants survived. Each was built by hand in a copy of the RTL and
+passed every run with logs identical to those of the unchanged RTL, and each
+is unobservable at the ports for the reason given:
+
+``rtl/resolver_axis_span.sv``, maximum pixel bit 6 stuck at 0
+  The affected input is chosen only when the three vertices are strictly
+  ordered, so the record spans at least three pixels and is dropped, and the
+  changed bit is never used.
+
+``rtl/partition_control.sv``, ``cfg_clear_done`` set one cycle into a clear
+  The top waits for all eight partitions, and the two partitions of a column
+  clear on the same cycles, so the unchanged partner holds the AND until the
+  clear ends.
+
+``rtl/partition_fifo.sv``, one FIFO entry written on every input
+  With four lanes the FIFO pops in every cycle in which it holds a record,
+  so it never holds two, and the extra write never overwrites a waiting
+  record. A two-lane partition would expose it.
+
+``rtl/partition.sv``, the output reset held by the first reset stage only
+  In the one cycle that this changes, every output register's source is
+  still in reset, so each output stays at its inactive value.
+
+Project checks
+--------------
+
+========================================== ================================================== ========================
+Check (``make``)                           What it shows                                      Bad input that fails
+========================================== ================================================== ========================
+``partition-check``, ``resolver-check``    floorplan, pins, SRAM orientation and keep-outs,   a turned SRAM, a pin on
+                                           scan chains and layers hold the plan's targets     M4, a cut chain
+``scan-partition``, ``scan-resolver``      every chain shifts a pattern through in exactly    a cut link, two swapped
+                                           its length                                         links
+``four-state``                             no control output is unknown after both resets     a register without reset
+``vt-share``                               SLVT cells at most 32% of standard cells           a netlist at 43% SLVT
+``equiv-partition``, ``equiv-resolver``,   each netlist is proved equal to its RTL, the       a changed gate
+``equiv-partition-placed``                 placed partition with the scan inputs held in
+                                           functional mode
+========================================== ================================================== ========================
+
+Not run yet: the gate-level simulations, equivalence and structure checks of
+the final netlists, timing with extracted parasitics, power and IR drop, DRC
+and LVS, and the flat timing across both levels. The status in the README
+lists what is open.
