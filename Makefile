@@ -96,6 +96,7 @@ equiv-resolver: build/resolver/synth.v
 
 include flow/stages.mk
 include checks.mk
+include power.mk
 
 # Testbench on the simulator
 .PHONY: bench

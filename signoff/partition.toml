@@ -46,6 +46,6 @@ stage = "layout"
 reason = "scan flops and chains are added after synthesis"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=9"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"

@@ -52,6 +52,6 @@ from = ["u_apb.update_holding*", "u_apb.status_select*", "u_control.status_value
 reason = "held data sampled under the enable that follows the handshake's synchronizer"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=9"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
