@@ -26,8 +26,8 @@ DR-3   A configuration write lands in the ``clk`` cycle   high     A ``pclk`` ho
        changing bits. Either reset alone leaves the                update raise one more update. An update after
        copies and the APB registers disagreeing.                   ``presetn``, and a request from the core after
                                                                    ``rst_n``.
-DR-4   ``rst_n`` falls just before an edge while          high     Synchronous assertion and release. The synchronizer's    ``reset_core``, FIFO
-       ``tri_ready`` is a registered 1, so a transfer              stages 2 and 3 hold the ports inactive a cycle early.    overflow assertion
+DR-4   ``rst_n`` falls just before an edge while          high     Synchronous assertion and release. The synchronizer's    ``reset_core``, credit
+       ``tri_ready`` is a registered 1, so a transfer              stages 2 and 3 hold the ports inactive a cycle early.    counter assertions
        completes as the input register resets. A late              Credit counters reset to 0 and are loaded once when the
        credit from a partition reset a cycle later leaves          first bank clear ends.
        a counter at depth + 1.
@@ -45,15 +45,15 @@ DR-8   After ``rst_n`` the bank clear writes the reset    high     The pending u
        clear values, and a value programmed afterwards             the drain, so the drain's clears carry the next tile's
        reaches the banks a tile late.                              values. An update while no tile is open is followed by a
                                                                    clear.
-R2-1   A bank clear after an idle update returns the FIFO high     The credits are loaded once after ``rst_n``, when the    ``config`` (idle commits
-       credits again, so a counter holds twice the depth,          first clear ends. Later clears return none, and issue    then full-rate traffic),
-       or wraps and hangs.                                         and ``tri_ready`` stay low until every                   FIFO overflow assertion
-                                                                   ``cfg_clear_done``.
+R2-1   A bank clear after an idle update returns the FIFO high     The credits are loaded once after ``rst_n``, when the    ``idle_update`` (idle
+       credits again, so a counter holds twice the depth,          first clear ends. Later clears return none, and issue    clears, then full-rate
+       or wraps and hangs.                                         and ``tri_ready`` stay low until every                   traffic), credit counter
+                                                                   ``cfg_clear_done``.                                      assertions
 R2-2   An update during a drain either erases undrained   medium   A tile stays open until its last drain clear is written. ``config``
        pixels with an immediate clear, or waits a whole            An update that arrives during the drain becomes active
        tile.                                                       then, followed by a bank clear before issue resumes.
-R2-3   A record accepted on the edge at which an idle     high     The decision to take an idle update and the acceptance   ``config``
-       update is taken is later erased by the bank clear.          of a record are made in one place: a record accepted in
+R2-3   A record accepted on the edge at which an idle     high     The decision to take an idle update and the acceptance   ``idle_update`` (record
+       update is taken is later erased by the bank clear.          of a record are made in one place: a record accepted in  swept over the update)
                                                                    the same cycle opens the tile, and the update waits for
                                                                    its end.
 R2-4   The first synchronizer stage releases the ports    high     Three stages. The first only feeds the second, the logic ``reset_apb``,

@@ -37,7 +37,6 @@ module partition
   logic       output_reset;
   logic       unused_scan;
 
-  logic                   arriving;
   logic                   pop_valid;
   logic                   pop_pixel_valid;
   logic                   pop_last;
@@ -115,7 +114,6 @@ module partition
     .rec_plane      (rec_plane),
     .rec_prim       (rec_prim),
     .rec_credit     (rec_credit),
-    .arriving       (arriving),
     .pop_valid      (pop_valid),
     .pop_pixel_valid(pop_pixel_valid),
     .pop_last       (pop_last),
@@ -241,7 +239,6 @@ module partition
     .cfg_clear_depth(cfg_clear_depth),
     .cfg_clear_id   (cfg_clear_id),
     .cfg_clear      (cfg_clear),
-    .arriving       (arriving),
     .tile_last      (lanes_last),
     .pattern        (pattern),
     .clear_word     (clear_word),

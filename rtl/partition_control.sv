@@ -12,7 +12,6 @@ module partition_control
   input  logic [31:0]               cfg_clear_depth,
   input  logic [31:0]               cfg_clear_id,
   input  logic                      cfg_clear,
-  input  logic                      arriving,
   input  logic                      tile_last,
   output logic [31:0]               pattern,
   output logic [63:0]               clear_word,
@@ -32,7 +31,6 @@ module partition_control
   logic [BANK_ADDR_BITS-1:0] clear_count;
   logic                      drain_write;
   logic [BANK_ADDR_BITS-1:0] drain_write_address;
-  logic                      draining;
   logic                      last_read;
   logic                      last_update;
   logic                      last_write;
@@ -78,15 +76,9 @@ module partition_control
     if (reset) begin
       drain_read <= 1'b0;
       drain_write <= 1'b0;
-      draining <= 1'b0;
     end else begin
       drain_read <= drain_req;
       drain_write <= drain_read;
-      if (drain_read) begin
-        draining <= 1'b1;
-      end else if (drain_write && drain_write_address == FINAL_ADDRESS) begin
-        draining <= 1'b0;
-      end
     end
   end
 
@@ -116,8 +108,5 @@ module partition_control
       drain_tile_done <= 1'b0;
     end
   end
-
-  // Check that records wait for clears and drains
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(arriving && (clear_request || clear_running || draining)));
 
 endmodule

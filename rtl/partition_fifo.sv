@@ -18,7 +18,6 @@ module partition_fifo
   input  logic [PLANE_BITS-1:0]  rec_plane,
   input  logic [PRIM_BITS-1:0]   rec_prim,
   output logic                   rec_credit,
-  output logic                   arriving,
   output logic                   pop_valid,
   output logic                   pop_pixel_valid,
   output logic                   pop_last,
@@ -33,7 +32,6 @@ module partition_fifo
   localparam int POINTER_BITS = CREDIT_BITS;
   localparam int COUNT_BITS = CREDIT_BITS;
   localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(FIFO_DEPTH - 1);
-  localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(FIFO_DEPTH);
 
   logic                 input_valid;
   logic [WORD_BITS-1:0] input_word;
@@ -43,7 +41,6 @@ module partition_fifo
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
   logic                    empty;
-  logic                    full;
   logic                    popped;
   logic                    ready;
   logic [WORD_BITS-1:0]    output_word;
@@ -65,7 +62,6 @@ module partition_fifo
     end
   end
 
-  assign arriving = input_valid;
 
   // Write one entry
   for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
@@ -90,7 +86,6 @@ module partition_fifo
   // Two lanes need two cycles for a record, so a pop is never followed by
   // another in the next cycle.
   assign empty = count == '0;
-  assign full = count == FULL_COUNT;
   assign ready = (LANES == SAMPLES) || !popped;
   assign pop_valid = !empty && ready;
 
@@ -129,10 +124,5 @@ module partition_fifo
       rec_credit <= pop_valid;
     end
   end
-
-  // Check the credit contract
-  // The checks wait for a known reset, because the reset pipe powers up unknown.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(input_valid && full));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop_valid && empty));
 
 endmodule

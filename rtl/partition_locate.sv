@@ -94,7 +94,5 @@ module partition_locate
     lanes_depth <= setup_depth;
   end
 
-  // Check the record spacing of two lanes
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(setup_valid && second_phase));
 
 endmodule

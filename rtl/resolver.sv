@@ -47,6 +47,7 @@ module resolver
   localparam int OUTPUT_DEPTH = COLUMNS + 3 + DRAIN_LATENCY;
 
   logic core_reset_n;
+  logic check_enable;
   logic core_port_enable;
   logic core_running;
   logic apb_reset_n;
@@ -134,6 +135,12 @@ module resolver
     .reset_n(core_reset_n),
     .port_enable(core_port_enable)
   );
+
+  // Arm the RTL assertions only from a known reset
+  // The raw reset input reaches nothing but these checks, which synthesis
+  // drops: simulation from a random start holds rst_n low from time zero,
+  // so the checks never judge the state before the reset has acted.
+  assign check_enable = rst_n && core_reset_n;
 
   reset_sync u_apb_reset (
     .clk(pclk),
@@ -243,6 +250,7 @@ module resolver
   resolver_issue u_issue (
     .clk(clk),
     .reset_n(core_reset_n),
+    .check_enable(check_enable),
     .port_enable(core_port_enable),
     .issue_enable(issue_enable),
     .credit_load(credit_load),
@@ -274,6 +282,7 @@ module resolver
   ) u_drain (
     .clk(clk),
     .reset_n(core_reset_n),
+    .check_enable(check_enable),
     .start(drain_start),
     .word_sent(word_sent),
     .read_request(read_request),
@@ -332,6 +341,7 @@ module resolver
   ) u_output_buffer (
     .clk(clk),
     .reset_n(core_reset_n),
+    .check_enable(check_enable),
     .port_enable(core_port_enable),
     .scan_mode(scan_mode),
     .write_valid(buffer_write_valid),

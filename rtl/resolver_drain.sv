@@ -7,6 +7,7 @@ module resolver_drain
 ) (
   input  logic clk,
   input  logic reset_n,
+  input  logic check_enable,
   input  logic start,
   input  logic word_sent,
   output logic [PARTITIONS-1:0] read_request,
@@ -66,7 +67,7 @@ module resolver_drain
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (credit <= CREDIT_COUNT_BITS'(CREDITS));
     end
   end

@@ -5,6 +5,7 @@ module resolver_issue
 (
   input  logic clk,
   input  logic reset_n,
+  input  logic check_enable,
   input  logic port_enable,
 
   input  logic issue_enable,
@@ -79,7 +80,7 @@ module resolver_issue
     end
 
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (check_enable) begin
         assert (credit[partition] <= CREDIT_BITS'(FIFO_DEPTH));
         assert (!(take && credit[partition] == '0));
       end

@@ -7,6 +7,7 @@ module resolver_output_buffer
 ) (
   input  logic clk,
   input  logic reset_n,
+  input  logic check_enable,
   input  logic port_enable,
   input  logic scan_mode,
   input  logic write_valid,
@@ -87,7 +88,7 @@ module resolver_output_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (check_enable) begin
       assert (!(push && !pop && count == COUNT_BITS'(ENTRIES)));
     end
   end
