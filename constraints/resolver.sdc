@@ -75,8 +75,10 @@ set_output_delay {*}$pclk_outside -max $pclk_port_delay [get_ports {scan_out[57]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[57]}]
 
 # rst_n only feeds the first stage of its reset synchronizer, which samples
-# it asynchronously. Bound the wire to one period of clk instead.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# it asynchronously. Bound its wire to two periods of clk: the port budget's
+# half period, counted from the mean clock arrival, already takes about
+# 900 ps of one period, and the synchronizer absorbs a cycle of lateness.
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n]
 
 # presetn likewise feeds only its synchronizer on pclk
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
