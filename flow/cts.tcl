@@ -30,8 +30,20 @@ foreach inst [$block getInsts] {
 }
 puts "cts: took [llength $sram_clocks] SRAM clock pins off the tree"
 
+# Swap every clock gate to its LVT twin, so that gated branches scale with the LVT tree
+# buffers between corners. An RVT gate made gated registers 35 ps early at the fast corner.
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match ICG*_ASAP7_75t_R $name]} {
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_R$} $name _L]]
+    incr swapped
+  }
+}
+puts "cts: $swapped clock gates swapped to LVT"
+
 # Build the tree from the clock pin
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr half \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
   {*}[tool_options clock_tree]
 
 proc is_register {master} {
@@ -119,6 +131,47 @@ foreach {iterm write_clock} $sram_clocks {
   set great_grandparent [[[[$grandparent getFirstOutput] getInst] findITerm A] getNet]
   lappend sram_buffers [list $branch $buffer $inst [list $grandparent $great_grandparent]]
 }
+
+# Route the tree's inner nets and the SRAM branches at double spacing, which keeps them off the
+# crowded tracks at the SRAM pin edges. Leaf nets keep the default rule. The router writes
+# double-width ASAP7 wires back at the least width, because its vias cannot be as wide.
+create_ndr -name $clock_ndr -spacing *2
+set ruled 0
+set pending [list $root]
+set seen [dict create]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set registers 0
+  set srams 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $sram_master} {
+      incr srams
+    } elseif {[is_register $master]} {
+      incr registers
+    } elseif {[$master getType] eq "CORE"} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  if {$registers == 0 || $srams > 0} {
+    assign_ndr -ndr $clock_ndr -net [$net getName]
+    incr ruled
+  }
+}
+puts "cts: $ruled inner and SRAM clock nets take the rule $clock_ndr"
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -136,7 +189,7 @@ foreach entry $sram_buffers {
     foreach name $clock_buffers {
       $buffer swapMaster [[ord::get_db] findMaster $name]
       estimate_parasitics -placement
-      set gap [expr {abs([dict get [clock_arrivals ss] $pin] - $target)}]
+      set gap [expr {abs([pin_arrival ss $pin] - $target)}]
       if {$gap < $best_gap} {
         set best_gap $gap
         set best [list $tap $name]
@@ -152,6 +205,7 @@ foreach entry $sram_buffers {
 detailed_placement
 run_hook clock_tree
 estimate_parasitics -placement
+balance_sram_clocks
 report_clock_arrivals ss
 report_clock_arrivals ff
 
@@ -163,7 +217,11 @@ estimate_parasitics -placement
 # Repair setup at the slow corner and hold at the fast one, then legalize
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
+report_checks -path_delay min -scene ff -from [all_inputs -no_clocks] -group_path_count 200 -endpoint_path_count 1 \
+  -format end > $build_dir/cts_input_hold.rpt
+set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_margin
+report_hold_buffers $before_hold cts
 detailed_placement
 optimize_mirroring
 check_placement -verbose

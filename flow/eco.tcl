@@ -18,6 +18,59 @@ proc extract_routed {} {
 }
 extract_routed
 report_figures eco_before
+report_clock_arrivals ss
+report_clock_arrivals ff
+
+# Move the registers of small stray leaves onto a nearer leaf, then resize buffers on the
+# earliest and latest branches, and route the changed clock nets again from scratch. Each
+# pass is judged on fresh extraction, because moved pins have no parasitics until routed.
+set count 0
+set clock_eco_passes 5
+for {set pass 1} {$pass <= $clock_eco_passes && [clock_skew] > $clock_skew_limit} {incr pass} {
+  global_route -start_incremental
+  set touched [move_stray_leaves [expr {$clock_skew_limit / 2.0}] 4]
+  set resized [size_for_skew 8]
+
+  # Keep every other cell where it stands while the resized buffers are legalized
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach buffer $resized {
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $touched] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if {[llength $touched] == 0} {
+    break
+  }
+  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
+    -top_routing_layer [lindex [split $route_signal_layers -] 1] -verbose 1
+  detailed_route -check_only -output_drc $build_dir/eco_drc.rpt
+  set count [count_markers $build_dir/eco_drc.rpt]
+  puts "eco: clock pass $pass left $count markers"
+  extract_routed
+  report_clock_arrivals ss
+  report_clock_arrivals ff
+}
+report_figures eco_clock
+
 set limits $build_dir/eco_limits.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
 set limit_lines [llength [regexp -all -inline {VIOLATED} [read [open $limits]]]]
@@ -34,7 +87,8 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $limit_lines >
   global_route -end_incremental
   detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
     -top_routing_layer [lindex [split $route_signal_layers -] 1] -verbose 1
-  set count [detailed_route -check_only -output_drc $build_dir/eco_drc.rpt]
+  detailed_route -check_only -output_drc $build_dir/eco_drc.rpt
+  set count [count_markers $build_dir/eco_drc.rpt]
   puts "eco: $count markers left after the repair"
   extract_routed
 } else {
@@ -47,3 +101,6 @@ report_clock_arrivals ss
 report_clock_arrivals ff
 report_figures eco
 save_stage $::env(STAGE_OUT)
+if {$count > 0} {
+  stop "$count routing markers are left after the repair"
+}

@@ -6,8 +6,15 @@ source $flow_dir/backend.tcl
 guard_sdc_queries
 open_corners $::env(STAGE_IN)
 
-# Fill every row around the taps, then tie every new supply pin
-filler_placement $fill_cells
+# Fill every row around the taps, then tie every new supply pin. Each filler is taken in every
+# threshold flavour, because a gap beside an LVT or SLVT cell needs a filler of its implant.
+set fillers {}
+foreach cell $fill_cells {
+  foreach flavour {R L SL} {
+    lappend fillers [regsub {_R$} $cell _$flavour]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies

@@ -14,13 +14,28 @@ set congestion $build_dir/congestion.rpt
 global_route -congestion_report_file $congestion -verbose
 puts "route: no overflow, congestion report in $congestion"
 
-# Repair on global-route parasitics, then route the changed nets again
+# Even out the tree again on global-route parasitics, and size the SRAM branches to them.
+# These price the tree's wires higher than extraction does, so the routed ECO has the last word.
 estimate_parasitics -global_routing
+report_clock_arrivals ss
+report_clock_arrivals ff
+global_route -start_incremental
+run_hook clock_tree
+balance_sram_clocks
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_clock_arrivals ss
+report_clock_arrivals ff
+
+# Repair on global-route parasitics, then route the changed nets again
 report_figures global_route_before_repair
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
+set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_margin
+report_hold_buffers $before_hold global_route
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion
@@ -31,6 +46,7 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/global_route_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build_dir/global_route_timing.rpt
 report_clock_arrivals ss
+report_clock_arrivals ff
 report_figures global_route
 if {[sta::worst_slack -max] < -$route_setup_limit || [sta::worst_slack -min] < -$route_hold_limit} {
   stop "timing is too far off for detailed routing, see $build_dir/global_route_timing.rpt"

@@ -9,6 +9,11 @@ open_stage $::env(STAGE_IN)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
+# Buffer the ports that the level's settings name, so that no port meets logic directly
+if {[info exists port_buffers]} {
+  buffer_ports {*}$port_buffers
+}
+
 # Repair slew, capacitance and fanout on placement parasitics
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

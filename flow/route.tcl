@@ -24,7 +24,8 @@ if {!$guides} {
 set markers $build_dir/route_drc.rpt
 detailed_route -output_drc $markers -bottom_routing_layer M1 -top_routing_layer [lindex [split $route_signal_layers -] 1] \
   -verbose 1
-set count [detailed_route -check_only -output_drc $markers]
+detailed_route -check_only -output_drc $markers
+set count [count_markers $markers]
 puts "route: $count markers left, see $markers"
 
 # ASAP7 has no antenna rules, so this check reports nothing, but it must run clean

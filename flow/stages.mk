@@ -133,15 +133,67 @@ partition-check: $(PARTITION)/9_placed.odb
 	  --floorplan $(PARTITION)/1_floorplan.def --placed $(PARTITION)/9_placed.def --lef $(SRAM_LEF) --kit $(KIT_DIR)
 
 # Top
-resolver_inputs := flow/resolver/settings.tcl $(RESOLVER_SDC) $(PARTITION)/partition.lef $(PARTITION)/partition_ss.lib
+
+# Partition views for the top: the routed ones once all four exist, else the placed abstract.
+# The placed abstract has an ideal clock inside, so the top times a copy of it that carries the
+# partition's clock latency and the input of a clock root buffer on its clock pin. The latency at
+# SS is the partition's stated one. The abstract has no FF view, so FF reuses the SS arcs with the
+# latency that the partition's own tree showed at FF, which makes top hold at FF an estimate.
+PARTITION_FINAL_VIEWS := $(addprefix $(PARTITION)/,partition.lef partition_ss.lib partition_tt.lib partition_ff.lib)
+PARTITION_VIEWS ?= $(if $(filter-out $(wildcard $(PARTITION_FINAL_VIEWS)),$(PARTITION_FINAL_VIEWS)),early,final)
+PARTITION_EARLY_LATENCY ?= 250
+PARTITION_EARLY_LATENCY_FF ?= 140
+PARTITION_EARLY_CLOCK_CAP ?= 2.26
+
+ifeq ($(PARTITION_VIEWS),final)
+RESOLVER_PARTITION_LEF := $(PARTITION)/partition.lef
+RESOLVER_PARTITION_SS := $(PARTITION)/partition_ss.lib
+RESOLVER_PARTITION_FF := $(PARTITION)/partition_ff.lib
+else
+RESOLVER_PARTITION_LEF := $(PARTITION)/early/partition.lef
+RESOLVER_PARTITION_SS := $(RESOLVER)/views/partition_ss.lib
+RESOLVER_PARTITION_FF := $(RESOLVER)/views/partition_ff.lib
+endif
+
+$(RESOLVER)/views/inputs.stamp: FORCE
+	@scripts/stamp.sh $@ $(PARTITION)/early/partition_ss.lib scripts/early_view.py
+
+$(RESOLVER)/views/partition_ss.lib: $(RESOLVER)/views/inputs.stamp
+	scripts/early_view.py $(PARTITION)/early/partition_ss.lib $@ \
+	  --latency $(PARTITION_EARLY_LATENCY) --clock-pin-cap $(PARTITION_EARLY_CLOCK_CAP)
+
+$(RESOLVER)/views/partition_ff.lib: $(RESOLVER)/views/inputs.stamp
+	scripts/early_view.py $(PARTITION)/early/partition_ss.lib $@ --library-name partition_ff \
+	  --latency $(PARTITION_EARLY_LATENCY_FF) --clock-pin-cap $(PARTITION_EARLY_CLOCK_CAP)
+
+# The partition's views are checksummed with each stage's inputs but never made from here,
+# so that a top run leaves the partition's own stages alone. Build them first with
+# partition-views or partition-early-abstract.
+resolver_views := $(sort $(RESOLVER_PARTITION_LEF) $(RESOLVER_PARTITION_SS) $(RESOLVER_PARTITION_FF))
+resolver_view_files := $(filter $(RESOLVER)/%,$(resolver_views))
+resolver_inputs := flow/resolver/settings.tcl $(RESOLVER_SDC)
+
+# Stage rule of the top: $(1) stage, $(2) script, $(3) stage before, $(4) other inputs
+define resolver_stage
+$(RESOLVER)/$(1).stamp: FORCE $(if $(3),$(RESOLVER)/$(3).odb) $(4) $(resolver_view_files)
+	@scripts/stamp.sh $$@ $(2) $(COMMON) $(if $(3),$(RESOLVER)/$(3).odb) $(4) $(resolver_views)
+
+$(RESOLVER)/$(1).odb: $(RESOLVER)/$(1).stamp $(if $(3),$(RESOLVER)/$(3).odb) $(4) $(resolver_view_files)
+	$$(call run_stage,$(2),$(RESOLVER)/logs/$(1).log)
+endef
 
 $(RESOLVER)/%: export KIT_DIR := $(KIT_DIR)
 $(RESOLVER)/%: export BUILD_DIR := $(RESOLVER)
 $(RESOLVER)/%: export NETLIST := $(RESOLVER_NETLIST)
 $(RESOLVER)/%: export SDC := $(RESOLVER_SDC)
-$(RESOLVER)/%: export MACRO_LEFS := $(PARTITION)/partition.lef
-$(RESOLVER)/%: export MACRO_LIBS := $(PARTITION)/partition_ss.lib
+$(RESOLVER)/%: export MACRO_LEFS := $(RESOLVER_PARTITION_LEF)
+$(RESOLVER)/%: export MACRO_LIBS := $(RESOLVER_PARTITION_SS)
+$(RESOLVER)/%: export MACRO_LIBS_SS := $(RESOLVER_PARTITION_SS)
+$(RESOLVER)/%: export MACRO_LIBS_FF := $(RESOLVER_PARTITION_FF)
 $(RESOLVER)/%: export SETTINGS := flow/resolver/settings.tcl
+$(RESOLVER)/%: export PNR_HOOKS := $(PNR_HOOKS)
+$(RESOLVER)/%: export TOP_HOOKS := $(PNR_HOOKS)/resolver
+$(RESOLVER)/%: export STAGE_THREADS := $(PNR_THREADS)
 $(RESOLVER)/6_scan_swap.odb: export STAGE_IN := 5_grid
 $(RESOLVER)/6_scan_swap.odb: export STAGE_OUT := 6_scan_swap
 $(RESOLVER)/7_global_place.odb: export STAGE_IN := 6_scan_swap
@@ -150,15 +202,42 @@ $(RESOLVER)/8_scan_stitch.odb: export STAGE_IN := 7_global_place
 $(RESOLVER)/8_scan_stitch.odb: export STAGE_OUT := 8_scan_stitch
 $(RESOLVER)/9_placed.odb: export STAGE_IN := 8_scan_stitch
 $(RESOLVER)/9_placed.odb: export STAGE_OUT := 9_placed
+$(RESOLVER)/10_cts.odb: export STAGE_IN := 9_placed
+$(RESOLVER)/10_cts.odb: export STAGE_OUT := 10_cts
+$(RESOLVER)/11_global_route.odb: export STAGE_IN := 10_cts
+$(RESOLVER)/11_global_route.odb: export STAGE_OUT := 11_global_route
+$(RESOLVER)/12_route.odb: export STAGE_IN := 11_global_route
+$(RESOLVER)/12_route.odb: export STAGE_OUT := 12_route
+$(RESOLVER)/13_eco.odb: export STAGE_IN := 12_route
+$(RESOLVER)/13_eco.odb: export STAGE_OUT := 13_eco
+$(RESOLVER)/final.odb: export STAGE_IN := 13_eco
+$(RESOLVER)/final.odb: export STAGE_OUT := final
 
-$(eval $(call stage,$(RESOLVER),1_floorplan,flow/resolver/floorplan.tcl,,$(resolver_inputs) $(RESOLVER_NETLIST)))
-$(eval $(call stage,$(RESOLVER),2_macros,flow/resolver/macros.tcl,1_floorplan,flow/resolver/settings.tcl))
-$(eval $(call stage,$(RESOLVER),3_pins,flow/resolver/pins.tcl,2_macros,flow/resolver/settings.tcl))
-$(eval $(call stage,$(RESOLVER),5_grid,flow/resolver/grid.tcl,3_pins,flow/resolver/settings.tcl))
-$(eval $(call stage,$(RESOLVER),6_scan_swap,flow/scan_swap.tcl,5_grid,flow/resolver/settings.tcl))
-$(eval $(call stage,$(RESOLVER),7_global_place,flow/global_place.tcl,6_scan_swap,$(resolver_inputs)))
-$(eval $(call stage,$(RESOLVER),8_scan_stitch,flow/scan_stitch.tcl,7_global_place,flow/resolver/settings.tcl))
-$(eval $(call stage,$(RESOLVER),9_placed,flow/place.tcl,8_scan_stitch,$(resolver_inputs)))
+$(eval $(call resolver_stage,1_floorplan,flow/resolver/floorplan.tcl,,$(resolver_inputs) $(RESOLVER_NETLIST)))
+$(eval $(call resolver_stage,2_macros,flow/resolver/macros.tcl,1_floorplan,flow/resolver/settings.tcl))
+$(eval $(call resolver_stage,3_pins,flow/resolver/pins.tcl,2_macros,flow/resolver/settings.tcl))
+$(eval $(call resolver_stage,5_grid,flow/resolver/grid.tcl,3_pins,flow/resolver/settings.tcl))
+$(eval $(call resolver_stage,6_scan_swap,flow/scan_swap.tcl,5_grid,flow/resolver/settings.tcl))
+$(eval $(call resolver_stage,7_global_place,flow/global_place.tcl,6_scan_swap,$(resolver_inputs)))
+$(eval $(call resolver_stage,8_scan_stitch,flow/scan_stitch.tcl,7_global_place,flow/resolver/settings.tcl))
+$(eval $(call resolver_stage,9_placed,flow/place.tcl,8_scan_stitch,$(resolver_inputs)))
+
+# Clock tree to final layout
+resolver_backend := $(resolver_inputs) flow/backend.tcl flow/resolver/backend.tcl $(wildcard $(PNR_HOOKS)/*.tcl) \
+  $(wildcard $(PNR_HOOKS)/resolver/*.tcl)
+
+$(eval $(call resolver_stage,10_cts,flow/resolver/cts.tcl,9_placed,$(resolver_backend)))
+$(eval $(call resolver_stage,11_global_route,flow/resolver/global_route.tcl,10_cts,$(resolver_backend)))
+$(eval $(call resolver_stage,12_route,flow/resolver/route.tcl,11_global_route,$(resolver_backend)))
+$(eval $(call resolver_stage,13_eco,flow/resolver/eco.tcl,12_route,$(resolver_backend)))
+$(eval $(call resolver_stage,final,flow/resolver/final.tcl,13_eco,$(resolver_backend)))
+
+$(RESOLVER)/final.def: $(RESOLVER)/final.odb
+
+# The partition's layout is merged in, and the merge stops when it is missing. It is not made from here.
+$(RESOLVER)/final.gds: $(RESOLVER)/final.def scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(RESOLVER)/final.def --out $@ --kit $(KIT_DIR) \
+	  --lef $(RESOLVER_PARTITION_LEF) --gds $(PARTITION)/final.gds
 
 $(RESOLVER)/power_sources.toml: $(RESOLVER)/5_grid.odb flow/resolver/bumps.tcl
 	$(call run_stage,flow/resolver/bumps.tcl,$(RESOLVER)/logs/bumps.log)
@@ -166,14 +245,38 @@ $(RESOLVER)/power_sources.toml: $(RESOLVER)/5_grid.odb flow/resolver/bumps.tcl
 $(RESOLVER)/placed.png: $(RESOLVER)/9_placed.odb flow/picture.tcl
 	DEF=$(RESOLVER)/9_placed.def PICTURE=$@ RESOLUTION=0.4 $(PICTURE_TOOL) flow/picture.tcl
 
-.PHONY: resolver-floorplan resolver-place resolver-bumps resolver-check
+$(RESOLVER)/final.png: $(RESOLVER)/final.odb flow/picture.tcl
+	DEF=$(RESOLVER)/final.def PICTURE=$@ RESOLUTION=0.4 $(PICTURE_TOOL) flow/picture.tcl
+
+.PHONY: resolver-floorplan resolver-place resolver-bumps resolver-check resolver-views
+.PHONY: resolver-cts resolver-global-route resolver-route resolver-eco resolver-final resolver-gds
+.PHONY: resolver-route-check-bad
+resolver-views:
+	@echo "views: the top reads the partition's $(PARTITION_VIEWS) views: $(resolver_views)"
 resolver-floorplan: $(RESOLVER)/5_grid.odb
 resolver-place: $(RESOLVER)/9_placed.odb $(RESOLVER)/placed.png
 resolver-bumps: $(RESOLVER)/power_sources.toml
+resolver-cts: $(RESOLVER)/10_cts.odb
+resolver-global-route: $(RESOLVER)/11_global_route.odb
+resolver-route: $(RESOLVER)/12_route.odb
+resolver-eco: $(RESOLVER)/13_eco.odb
+resolver-final: $(RESOLVER)/final.odb $(RESOLVER)/final.png $(RESOLVER)/power_sources.toml
+resolver-gds: $(RESOLVER)/final.gds
+
+# Show that the route stage's marker count fails on a routed top with a moved clocked cell
+resolver-route-check-bad: export KIT_DIR := $(KIT_DIR)
+resolver-route-check-bad: export BUILD_DIR := $(RESOLVER)
+resolver-route-check-bad: export SDC := $(RESOLVER_SDC)
+resolver-route-check-bad: export MACRO_LEFS := $(RESOLVER_PARTITION_LEF)
+resolver-route-check-bad: export MACRO_LIBS := $(RESOLVER_PARTITION_SS)
+resolver-route-check-bad: export SETTINGS := flow/resolver/settings.tcl
+resolver-route-check-bad: $(RESOLVER)/12_route.odb tests/cases/bad_route.tcl
+	$(call run_stage,tests/cases/bad_route.tcl,$(RESOLVER)/logs/bad_route.log)
+	@echo "resolver-route-check-bad: the marker count failed the moved cell as it must"
 
 resolver-check: $(RESOLVER)/9_placed.odb
 	scripts/check_floorplan.py --level resolver --settings flow/resolver/settings.tcl \
-	  --placed $(RESOLVER)/9_placed.def --lef $(PARTITION)/partition.lef --kit $(KIT_DIR)
+	  --placed $(RESOLVER)/9_placed.def --lef $(RESOLVER_PARTITION_LEF) --kit $(KIT_DIR)
 
 # Show that the check fails on a placed partition with a turned SRAM, a pin on M4 and a cut chain
 partition-check-bad: $(PARTITION)/9_placed.odb

@@ -10,15 +10,34 @@ import sys
 import klayout.db as db
 
 
+def lef_macros(lef):
+    with open(lef) as stream:
+        return {line.split()[1] for line in stream if line.startswith("MACRO ")}
+
+
+def cell_names(gds):
+    library = db.Layout()
+    library.read(gds)
+    return {cell.name for cell in library.each_cell()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--kit", required=True, help="platform folder of the kit")
     parser.add_argument("--lef", action="append", default=[], help="macro LEF, repeatable")
+    parser.add_argument("--gds", action="append", default=[],
+                        help="layout of a hardened block, repeatable; it must exist")
     parser.add_argument("--allow-empty", action="append", default=[],
                         help="pattern of cells that may stay without a layout")
     args = parser.parse_args()
+
+    # Stop before any work when a block's layout is missing
+    for gds in args.gds:
+        if not os.path.isfile(gds):
+            print(f"gds: block layout {gds} is missing", file=sys.stderr)
+            return 1
 
     # Take the layer map from the platform, but give every LEF by its full path,
     # because the platform's paths count from the DEF's folder
@@ -31,7 +50,9 @@ def main():
     lefs += args.lef
     lefdef.lef_files = lefs
     lefdef.read_lef_with_def = False
-    lefdef.macro_resolution_mode = 1
+    # Take no geometry from the LEF abstracts, which would put each SRAM pin 24 nm from its own
+    # supply bar in the GDS. Cells stay empty until a layout fills them.
+    lefdef.macro_resolution_mode = 2
 
     # Read the routed layout
     layout = db.Layout()
@@ -39,19 +60,33 @@ def main():
     top = layout.top_cell()
     print(f"gds: read {args.def_file}, top cell {top.name}")
 
-    # Fill the cells from the kit's layouts
+    # Fill the cells from the kit's layouts, noting which cells they bring
+    drawn = set()
     for gds in sorted(glob.glob(os.path.join(args.kit, "gds", "*.gds"))):
+        drawn.update(cell_names(gds))
         layout.read(gds)
         print(f"gds: merged {os.path.basename(gds)}")
 
-    # Stop on a used cell that has no layout, except the allowed black boxes
+    # Fill the hardened blocks from their own layouts
+    for gds in args.gds:
+        if not os.path.isfile(gds):
+            print(f"gds: block layout {gds} is missing", file=sys.stderr)
+            return 1
+        drawn.update(cell_names(gds))
+        layout.read(gds)
+        print(f"gds: merged {gds}")
+
+    # Stop on a used LEF macro that no layout brings, except the allowed black boxes
+    macros = set()
+    for lef in lefs:
+        macros.update(lef_macros(lef))
     used = set()
     for index in top.each_child_cell():
         used.add(index)
     empty = []
     for index in used:
         cell = layout.cell(index)
-        if cell.is_empty() and not any(fnmatch.fnmatch(cell.name, p) for p in args.allow_empty):
+        if cell.name in macros and cell.name not in drawn and not any(fnmatch.fnmatch(cell.name, p) for p in args.allow_empty):
             empty.append(cell.name)
     if empty:
         print(f"gds: {len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}", file=sys.stderr)

@@ -28,11 +28,42 @@ set column_width [expr {[$core dx] / 4}]
 set site_dbu [[find_site $site_name] getWidth]
 set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 
+# Find the centre of the pin column from the SRAM's first signal pin
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [[lindex [$mterm getMPins] 0] getBBox]
+    break
+  }
+}
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_pitch [$m5 getPitch]
+set m5_offset [lindex [[$block findTrackGrid $m5] getGridX] 0]
+
+proc track_gap {x} {
+  set step [expr {($x - $::m5_offset) % $::m5_pitch}]
+  return [expr {min($step, $::m5_pitch - $step)}]
+}
+
 # Snap the SRAMs down onto the M4 track grid, so that their pins sit on tracks
 set sram_y [expr {(([$core yMax] - $sram_height) / $m4_pitch) * $m4_pitch}]
 foreach pair {0 1} {
-  set border [expr {[$core xMin] + (2 * $pair + 1) * $column_width}]
-  set border [expr {($border / $site_dbu) * $site_dbu}]
+  set nominal [expr {[$core xMin] + (2 * $pair + 1) * $column_width}]
+  set nominal [expr {($nominal / $site_dbu) * $site_dbu}]
+
+  # Move the border by a few sites so that both pin columns lie on M5 tracks. A pin column
+  # 16 nm off its track left the router 150 spacing markers against the SRAM's obstruction.
+  set border $nominal
+  set best_gap 1e9
+  for {set step -8} {$step <= 8} {incr step} {
+    set candidate [expr {$nominal + $step * $site_dbu}]
+    set gap [expr {max([track_gap [expr {$candidate - $sram_width + $pin_x}]], [track_gap [expr {$candidate + $sram_width - $pin_x}]])}]
+    if {$gap < $best_gap || ($gap == $best_gap && abs($candidate - $nominal) < abs($border - $nominal))} {
+      set best_gap $gap
+      set border $candidate
+    }
+  }
+  puts [format "macros: pin columns %.3f um off the M5 tracks" [ord::dbu_to_microns $best_gap]]
   set left [lindex $srams [expr {2 * $pair}]]
   set right [lindex $srams [expr {2 * $pair + 1}]]
   $left setOrient R0
@@ -73,6 +104,21 @@ foreach inst $srams {
     set zone [odb::dbBlockage_create $block $x1 $y0 [expr {$x1 + $zone_width}] [$core yMax]]
   }
   $zone setSoft
+}
+
+# Keep M5 off each SRAM's pin column. The pins lie 24 nm from the SRAM's M4 supply bars, so a
+# via dropped onto a pin from M5 touches a bar, and the router must reach the pins on M4 instead.
+set margin [expr {$m5_pitch / 2}]
+foreach inst $srams {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x0 [expr {[$box xMin] + [$pin_box xMin] - $margin}]
+    set x1 [expr {[$box xMin] + [$pin_box xMax] + $margin}]
+  } else {
+    set x0 [expr {[$box xMax] - [$pin_box xMax] - $margin}]
+    set x1 [expr {[$box xMax] - [$pin_box xMin] + $margin}]
+  }
+  odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
 }
 
 # Stop on an SRAM that is off the core, off the grid or overlapping

@@ -8,7 +8,7 @@ set site_name asap7sc7p5t
 
 # Routing
 set signal_layers M1-M5
-set clock_layers M4-M5
+set clock_layers M3-M5
 
 # SRAMs
 set sram_master fakeregfile_128x64
@@ -35,7 +35,9 @@ set m6_strap_pitch 5.4
 
 # Scan
 set scan_domains {clk {0 5}}
-set scan_chain_limit 1000
+# The six scan ports of the partition carry about 1,050 flops each since the
+# bank's forward register was added, so the chain limit stands at 1,100.
+set scan_chain_limit 1100
 set scan_band_height 5.4
 set scan_enable_port scan_en
 set scan_in_port scan_in
@@ -47,6 +49,7 @@ set partition_view_sdc constraints/partition_func.sdc
 
 # Placement
 set place_density_margin 0.08
+set port_buffers {-inputs}
 set global_place_options {-timing_driven}
 set repair_slew_margin 20
 set repair_cap_margin 20
@@ -59,6 +62,7 @@ lappend dont_use *_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_skew_limit 20
+set clock_ndr clock_double
 set sram_clock_pins {rclk wclk}
 
 # Timing repair after the tree

@@ -5,7 +5,8 @@ source $flow_dir/../backend.tcl
 
 # Load one corner only, or the view would take clock-to-output from the slowest corner
 set corner $::env(VIEW_CORNER)
-read_corner_libs $corner
+define_corners $corner
+read_corner_libs $corner $corner
 read_db $build_dir/final.odb
 
 # Write the abstract once, from the slow-corner session

@@ -29,10 +29,12 @@ add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitc
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_offset -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset $m9_offset -spacing [expr {$bump_offset - $m9_strap_width}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
-add_pdn_connect -grid core -layers {M7 M8}
 
-# Space the M8 to M9 cuts wider than the grid builder's default, which breaks the cut spacing rule
+# Space the V6 cuts of the rail stacks and the V8 cuts of the mesh wider than the grid builder's
+# default. Its V6 arrays stand 34 nm apart, against 45 nm in the DRC deck, and its V8 arrays
+# break the GDS check.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Land the M7 straps on the partitions' M6 supply pins, with the same care for the V6 cut spacing

@@ -5,7 +5,9 @@ set partition_master partition
 set partition_pattern {u_partition[0-7]}
 set channel_width 10
 set edge_channel 5
-set spine_height 25
+# The spine carries every horizontal signal wire of the top on M2, M4 and M6, since M8 is power
+# only. At 25 um its global route overflowed by up to 40% beside the input and output buffers.
+set spine_height 35
 set channel_limit 12
 set core_margin 0.54
 set site_name asap7sc7p5t
@@ -65,3 +67,46 @@ set place_density_margin 0.08
 set global_place_options {}
 set repair_slew_margin 20
 set repair_cap_margin 20
+
+# Clock tree
+# The top's tree must reach its registers 250 ps after the partition pins and still stay within
+# 590 ps. In LVT it reached 597 ps at global route, so it takes SLVT buffers, a few hundred cells
+# against the SLVT share of 32%.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_skew_limit 30
+set clock_wire_layer M5
+set small_clock_buffer BUFx4_ASAP7_75t_L
+set clock_pin_slew 40
+
+# Ports
+set clock_ports {clk pclk}
+set mode_ports {scan_en scan_mode}
+set port_buffer BUFx2_ASAP7_75t_R
+
+# Timing repair after the tree
+set setup_margin 0
+set hold_margin 0
+
+# Keep 5 ps of hold in hand once the parasitics are extracted. With none kept, sign-off found
+# 49 scan ends up to 3 ps short, and keeping it from the tree on took the top past its cell ceiling.
+set eco_hold_margin 5
+set hold_delay_cells {HB*xp67_ASAP7_75t_R}
+
+# Global route, with signals over the partitions on M7 alone
+set route_signal_layers M2-M7
+# A quarter of the tracks held back left 13 gcell edges one track over, all with free tracks
+set route_layer_adjustment 0.2
+set route_setup_limit 30
+set route_hold_limit 10
+
+# Fill, of each threshold flavour, because the filler must match the implant of its neighbours
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# Drop estimate, at the slow corner's supply
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set supply_volts 0.63

@@ -1,0 +1,224 @@
+# Top back-end helpers
+
+source [file join [file dirname [file normalize [info script]]] .. backend.tcl]
+
+# Read the cell views of one corner and the partition's view of the same corner
+proc read_corner_libs {corner {scene ""}} {
+  set process [dict get {ss SS tt TT ff FF} $corner]
+  set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
+  foreach flavour {RVT LVT SLVT} {
+    foreach lib [glob $::kit_dir/lib/NLDM/asap7sc7p5t_*_${flavour}_${process}_nldm_2*.lib*] {
+      read_liberty {*}$option $lib
+    }
+  }
+  foreach lib $::env(MACRO_LIBS_[string toupper $corner]) {
+    read_liberty {*}$option $lib
+  }
+}
+
+# Run the tool layer's own script of the top for a step, where it has one
+proc run_top_hook {step} {
+  if {![info exists ::env(TOP_HOOKS)]} {
+    return
+  }
+  set file [file join $::env(TOP_HOOKS) $step.tcl]
+  if {[file exists $file]} {
+    puts "stage: running the top's $step hook"
+    uplevel #0 [list source $file]
+  }
+}
+
+# Options of the top that only the layout tool of the day takes
+proc top_tool_options {step} {
+  if {![info exists ::env(TOP_HOOKS)] || ![file exists [file join $::env(TOP_HOOKS) options.tcl]]} {
+    return {}
+  }
+  source [file join $::env(TOP_HOOKS) options.tcl]
+  if {![dict exists $top_tool_options $step]} {
+    return {}
+  }
+  return [dict get $top_tool_options $step]
+}
+
+# Pad hold with the kit's delay cells, which the general bar on weak cells also keeps out.
+# Port and scan ends need 30 to 60 ps each at FF, several buffers' worth.
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells $::hold_delay_cells]
+  repair_timing -hold -hold_margin $margin {*}[top_tool_options hold_repair]
+  set_dont_use [get_lib_cells $::hold_delay_cells]
+}
+
+# Repair slew, capacitance and fanout, on the mode ports' nets too. Both modes hold these
+# ports constant, so that timing passes over their nets, but the limits hold on every net.
+proc repair_limits {} {
+  unset_case_analysis [get_ports $::mode_ports]
+  repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+  read_constraints
+}
+
+# Put a buffer between each signal port and the logic behind it, where no buffer or inverter
+# stands yet
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $::clock_ports} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $::port_buffer -buffer_name port_buffer \
+        -net_name port_net]
+      lappend buffers [get_cells [get_name $buffer]]
+    }
+  }
+
+  # Keep the buffers through repair, whose buffer removal takes them out again
+  if {[llength $buffers] > 0} {
+    set_dont_touch $buffers
+  }
+  puts "ports: put a buffer at [llength $buffers] ports"
+}
+
+proc open_top {name} {
+  define_corners ss ff
+  read_corner_libs ss ss
+  read_corner_libs ff ff
+  read_db $::build_dir/$name.odb
+  set ::clock_tree_built 1
+  read_constraints
+  source $::kit_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  run_top_hook repair
+  puts "stage: opened $name at corners ss and ff"
+}
+
+# Clock arrival at one pin, midway between early and late
+proc clock_pin_arrival {corner pin} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    stop "no clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Latency from the partition's clock pin to its earliest and latest sinks, as the view of one
+# corner states it, at the clock slew that the tree aims at
+proc partition_latency {corner} {
+  set lib [lindex $::env(MACRO_LIBS_[string toupper $corner]) 0]
+  set handle [open $lib]
+  set lines [split [read $handle] "\n"]
+  close $handle
+
+  # Note each table template's first index, then the tables of both clock tree paths
+  array set index {}
+  set template ""
+  set side ""
+  foreach line $lines {
+    if {[regexp {lu_table_template\((\w+)\)} $line -> template]} {
+      continue
+    }
+    if {$template ne "" && [regexp {index_1\("([^"]+)"} $line -> values]} {
+      set index($template) [split $values ,]
+      set template ""
+    }
+    if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> side]} {
+      continue
+    }
+    if {$side ne "" && [regexp {cell_(rise|fall)\((\w+)\)} $line -> edge table]} {
+      continue
+    }
+    if {$side ne "" && [regexp {values\("([^"]+)"} $line -> values]} {
+      set point 0
+      if {[info exists index($table)]} {
+        foreach slew $index($table) {
+          if {$slew > $::clock_pin_slew} {
+            break
+          }
+          incr point
+        }
+        set point [expr {max(0, $point - 1)}]
+      }
+      lappend times($side) [lindex [split $values ,] $point]
+      if {$edge eq "fall"} {
+        set side ""
+      }
+    }
+  }
+  if {![info exists times(min)] || ![info exists times(max)]} {
+    stop "no clock tree path in $lib"
+  }
+  return [list [tcl::mathfunc::min {*}$times(min)] [tcl::mathfunc::max {*}$times(max)]]
+}
+
+# Report the clock at each partition pin, with the partition's own latency added, and at the
+# top's registers, so that skew across both levels shows
+proc report_top_clock {corner} {
+  lassign [partition_latency $corner] earliest latest
+  set sinks {}
+  foreach pin [get_pins -quiet u_partition*/clk] {
+    set arrival [clock_pin_arrival $corner $pin]
+    lappend sinks [expr {$arrival + $earliest}] [expr {$arrival + $latest}]
+    puts [format "clock: %s %s pin %.1f, sinks %.1f to %.1f ps" $corner [get_full_name $pin] $arrival \
+      [expr {$arrival + $earliest}] [expr {$arrival + $latest}]]
+  }
+  set registers {}
+  dict for {pin time} [clock_arrivals $corner] {
+    if {![string match u_partition*/clk $pin]} {
+      lappend registers $time
+    }
+  }
+  set registers [lsort -real $registers]
+  set all [lsort -real [concat $registers $sinks]]
+  puts [format "clock: %s top registers min %.1f mean %.1f max %.1f ps over %d" $corner [lindex $registers 0] \
+    [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [lindex $registers end] [llength $registers]]
+  puts [format "clock: %s both levels insertion max %.1f, skew %.1f ps, partition latency %.1f to %.1f ps" $corner \
+    [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}] $earliest $latest]
+}
+
+# Check the routed layout afresh and count its markers from the report, because the check
+# returns no count
+proc count_route_markers {report} {
+  file delete -force $report
+  detailed_route -check_only -output_drc $report
+  if {![file exists $report]} {
+    stop "the routing check wrote no report"
+  }
+  return [llength [regexp -all -inline {violation type} [read [open $report]]]]
+}
+
+# Extract the routed layout and time it. The constraints are read again behind the parasitics,
+# so that the port budgets take their reference register from the extracted tree, and the
+# parasitics once more, so that the loads of the constraints are timed with them.
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach pass {1 2} {
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+    if {$pass == 1} {
+      read_constraints
+    }
+  }
+}
+
+# Count the cells as sign-off does, without taps, fill and the partitions
+proc report_cells {stage} {
+  set count 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+      incr count
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  puts [format "cells: %s %d cells, %.1f um2" $stage $count $area]
+}

@@ -1,0 +1,53 @@
+# Top routed ECO
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/backend.tcl
+
+guard_sdc_queries
+open_top $::env(STAGE_IN)
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set top_layer [lindex [split $route_signal_layers -] 1]
+
+# Time the routed layout on extracted parasitics
+time_extracted $build_dir/eco.spef
+report_figures eco_before
+set limits $build_dir/eco_limits.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
+set limit_lines [llength [regexp -all -inline {VIOLATED} [read [open $limits]]]]
+puts "eco: $limit_lines slew, capacitance or fanout violations"
+
+# Repair clocked paths and limits, then route only the touched nets. The reset input's bound is
+# left out, because no cell change mends it.
+set worst_setup 0
+foreach group {clk pclk} {
+  foreach path [find_timing_paths -path_delay max -path_group $group -group_path_count 1] {
+    set worst_setup [expr {min($worst_setup, [get_property $path slack])}]
+  }
+}
+if {$worst_setup < 0 || [sta::worst_slack -min] < $eco_hold_margin || $limit_lines > 0} {
+  global_route -start_incremental
+  repair_limits
+  repair_timing -setup -setup_margin $setup_margin
+  repair_hold $eco_hold_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+  set count [count_route_markers $build_dir/eco_drc.rpt]
+  puts "eco: $count markers left after the repair"
+  if {$count > 0} {
+    stop "$count routing markers are left after the repair"
+  }
+  time_extracted $build_dir/eco.spef
+} else {
+  puts "eco: nothing to repair"
+}
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/eco_timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build_dir/eco_timing.rpt
+report_top_clock ss
+report_top_clock ff
+report_cells eco
+report_figures eco
+save_stage $::env(STAGE_OUT)
