@@ -119,3 +119,18 @@ ci-flow: synth-partition synth-resolver
 ci-early: ci-flow
 	signoff run signoff/partition.toml --early build/partition/9_placed.def --out build/ci/partition-early
 	signoff run signoff/resolver.toml --early build/resolver/synth.v --out build/ci/resolver-early
+
+# Every level from the RTL to GDS, then sign-off and the project's own checks
+# The partition is built in a make of its own, so that the top reads its
+# final views rather than the early ones.
+.PHONY: signoff signoff-checks
+signoff:
+	$(MAKE) synth-partition partition-final partition-gds partition-views
+	$(MAKE) synth-resolver resolver-final resolver-gds
+	signoff run signoff/partition.toml
+	signoff run signoff/resolver.toml
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	$(MAKE) scan-partition scan-resolver vt-share CHECK_STAGE=final
+	$(MAKE) four-state ir-check sram-power-check flat-timing ir-maps

@@ -16,9 +16,11 @@ R02   partition placement       +34.7    0        -10.3    0.099     n/a   5,722
 R02   resolver  placement       -54.2    -436.2   -8.8     0.100     n/a   82,863     `r02-first-placement.rst`_
 R03   resolver  placement       +53.9    0        -8.8     0.100     n/a   82,974     `r03-scan-port-gates.rst`_
 R04   partition GDS             +2.9     0        -45.1    0         0     6,283      `r04-partition-route.rst`_
+R05   resolver  GDS             -5.1     -5.1     +0.4     0         0     85,045     `r05-resolver-route.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
-The resolver's area includes its eight partitions. R04's hold is that of
+Area is that of the cells and macros, so the resolver's includes its eight
+partitions. R04's hold is that of
 global routing before its repair, where the tree is priced worse than
 extraction later shows.
 
@@ -26,3 +28,4 @@ extraction later shows.
 .. _r02-first-placement.rst: r02-first-placement.rst
 .. _r03-scan-port-gates.rst: r03-scan-port-gates.rst
 .. _r04-partition-route.rst: r04-partition-route.rst
+.. _r05-resolver-route.rst: r05-resolver-route.rst
