@@ -8,19 +8,39 @@ read_db $build_dir/5_grid.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
-# Collect the M9 straps of each supply
+# Collect the M9 and M8 straps of each supply, as spans across their length
 foreach net {VDD VSS} {
-  set straps($net) {}
+  set straps($net,M9) {}
+  set straps($net,M8) {}
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
-      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps($net) [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M9"} {
+        lappend straps($net,M9) [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+      } elseif {$layer eq "M8"} {
+        lappend straps($net,M8) [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
       }
     }
   }
 }
 
-# Give each bump one point on every strap of its net that crosses its square
+# Centres of the straps that lie wholly inside one bump square
+proc straps_inside {spans centre half} {
+  set found {}
+  foreach span [lsort -unique $spans] {
+    lassign $span low high
+    if {$low >= $centre - $half && $high <= $centre + $half} {
+      lappend found [expr {($low + $high) / 2.0}]
+    }
+  }
+  return $found
+}
+
+# Feed each bump at every crossing of its own M8 and M9 straps under its square, where the
+# V8 arrays join the two layers
 set columns [bump_lines [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die xMax]] $bump_offset $bump_size]
 set rows [bump_lines [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die yMax]] $bump_offset $bump_size]
 set half [expr {$bump_size / 2.0}]
@@ -36,17 +56,15 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
     set net [expr {$i % 2 ? "VSS" : "VDD"}]
     set x [lindex $columns $i]
     set y [lindex $rows $j]
-    set found 0
-    foreach strap $straps($net) {
-      lassign $strap x0 x1
-      set centre [expr {($x0 + $x1) / 2}]
-      if {abs($centre - $x) <= $half} {
-        lappend points($net) [format {["M9", %.3f, %.3f]} $centre $y]
-        set found 1
-      }
+    set xs [straps_inside $straps($net,M9) $x $half]
+    set ys [straps_inside $straps($net,M8) $y $half]
+    if {[llength $xs] == 0 || [llength $ys] == 0} {
+      stop "no $net M8 and M9 crossing under the bump at $x $y"
     }
-    if {!$found} {
-      stop "no $net strap under the bump at $x $y"
+    foreach strap_x $xs {
+      foreach strap_y $ys {
+        lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $strap_y]
+      }
     }
     incr bumps($net)
   }

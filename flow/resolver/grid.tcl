@@ -15,19 +15,21 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Line the M9 straps up with the bump columns, VDD on even lines and VSS on odd ones
+# Centre a group of M9 straps on each bump column, VDD on even columns and VSS on odd ones.
+# The deck allows M9 no wider than 2 um, so each bump square is built from parallel straps. The
+# grid builder silently drops a strap that stands 2 um or less from another, hence the wide step.
 set columns [bump_lines [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die xMax]] $bump_offset $bump_size]
-set m9_offset [expr {[lindex $columns 0] - $m9_strap_width / 2 - [ord::dbu_to_microns [$core xMin]]}]
-set rows [bump_lines [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die yMax]] $bump_offset $bump_size]
-set m8_offset [expr {[lindex $rows 0] - $m8_strap_width / 2 - [ord::dbu_to_microns [$core yMin]]}]
+set m9_first [expr {[lindex $columns 0] - ($m9_group_straps - 1) * $m9_strap_step / 2.0 - [ord::dbu_to_microns [$core xMin]]}]
 
 # Build rails in the spine and channels, M7 straps over everything, and an M8 and M9 mesh
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset [expr {$m7_strap_pitch / 4}] -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}]
-add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset $m8_offset -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset $m9_offset -spacing [expr {$bump_offset - $m9_strap_width}] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4}] -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -starts_with POWER
+for {set k 0} {$k < $m9_group_straps} {incr k} {
+  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset [expr {$m9_first + $k * $m9_strap_step}] -spacing [expr {$bump_offset - $m9_strap_width}] -starts_with POWER
+}
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Space the V6 cuts of the rail stacks and the V8 cuts of the mesh wider than the grid builder's

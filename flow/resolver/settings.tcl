@@ -38,9 +38,11 @@ set tap_distance 25
 set rail_width 0.018
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set m8_strap_width 1.6
-set m8_strap_pitch 25
-set m9_strap_width 1.6
+set m8_strap_width 2.0
+set m8_strap_pitch 6.4
+set m9_strap_width 2.0
+set m9_strap_step 4.5
+set m9_group_straps 5
 set bump_pitch 50
 set bump_offset 25
 set bump_size 16
