@@ -1,4 +1,4 @@
-include = "signoff/resolver.limits.toml"
+include = ["signoff/resolver.limits.toml", "signoff/resolver.sources.toml"]
 design = "design.json"
 
 [files]

@@ -32,6 +32,8 @@ set m5_strap_width 0.12
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
+set sram_strap_gap 0.2
+set sram_strap_spacing 0.24
 
 # Scan
 set scan_domains {clk {0 5}}
