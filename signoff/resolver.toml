@@ -1,5 +1,6 @@
 include = ["signoff/resolver.limits.toml", "signoff/resolver.sources.toml"]
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/resolver/synth.v"
