@@ -17,6 +17,8 @@ R02   resolver  placement       -54.2    -436.2   -8.8     0.100     n/a   82,86
 R03   resolver  placement       +53.9    0        -8.8     0.100     n/a   82,974     `r03-scan-port-gates.rst`_
 R04   partition GDS             +2.9     0        -45.1    0         0     6,283      `r04-partition-route.rst`_
 R05   resolver  GDS             -5.1     -5.1     +0.4     0         0     85,045     `r05-resolver-route.rst`_
+R06   partition sign-off        +1.6     0        +2.4     0         0     6,283      `r06-partition-signoff.rst`_
+R07   resolver  sign-off        +54.5    0        +0.9     0         0     85,077     `r07-resolver-signoff.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -29,3 +31,5 @@ extraction later shows.
 .. _r03-scan-port-gates.rst: r03-scan-port-gates.rst
 .. _r04-partition-route.rst: r04-partition-route.rst
 .. _r05-resolver-route.rst: r05-resolver-route.rst
+.. _r06-partition-signoff.rst: r06-partition-signoff.rst
+.. _r07-resolver-signoff.rst: r07-resolver-signoff.rst
