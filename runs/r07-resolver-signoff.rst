@@ -34,3 +34,12 @@ record            no reference figures yet.
 
 Not run: the flat timing across both levels on these netlists, and a new
 whole run of the partition on the grid of commit ``05884c3``.
+
+The remaining IR hot spots lie in the channels between the north-row
+partitions at y of about 138 um. Each such channel holds only one rail stack
+of each net (VSS at x = 262.44 for the cells at 269.5, VDD at 131.15 for the
+cells at 136.9), so those cells are fed along 5 to 7 um of 18 nm M1 and M2
+rail. A VDD and a VSS stack beside both partition edges of every channel is
+the next change, and has not been built. Each partition's current enters the
+top grid through some 170 V6 joins on its M6 pins, so the single row that
+the voltage file gives a partition is only where it is reported.
