@@ -215,8 +215,8 @@ $(RESOLVER)/final.odb: export STAGE_OUT := final
 
 $(eval $(call resolver_stage,1_floorplan,flow/resolver/floorplan.tcl,,$(resolver_inputs) $(RESOLVER_NETLIST)))
 $(eval $(call resolver_stage,2_macros,flow/resolver/macros.tcl,1_floorplan,flow/resolver/settings.tcl))
-$(eval $(call resolver_stage,3_pins,flow/resolver/pins.tcl,2_macros,flow/resolver/settings.tcl))
-$(eval $(call resolver_stage,5_grid,flow/resolver/grid.tcl,3_pins,flow/resolver/settings.tcl))
+$(eval $(call resolver_stage,3_pins,flow/resolver/pins.tcl,2_macros,flow/resolver/settings.tcl flow/resolver/straps.tcl))
+$(eval $(call resolver_stage,5_grid,flow/resolver/grid.tcl,3_pins,flow/resolver/settings.tcl flow/resolver/straps.tcl))
 $(eval $(call resolver_stage,6_scan_swap,flow/scan_swap.tcl,5_grid,flow/resolver/settings.tcl))
 $(eval $(call resolver_stage,7_global_place,flow/global_place.tcl,6_scan_swap,$(resolver_inputs)))
 $(eval $(call resolver_stage,8_scan_stitch,flow/scan_stitch.tcl,7_global_place,flow/resolver/settings.tcl))

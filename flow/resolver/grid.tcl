@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common.tcl
 source $flow_dir/settings.tcl
+source $flow_dir/straps.tcl
 
 read_db $build_dir/3_pins.odb
 set block [ord::get_db_block]
@@ -25,7 +26,11 @@ set m9_first [expr {[lindex $columns 0] - ($m9_group_straps - 1) * $m9_strap_ste
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset [expr {$m7_strap_pitch / 4}] -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}]
+foreach set [m7_strap_sets] {
+  lassign $set first pitch offset
+  add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch [ord::dbu_to_microns $pitch] \
+    -offset [ord::dbu_to_microns $offset] -spacing $m7_strap_spacing -starts_with $first
+}
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4}] -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -starts_with POWER
 for {set k 0} {$k < $m9_group_straps} {incr k} {
   add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset [expr {$m9_first + $k * $m9_strap_step}] -spacing [expr {$bump_offset - $m9_strap_width}] -starts_with POWER
@@ -45,5 +50,25 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 check_supplies -floorplanning
+
+# Stop unless the M7 straps stand where the pins stage left their tracks free
+set drawn {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend drawn [list $net [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set drawn [lsort -integer -index 1 [lsort -unique $drawn]]
+set planned [m7_strap_spans]
+if {$drawn ne $planned} {
+  set missing [lmap span $planned {expr {$span in $drawn ? [continue] : $span}}]
+  set extra [lmap span $drawn {expr {$span in $planned ? [continue] : $span}}]
+  stop "M7 straps differ from the plan, missing [lrange $missing 0 5], extra [lrange $extra 0 5]"
+}
+puts "grid: [llength $drawn] M7 straps, as planned"
 
 save_stage 5_grid

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common.tcl
 source $flow_dir/settings.tcl
+source $flow_dir/straps.tcl
 
 read_db $build_dir/2_macros.odb
 set db [ord::get_db]
@@ -49,15 +50,20 @@ set north [lsort -dictionary [ports_matching $north_pins]]
 set layer [[ord::get_db_tech] findLayer $bus_pin_layer]
 set pitch [$layer getPitch]
 set offset [lindex [[$block findTrackGrid $layer] getGridX] 0]
-set strap_width [ord::microns_to_dbu $m7_strap_width]
-set strap_step [expr {[ord::microns_to_dbu $m7_strap_pitch] / 2}]
-set strap_offset [expr {[$core xMin] + $strap_step / 2}]
-set clearance [expr {$strap_width + 2 * $pitch}]
+set straps [m7_strap_spans]
+set clearance [expr {2 * $pitch}]
 set tracks {}
 set margin [ord::microns_to_dbu $bus_edge_margin]
 for {set x [expr {$offset + (([$core xMin] + $margin - $offset) / $pitch) * $pitch}]} {$x < [$core xMax] - $margin} {incr x $pitch} {
-  set from_strap [expr {($x - $strap_offset - $strap_width / 2) % $strap_step}]
-  if {$from_strap > $clearance && $from_strap < $strap_step - $clearance} {
+  set clear 1
+  foreach span $straps {
+    lassign $span net left right
+    if {$x > $left - $clearance && $x < $right + $clearance} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
     lappend tracks $x
   }
 }

@@ -37,7 +37,9 @@ set tap_distance 25
 # Power grid
 set rail_width 0.018
 set m7_strap_width 0.544
-set m7_strap_pitch 10.8
+set m7_strap_spacing 0.656
+set m7_pairs_per_column 12
+set m7_channel_inset 0.2
 set m8_strap_width 2.0
 set m8_strap_pitch 6.4
 set m9_strap_width 2.0
