@@ -165,8 +165,8 @@ proc gate_scan_port {bterm master mode_net} {
   set block [ord::get_db_block]
   regexp {^([a-z_]+)\[([0-9]+)\]} [$bterm getName] -> base index
   set gate [odb::dbInst_create $block $master "${base}_gate_$index"]
-  set port_side [odb::dbNet_create $block "${base}_gated_$index"]
-  set chain_net [$bterm getNet]
+  set port_net [$bterm getNet]
+  set chain_net [odb::dbNet_create $block "${base}_chain_$index"]
 
   # Start the gate beside its port, inside the core, for legalization
   set core [$block getCoreArea]
@@ -176,15 +176,19 @@ proc gate_scan_port {bterm master mode_net} {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 
-  $bterm disconnect
-  $bterm connect $port_side
+  # Move the chain's pins to a net of their own and leave the port on its own net, whose name
+  # stays the port's. Repair that later buffers a port net renamed here rewired it into loops.
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
   [$gate findITerm B] connect $mode_net
   if {[$bterm getIoType] eq "INPUT"} {
-    [$gate findITerm A] connect $port_side
+    [$gate findITerm A] connect $port_net
     [$gate findITerm Y] connect $chain_net
   } else {
     [$gate findITerm A] connect $chain_net
-    [$gate findITerm Y] connect $port_side
+    [$gate findITerm Y] connect $port_net
   }
 }
 

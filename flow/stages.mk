@@ -250,7 +250,7 @@ $(RESOLVER)/final.png: $(RESOLVER)/final.odb flow/picture.tcl
 
 .PHONY: resolver-floorplan resolver-place resolver-bumps resolver-check resolver-views
 .PHONY: resolver-cts resolver-global-route resolver-route resolver-eco resolver-final resolver-gds
-.PHONY: resolver-route-check-bad
+.PHONY: resolver-route-check-bad resolver-drivers-bad
 resolver-views:
 	@echo "views: the top reads the partition's $(PARTITION_VIEWS) views: $(resolver_views)"
 resolver-floorplan: $(RESOLVER)/5_grid.odb
@@ -273,6 +273,18 @@ resolver-route-check-bad: export SETTINGS := flow/resolver/settings.tcl
 resolver-route-check-bad: $(RESOLVER)/12_route.odb tests/cases/bad_route.tcl
 	$(call run_stage,tests/cases/bad_route.tcl,$(RESOLVER)/logs/bad_route.log)
 	@echo "resolver-route-check-bad: the marker count failed the moved cell as it must"
+
+# Show that the driver check fails on a top whose port buffer drives its own input net
+resolver-drivers-bad: export KIT_DIR := $(KIT_DIR)
+resolver-drivers-bad: export BUILD_DIR := $(RESOLVER)
+resolver-drivers-bad: export SDC := $(RESOLVER_SDC)
+resolver-drivers-bad: export MACRO_LEFS := $(RESOLVER_PARTITION_LEF)
+resolver-drivers-bad: export MACRO_LIBS := $(RESOLVER_PARTITION_SS)
+resolver-drivers-bad: export SETTINGS := flow/resolver/settings.tcl
+resolver-drivers-bad: $(RESOLVER)/10_cts.odb tests/cases/bad_drivers.tcl
+	! ( $(call run_stage,tests/cases/bad_drivers.tcl,$(RESOLVER)/logs/bad_drivers.log) )
+	grep -q "nets without exactly one driver" $(RESOLVER)/logs/bad_drivers.log
+	@echo "resolver-drivers-bad: the driver check failed the rewired buffer as it must"
 
 resolver-check: $(RESOLVER)/9_placed.odb
 	scripts/check_floorplan.py --level resolver --settings flow/resolver/settings.tcl \

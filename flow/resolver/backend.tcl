@@ -222,3 +222,37 @@ proc report_cells {stage} {
   }
   puts [format "cells: %s %d cells, %.1f um2" $stage $count $area]
 }
+
+# Stop on a signal net with no driver or with several. Port buffering once rewired renamed port
+# nets into both, and into loops through them.
+proc check_drivers {stage} {
+  set faults {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set drivers 0
+    set loads 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        incr drivers
+      } else {
+        incr loads
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$drivers > 1 || ($drivers == 0 && $loads > 0)} {
+      lappend faults "[$net getName] ($drivers drivers, $loads loads)"
+    }
+  }
+  if {[llength $faults] > 0} {
+    stop "$stage: [llength $faults] nets without exactly one driver: [lrange $faults 0 9]"
+  }
+  puts "check: $stage every signal net has one driver"
+}

@@ -54,6 +54,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build_dir/cts_timing.rpt
 report_top_clock ss
 report_top_clock ff
+check_drivers cts
 report_cells cts
 report_figures cts
 save_stage $::env(STAGE_OUT)

@@ -12,6 +12,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
+check_drivers final
 
 # Save the layout before extraction, which drops the router's patches
 save_stage $::env(STAGE_OUT)
