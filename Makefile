@@ -108,8 +108,8 @@ bench:
 ci: ci-function ci-flow ci-early
 
 ci-function: srams
-	signoff run signoff/resolver.toml --only lock,design,bench,mutants --out build/ci/resolver-function
-	signoff run signoff/partition.toml --only lock,design,bench,mutants --out build/ci/partition-function
+	signoff run signoff/resolver.toml --only lock,design,bench,coverage,mutants --out build/ci/resolver-function
+	signoff run signoff/partition.toml --only lock,design,bench,coverage,mutants --out build/ci/partition-function
 
 ci-flow: synth-partition synth-resolver
 	$(MAKE) partition-place partition-check partition-check-bad

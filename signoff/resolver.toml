@@ -35,6 +35,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis"
 
+# Reserved record bits
+[[allow]]
+what = "unread_input"
+names = ["tri_data[225]", "tri_data[226]", "tri_data[227]", "tri_data[228]", "tri_data[229]", "tri_data[230]", "tri_data[231]", "tri_data[232]", "tri_data[233]", "tri_data[234]", "tri_data[235]", "tri_data[236]", "tri_data[237]", "tri_data[238]", "tri_data[239]", "tri_data[240]", "tri_data[241]", "tri_data[242]", "tri_data[243]", "tri_data[244]", "tri_data[245]", "tri_data[246]", "tri_data[247]", "tri_data[248]", "tri_data[249]", "tri_data[250]", "tri_data[251]", "tri_data[252]", "tri_data[253]", "tri_data[254]", "tri_data[255]"]
+reason = "bits 255 to 225 of a record are reserved and ignored, as the interface specifies under Record"
+
 # Resets enter through their synchronizers
 [[crossing]]
 scheme = "reset"
