@@ -27,8 +27,10 @@ Run (``+test=``)                      What it covers
 ``random`` (seeds 1 to 3)             random legal records over several tiles with stalls on both
                                       streams, crowded tiles, a configuration changed between tiles
 ``hazards``                           hits on one sample 1 to 4 cycles apart with falling, rising
-                                      and equal depths, every group of four partitions busy every
-                                      cycle, samples on edges and vertices, zero and negative area
+                                      and equal depths, two hits 1 to 4 cycles apart on one pixel
+                                      of every partition with the second not nearer, every group
+                                      of four partitions busy every cycle, samples on edges and
+                                      vertices, zero and negative area
 ``contract``                          oversize records, one that ends a tile, empty footprints,
                                       legal and oversize records over the whole coordinate range in
                                       every vertex order, ``DROP_COUNT`` and ``STATUS``
@@ -67,28 +69,48 @@ mutants caught            90% of 30    96.7% of 30  85%
 control mutants caught    100% of 20   95% of 20    70%
 ========================= ============ ============ =========================
 
-Four mutants survived. Each was built by hand in a copy of the RTL and
-passed every run with logs identical to those of the unchanged RTL, and each
-is unobservable at the ports for the reason given:
+One mutant of the top's draw survived until the ``hazards`` run hit one pixel
+of every partition twice at each distance. It stopped bank 3 of
+``u_partition0`` from forwarding the update one cycle ahead
+(``rtl/partition_bank.sv``, ``update_write`` stuck at 0 in
+``update_forward``), so a second hit that is not nearer read the SRAM before
+the first hit's winner was written, and won. The run had chosen its pixels at
+random and seldom gave that partition a rising or equal pair one cycle apart.
+With the mutation built by hand in a copy of the RTL, ``hazards`` now fails
+on bank 3 of partition 0 in both of its tiles.
+
+Five mutants survive, two in the partition's draw and three in the top's.
+They make four kinds of change, because both draws hold a FIFO entry that is
+written on every input. Each was built by hand in a copy of the RTL and
+passed every run with logs identical to those of the unchanged RTL, apart
+from the simulator's timing lines. Each is unobservable at the ports for the
+reason given:
 
 ``rtl/resolver_axis_span.sv``, maximum pixel bit 6 stuck at 0
   The affected input is chosen only when the three vertices are strictly
   ordered, so the record spans at least three pixels and is dropped, and the
   changed bit is never used.
 
-``rtl/partition_control.sv``, ``cfg_clear_done`` set one cycle into a clear
+``rtl/partition_control.sv``, ``cfg_clear_done`` of ``u_partition2`` set one cycle into a clear
   The top waits for all eight partitions, and the two partitions of a column
   clear on the same cycles, so the unchanged partner holds the AND until the
   clear ends.
 
 ``rtl/partition_fifo.sv``, one FIFO entry written on every input
-  With four lanes the FIFO pops in every cycle in which it holds a record,
-  so it never holds two, and the extra write never overwrites a waiting
-  record. A two-lane partition would expose it.
+  Entry 2 in the partition's draw and entry 7 of ``u_partition2`` in the
+  top's. With four lanes the FIFO pops in every cycle in which it holds a
+  record, so it never holds two, and the extra write never overwrites a
+  waiting record. A two-lane partition would expose it.
 
-``rtl/partition.sv``, the output reset held by the first reset stage only
-  In the one cycle that this changes, every output register's source is
-  still in reset, so each output stays at its inactive value.
+``rtl/partition.sv``, ``cfg_clear_done`` reset by the first reset stage only
+  The flag changes only after a core reset one cycle long that ends as a
+  bank clear writes its last address. The flag then stays high until the
+  next clear, where the RTL holds it low. The top was reset by the same
+  pulse, and it takes a clear as finished only after it has seen every
+  partition's flag low since its own ``cfg_clear``, so the stale flag is
+  never used. One-cycle core resets swept across the end of a bank clear, in
+  a copy of the testbench, left the flag high in each column in turn, and
+  the ports behaved exactly as with the unchanged RTL.
 
 Project checks
 --------------
