@@ -13,8 +13,16 @@ proc extract_routed {} {
   set spef $::build_dir/eco.spef
   extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
   write_spef $spef
-  read_spef -corner ss $spef
-  read_spef -corner ff $spef
+
+  # Read the constraints again behind the parasitics, so that the port budgets take their
+  # reference register from the extracted tree, as sign-off does
+  foreach pass {1 2} {
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+    if {$pass == 1} {
+      read_constraints
+    }
+  }
 }
 extract_routed
 report_figures eco_before
@@ -60,7 +68,7 @@ for {set pass 1} {$pass <= $clock_eco_passes && [clock_skew] > $clock_skew_limit
   if {[llength $touched] == 0} {
     break
   }
-  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
+  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
     -top_routing_layer [lindex [split $route_signal_layers -] 1] -verbose 1
   detailed_route -check_only -output_drc $build_dir/eco_drc.rpt
   set count [count_markers $build_dir/eco_drc.rpt]
@@ -77,15 +85,15 @@ set limit_lines [llength [regexp -all -inline {VIOLATED} [read [open $limits]]]]
 puts "eco: $limit_lines slew, capacitance or fanout violations"
 
 # Repair what is left, then route only the touched nets
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $limit_lines > 0} {
+if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < 0 || $limit_lines > 0} {
   global_route -start_incremental
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
+  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
     -top_routing_layer [lindex [split $route_signal_layers -] 1] -verbose 1
   detailed_route -check_only -output_drc $build_dir/eco_drc.rpt
   set count [count_markers $build_dir/eco_drc.rpt]

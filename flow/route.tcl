@@ -21,8 +21,10 @@ if {!$guides} {
 }
 
 # Route on the tracks and write the markers that are left
+# Signal wires stay off M1, which holds the cells' pins. Wires that the router drew there lay a few
+# nm off the pins and widened M1 around the cells' V0 cuts, which the DRC deck forbids.
 set markers $build_dir/route_drc.rpt
-detailed_route -output_drc $markers -bottom_routing_layer M1 -top_routing_layer [lindex [split $route_signal_layers -] 1] \
+detailed_route -output_drc $markers -bottom_routing_layer [lindex [split $route_signal_layers -] 0] -top_routing_layer [lindex [split $route_signal_layers -] 1] \
   -verbose 1
 detailed_route -check_only -output_drc $markers
 set count [count_markers $markers]

@@ -71,6 +71,10 @@ set sram_clock_pins {rclk wclk}
 set setup_margin 0
 set hold_margin 5
 
+# Keep 5 ps of setup in hand at the routed ECO. Input paths that carry hold buffers read a few
+# ps worse in sign-off than in the flow, and one missed by 0.6 ps with none kept.
+set eco_setup_margin 5
+
 # Global route
 set route_signal_layers M2-M5
 set route_layer_adjustment 0.25

@@ -33,7 +33,7 @@ if {$worst_setup < 0 || [sta::worst_slack -min] < $eco_hold_margin || $limit_lin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $route_signal_layers -] 0] -top_routing_layer $top_layer -verbose 1
   set count [count_route_markers $build_dir/eco_drc.rpt]
   puts "eco: $count markers left after the repair"
   if {$count > 0} {

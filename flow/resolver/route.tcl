@@ -22,8 +22,10 @@ if {!$guides} {
 }
 
 # Route on the tracks
+# Signal wires stay off M1, which holds the cells' pins. Wires that the router drew there lay a few
+# nm off the pins and widened M1 around the cells' V0 cuts, which the DRC deck forbids.
 set markers $build_dir/route_drc.rpt
-detailed_route -output_drc $markers -bottom_routing_layer M1 -top_routing_layer $top_layer -verbose 1
+detailed_route -output_drc $markers -bottom_routing_layer [lindex [split $route_signal_layers -] 0] -top_routing_layer $top_layer -verbose 1
 
 set count [count_route_markers $markers]
 puts "route: $count markers left, see $markers"
