@@ -82,7 +82,7 @@ $(eval $(call stage,$(PARTITION),final,flow/final.tcl,13_eco,$(backend_inputs)))
 
 $(PARTITION)/final.def: $(PARTITION)/final.odb
 
-$(PARTITION)/final.gds: $(PARTITION)/final.def scripts/merge_gds.py
+$(PARTITION)/final.gds: $(PARTITION)/final.odb $(PARTITION)/final.def scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(PARTITION)/final.def --out $@ --kit $(KIT_DIR) \
 	  --lef $(SRAM_LEF) --allow-empty 'fakeregfile_*'
 
@@ -234,8 +234,8 @@ $(eval $(call resolver_stage,final,flow/resolver/final.tcl,13_eco,$(resolver_bac
 
 $(RESOLVER)/final.def: $(RESOLVER)/final.odb
 
-# The partition's layout is merged in, and the merge stops when it is missing. It is not made from here.
-$(RESOLVER)/final.gds: $(RESOLVER)/final.def scripts/merge_gds.py
+# The partition's layout is merged in, so a new partition GDS makes the top's again
+$(RESOLVER)/final.gds: $(RESOLVER)/final.odb $(RESOLVER)/final.def $(PARTITION)/final.gds scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(RESOLVER)/final.def --out $@ --kit $(KIT_DIR) \
 	  --lef $(RESOLVER_PARTITION_LEF) --gds $(PARTITION)/final.gds
 
