@@ -19,6 +19,7 @@ R04   partition GDS             +2.9     0        -45.1    0         0     6,283
 R05   resolver  GDS             -5.1     -5.1     +0.4     0         0     85,045     `r05-resolver-route.rst`_
 R06   partition sign-off        +1.6     0        +2.4     0         0     6,283      `r06-partition-signoff.rst`_
 R07   resolver  sign-off        +54.5    0        +0.9     0         0     85,077     `r07-resolver-signoff.rst`_
+R08   partition sign-off        +4.3     0        +8.0     0         0     6,355      `r08-partition-signoff.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -33,3 +34,4 @@ extraction later shows.
 .. _r05-resolver-route.rst: r05-resolver-route.rst
 .. _r06-partition-signoff.rst: r06-partition-signoff.rst
 .. _r07-resolver-signoff.rst: r07-resolver-signoff.rst
+.. _r08-partition-signoff.rst: r08-partition-signoff.rst
