@@ -49,16 +49,25 @@ Run (``+test=``)                      What it covers
                                       reaches the core, and full-rate traffic after four idle clears
 ===================================== ============================================================
 
-The eleven runs take about 4 s in Verilator and 9 s in the team's simulator,
-and all pass on the RTL of commit ``f7d62fc``. The virus run accepts 3,000
-records in 3,000 cycles (``records_per_cycle`` 1.0) and prints the window of
-its records for the power run.
+The eleven runs take about 4 s in Verilator, after a build of about two
+minutes, and 5 s in the team's simulator. All of them pass in both on the RTL
+and testbench of commit ``a5966a1``. The virus run accepts 3,000 records in
+3,000 cycles (``records_per_cycle`` 1.0) and prints the window of its records
+for the power run.
+
+Note that the two simulators do not send the same random records. One cause
+is that they evaluate the arguments of a function call in different orders,
+and some calls draw several random values. Each simulator's records are
+checked against the model. The hazard pairs draw each value in a statement
+of its own, and are the same records in both.
 
 Coverage and mutants
 --------------------
 
-These figures come from the sign-off command's function checks on the RTL of
-commit ``7ce34e6``, before the tests of commit ``f7d62fc`` were added.
+These figures come from commit ``a5966a1``, through the sign-off command's
+lock, design, bench, coverage and mutants checks at each level, with the
+mutant draw of the configuration. Before the hazard pairs were added, the
+top caught 26 of its 30 mutants (86.7%).
 
 ========================= ============ ============ =========================
 Figure                    Top          Partition    Limit
@@ -77,7 +86,8 @@ of every partition twice at each distance. It stopped bank 3 of
 the first hit's winner was written, and won. The run had chosen its pixels at
 random and seldom gave that partition a rising or equal pair one cycle apart.
 With the mutation built by hand in a copy of the RTL, ``hazards`` now fails
-on bank 3 of partition 0 in both of its tiles.
+on bank 3 of partition 0 in both of its tiles, and the sign-off command
+catches the mutant in that run.
 
 Five mutants survive, two in the partition's draw and three in the top's.
 They make four kinds of change, because both draws hold a FIFO entry that is
