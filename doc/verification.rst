@@ -125,6 +125,10 @@ reason given:
 Project checks
 --------------
 
+Each check below runs from ``make`` and has a target of the same name with
+``-bad`` that runs it on a broken input and passes only if the check fails
+there. ``make checks-bad`` runs all of them.
+
 ========================================== ================================================== ========================
 Check (``make``)                           What it shows                                      Bad input that fails
 ========================================== ================================================== ========================
@@ -137,9 +141,18 @@ Check (``make``)                           What it shows                        
 ``equiv-partition``, ``equiv-resolver``,   each netlist is proved equal to its RTL, the       a changed gate
 ``equiv-partition-placed``                 placed partition with the scan inputs held in
                                            functional mode
+``resolver-route``                         the routed top has no router marker left           a moved clocked cell
+``resolver-cts``, ``resolver-final``       every signal net of the top has exactly one        a port buffer tied onto
+(``resolver-drivers-bad``)                 driver                                             its own input net
+``partition-gds``, ``resolver-gds``        every DEF master has a LEF, and every hardened     an SRAM missing from
+(``gds-merge-bad``)                        block stands at its DEF outline in the GDS         the LEF
+``ir-check``                               drop at 1.25 times the virus power, both levels    a partition clock buffer
+                                           summed at each partition cell and clock buffer,    at 0.7% of its own
+                                           and each level's own share
+``sram-power-check``                       each SRAM at 1.5 mW in the power report            an SRAM view that counts
+                                                                                              its clock-pin energy
+``flat-timing``                            setup and hold at SS and FF, skew and insertion    a partition clock made
+                                           delay across both levels' final netlists           late
 ========================================== ================================================== ========================
 
-Not run yet: the gate-level simulations, equivalence and structure checks of
-the final netlists, timing with extracted parasitics, power and IR drop, DRC
-and LVS, and the flat timing across both levels. The status in the README
-lists what is open.
+The run records in ``runs/`` say which of these ran on which layout.

@@ -86,6 +86,16 @@ $(PARTITION)/final.gds: $(PARTITION)/final.odb $(PARTITION)/final.def scripts/me
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(PARTITION)/final.def --out $@ --kit $(KIT_DIR) \
 	  --lef $(SRAM_LEF) --allow-empty 'fakeregfile_*'
 
+# Show that the merge stops on a DEF whose SRAM is in none of the LEFs it is given
+.PHONY: gds-merge-bad
+gds-merge-bad: $(PARTITION)/final.odb
+	@mkdir -p $(PARTITION)/merge_bad
+	sed 's/fakeregfile_128x64/fakeregfile_renamed/' $(SRAM_LEF) > $(PARTITION)/merge_bad/sram.lef
+	! $(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(PARTITION)/final.def --out $(PARTITION)/merge_bad/final.gds \
+	  --kit $(KIT_DIR) --lef $(PARTITION)/merge_bad/sram.lef --allow-empty 'fakeregfile_*' 2> $(PARTITION)/merge_bad/merge.log
+	grep -q "masters of the DEF are in no LEF: fakeregfile_128x64" $(PARTITION)/merge_bad/merge.log
+	@echo "gds-merge-bad: the merge stopped on the unknown SRAM as it must"
+
 $(PARTITION)/final.png: $(PARTITION)/final.odb flow/picture.tcl
 	DEF=$(PARTITION)/final.def PICTURE=$@ RESOLUTION=0.1 $(PICTURE_TOOL) flow/picture.tcl
 
