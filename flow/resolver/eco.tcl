@@ -25,6 +25,11 @@ foreach group {clk pclk} {
     set worst_setup [expr {min($worst_setup, [get_property $path slack])}]
   }
 }
+# Ask the pass-through inputs for more hold than their budget. It counts from the mean clock
+# arrival at the top's own registers, which at FF comes about 12 ps after the mean over the
+# partitions' registers too, and flat timing of both levels found 29 of these inputs short.
+set_input_delay {*}$::clk_outside -min [expr {-$pass_through_hold_margin}] [get_ports $pass_through_inputs]
+
 if {$worst_setup < 0 || [sta::worst_slack -min] < $eco_hold_margin || $limit_lines > 0} {
   global_route -start_incremental
   repair_limits
