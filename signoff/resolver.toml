@@ -30,10 +30,10 @@ lib = { slow = "build/partition/partition_ss.lib", typical = "build/partition/pa
 report = "build/signoff/partition/report.json"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "partition/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added after synthesis"
+reason = "scan flops and chains are added after synthesis, and the scan port gates added with them hold every partition scan input at 0 while scan_mode is low, so functional mode compares the partitions with those inputs at 0; make scan-resolver shifts through every chain"
 
 # Reserved record bits
 [[allow]]
