@@ -234,8 +234,9 @@ top                          two rows of four partitions, north row R0 and south
                              every pin edge faces the spine between the rows
 channels                     plain channels of at most 12 um between partitions and at the
                              die edges
-layers                       partition signals M1 to M5, supplies up to M6; top signals M2
-                             to M7, only M7 over a partition; M8 and M9 power only
+layers                       partition signals M2 to M5 with M1 for cell pins only, supplies
+                             up to M6; top signals M2 to M7, only M7 over a partition; M8
+                             and M9 power only
 ============================ ==============================================================
 
 Power grid and IR drop
@@ -243,7 +244,11 @@ Power grid and IR drop
 
 The partition has M1 and M2 follow-pins, M5 straps and M6 straps, which are
 its supply pins. The top has follow-pins in the spine and channels, M7 straps
-over everything that land on the partitions' M6 pins, and an M8 and M9 mesh.
+that land on the partitions' M6 pins, and an M8 and M9 mesh. The M7 straps
+come in close VDD and VSS pairs, twelve to a column step, so that every
+channel has a pair inside its left halo, and one more pair stands inside the
+right halo of every channel. No channel cell is then fed along more than half
+a channel of M1 and M2 rail.
 VDD and VSS bumps each sit on a 50 um grid over the whole die, the two grids
 offset by 25 um on both axes. Each bump lands on a 16 um square on M9, and
 the top's feed points lie on the M9 straps inside those squares.
