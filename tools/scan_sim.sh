@@ -5,11 +5,12 @@ work=$1
 bench=$2
 shift 2
 
-# Give the kit's RVT cell models LVT and SLVT twins, which differ only in name
+# Give the kit's RVT cell models and empty physical cells LVT and SLVT twins, which differ only
+# in name, since the final netlists hold fillers of every flavour
 kit=${KIT_DIR:-/opt/orfs/flow/platforms/asap7}/verilog/stdcell
 mkdir -p "$work/cells"
 for flavour in L SL; do
-  for model in "$kit"/asap7sc7p5t_*_RVT_*.v; do
+  for model in "$kit"/asap7sc7p5t_*_RVT_*.v "$kit/empty.v"; do
     sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t)_R\b/\1_$flavour/" "$model" \
       > "$work/cells/$(basename "$model" .v)_$flavour.v"
   done
