@@ -82,9 +82,9 @@ four-state-bad:
 	grep -q "apb_pslverr is x" $(CHECKS)/four_state_bad/reset_apb.log
 	@echo "four-state-bad: failed on the RTL without the reset as it must"
 
-# Threshold voltage shares of the placed levels, the design counting eight partitions
-vt-share: $(PARTITION)/9_placed.odb $(RESOLVER)/9_placed.odb
-	scripts/vt_share.py $(PARTITION)/9_placed.def:8 $(RESOLVER)/9_placed.def
+# Threshold voltage shares of both levels, the design counting eight partitions
+vt-share: $(PARTITION)/$(CHECK_STAGE).odb $(RESOLVER)/$(CHECK_STAGE).odb
+	scripts/vt_share.py $(PARTITION)/$(CHECK_STAGE).def:8 $(RESOLVER)/$(CHECK_STAGE).def
 
 vt-share-bad:
 	@mkdir -p $(CHECKS)
