@@ -25,20 +25,20 @@ foreach group {clk pclk} {
     set worst_setup [expr {min($worst_setup, [get_property $path slack])}]
   }
 }
-# Ask the pass-through inputs for more hold than their budget. It counts from the mean clock
-# arrival at the top's own registers, which at FF comes about 12 ps after the mean over the
-# partitions' registers too, and flat timing of both levels found 29 of these inputs short.
-# Every reading of the constraints drops this again.
-proc ask_pass_through_hold {} {
-  set_input_delay {*}$::clk_outside -min [expr {-$::pass_through_hold_margin}] [get_ports $::pass_through_inputs]
+# Ask the core clock's data inputs for more hold than their budget. It counts from the mean
+# clock arrival at the top's own registers, which at FF comes about 12 ps after the mean over
+# the partitions' registers too, and flat timing of both levels found 29 pass-through and 9
+# record inputs short. Every reading of the constraints drops this again.
+proc ask_port_hold {} {
+  set_input_delay {*}$::clk_outside -min [expr {-$::port_hold_margin}] [get_ports $::port_hold_inputs]
 }
-ask_pass_through_hold
+ask_port_hold
 
 if {$worst_setup < 0 || [sta::worst_slack -min] < $eco_hold_margin || $limit_lines > 0} {
   global_route -start_incremental
   repair_limits
   repair_timing -setup -setup_margin $setup_margin
-  ask_pass_through_hold
+  ask_port_hold
   repair_hold $eco_hold_margin
   detailed_placement
   check_placement -verbose

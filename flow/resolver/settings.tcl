@@ -95,8 +95,8 @@ set hold_margin 0
 # Keep 5 ps of hold in hand once the parasitics are extracted. With none kept, sign-off found
 # 49 scan ends up to 3 ps short, and keeping it from the tree on took the top past its cell ceiling.
 set eco_hold_margin 5
-set pass_through_inputs {l2_north_data[*] l2_north_sideband[*]}
-set pass_through_hold_margin 15
+set port_hold_inputs {tri_valid tri_data[*] vis_ready l2_north_data[*] l2_north_sideband[*]}
+set port_hold_margin 15
 set hold_delay_cells {HB*xp67_ASAP7_75t_R}
 
 # Global route, with signals over the partitions on M7 alone
