@@ -5,7 +5,8 @@ The plan was reviewed by reading and calculation before design work began,
 and a second time for hazards at mode changes and resets. Each finding below
 came with a failing case, and the plan was changed as stated. Findings
 P-1 and P-2 came from the layout runs and changed the partition's
-architecture, and were reviewed the same way. The last column names the
+architecture, and P-3 and P-4 came from the sign-off of both levels and
+changed the top's grid and hold repair. They were reviewed the same way. The last column names the
 testbench run (``+test=NAME``) or flow run that covers the finding.
 
 ====== ================================================== ======== ======================================================== ============================
@@ -74,4 +75,14 @@ P-2    ``rec_valid`` enabled the clock gate of the        medium   The input reg
        about 100 ps ahead of the registers, so that path
        lost 100 ps of the 200 ps that the partition keeps
        of its input budget, and missed by 4 to 16 ps.
+P-3    One M7 strap pair a 10.8 um pitch leaves some      high     M7 straps in close VDD and VSS pairs, twelve to a        top runs R09 and later
+       channels with one stack of each net, so channel             column step, with a pair inside both halos of every
+       cells are fed along up to 7 um of rail. The top's           channel.
+       own drop reached 1.64% against its 1.0% share.
+P-4    The top's input budgets count from the mean clock  medium   The top's ECO asks every core-clock data input for 15 ps flat timing of R09
+       arrival at the top's own registers. At FF the               more hold than its budget.
+       partitions' registers arrive about 12 ps earlier,
+       so flat timing of both levels counts the same
+       budgets from an earlier clock, and 38 inputs
+       missed hold by up to 10.6 ps.
 ====== ================================================== ======== ======================================================== ============================

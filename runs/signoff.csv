@@ -16,3 +16,21 @@ partition,setup_slack_ns,0.004256
 partition,synth_cells,26126
 partition,timed_endpoints,26318
 partition,wire_length_um,197239
+resolver,bench_cycles,4477
+resolver,bench_drain_cycles,1024
+resolver,bench_records_per_cycle,1
+resolver,bench_virus_end_ns,3281.5
+resolver,bench_virus_start_ns,282.5
+resolver,cell_area_um2,4709.66
+resolver,core_area_um2,110442
+resolver,die_area_um2,111240
+resolver,excepted_endpoints,676
+resolver,exceptions,9
+resolver,hold_slack_ns,0.001675
+resolver,max_delays_ns,38
+resolver,period_ns,1
+resolver,power_mw,189.733
+resolver,setup_slack_ns,0.031011
+resolver,synth_cells,17057
+resolver,timed_endpoints,38461
+resolver,wire_length_um,703326
