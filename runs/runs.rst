@@ -20,6 +20,7 @@ R05   resolver  GDS             -5.1     -5.1     +0.4     0         0     85,04
 R06   partition sign-off        +1.6     0        +2.4     0         0     6,283      `r06-partition-signoff.rst`_
 R07   resolver  sign-off        +54.5    0        +0.9     0         0     85,077     `r07-resolver-signoff.rst`_
 R08   partition sign-off        +4.3     0        +8.0     0         0     6,355      `r08-partition-signoff.rst`_
+R09   resolver  sign-off        +31.0    0        +1.7     0         0     85,367     `r09-resolver-signoff.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -35,3 +36,4 @@ extraction later shows.
 .. _r06-partition-signoff.rst: r06-partition-signoff.rst
 .. _r07-resolver-signoff.rst: r07-resolver-signoff.rst
 .. _r08-partition-signoff.rst: r08-partition-signoff.rst
+.. _r09-resolver-signoff.rst: r09-resolver-signoff.rst
