@@ -27,7 +27,9 @@ Port timing
 -----------
 
 Budgets count from the mean clock arrival at the resolver's registers, which
-the cluster clock matches at the neighbours.
+the cluster clock matches at the neighbours. The inputs on ``clk`` meet their
+hold budget whether that mean is taken over the top's own registers or over
+every register of both levels. At FF the two differ by about 12 ps.
 
 ==================================== =========== ====================================
 Interface                            Edge        Budget outside the resolver
@@ -68,6 +70,12 @@ two grids offset by 25 um on both axes, each bump on a 16 um square of M9.
 M8 and M9 carry power only. Static IR drop inside the resolver is budgeted
 at 1.0% from the bump to a partition's supply pins and 1.4% inside a
 partition, at the power-virus power.
+
+Outline
+-------
+
+The block is 530.928 x 209.520 um, with its core inset by 0.54 um on every
+side. Each partition inside it is 122.472 x 82.080 um.
 
 Views
 -----
