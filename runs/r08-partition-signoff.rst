@@ -54,6 +54,12 @@ against the partition's 0.6% for clock buffers in the plan.
 .. image:: r08-partition-final.png
    :width: 450
 
+The static drop on VSS at the virus power, from ``make ir-maps`` on this
+run's drop report:
+
+.. image:: r08-partition-ir-vss.png
+   :width: 450
+
 Not checked
 -----------
 
