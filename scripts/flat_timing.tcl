@@ -174,11 +174,26 @@ foreach item $arrivals {
   regexp {^(u_partition[0-9]+)/} [lindex $item 0] -> group
   dict lappend groups $group [lindex $item 3]
 }
+set all_times {}
+set partition_times {}
 foreach group [lsort [dict keys $groups]] {
   set times [dict get $groups $group]
-  puts [format "flat timing %s: %-13s %6d sinks from %7.1f to %7.1f ps" $corner $group [llength $times] \
-    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  lappend all_times {*}$times
+  if {$group ne "top"} {
+    lappend partition_times {*}$times
+  }
+  puts [format "flat timing %s: %-13s %6d sinks from %7.1f to %7.1f ps, mean %7.1f ps" $corner $group [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
+
+# Report how far the top's registers sit from the partitions' and from all sinks, on average
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set top_mean [mean [dict get $groups top]]
+puts [format "flat timing %s: top registers' mean arrival %.1f ps, %+.1f ps from the partitions' mean, %+.1f ps from the mean over all sinks" \
+  $corner $top_mean [expr {$top_mean - [mean $partition_times]}] [expr {$top_mean - [mean $all_times]}]]
 if {$insertion > $::env(INSERTION_LIMIT)} {
   lappend failures [format "insertion %.1f ps" $insertion]
 }
