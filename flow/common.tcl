@@ -26,12 +26,25 @@ proc read_kit_libs {} {
   }
 }
 
-# Open a stage's database with its constraints and wire values
+# Run the tool layer's own script of the top for a step, where it has one
+proc run_top_hook {step} {
+  if {![info exists ::env(TOP_HOOKS)]} {
+    return
+  }
+  set file [file join $::env(TOP_HOOKS) $step.tcl]
+  if {[file exists $file]} {
+    puts "stage: running the top's $step hook"
+    uplevel #0 [list source $file]
+  }
+}
+
+# Open a stage's database with its constraints, wire values and repair settings
 proc open_stage {name} {
   read_kit_libs
   read_db $::build_dir/$name.odb
   read_constraints
   source $::kit_dir/setRC.tcl
+  run_top_hook repair
   puts "stage: opened $name"
 }
 

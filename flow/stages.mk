@@ -181,7 +181,7 @@ $(RESOLVER)/views/partition_ff.lib: $(RESOLVER)/views/inputs.stamp
 # partition-views or partition-early-abstract.
 resolver_views := $(sort $(RESOLVER_PARTITION_LEF) $(RESOLVER_PARTITION_SS) $(RESOLVER_PARTITION_FF))
 resolver_view_files := $(filter $(RESOLVER)/%,$(resolver_views))
-resolver_inputs := flow/resolver/settings.tcl $(RESOLVER_SDC)
+resolver_inputs := flow/resolver/settings.tcl $(RESOLVER_SDC) $(wildcard $(PNR_HOOKS)/resolver/*.tcl)
 
 # Stage rule of the top: $(1) stage, $(2) script, $(3) stage before, $(4) other inputs
 define resolver_stage
@@ -233,10 +233,9 @@ $(eval $(call resolver_stage,8_scan_stitch,flow/scan_stitch.tcl,7_global_place,f
 $(eval $(call resolver_stage,9_placed,flow/place.tcl,8_scan_stitch,$(resolver_inputs)))
 
 # Clock tree to final layout
-resolver_backend := $(resolver_inputs) flow/backend.tcl flow/resolver/backend.tcl $(wildcard $(PNR_HOOKS)/*.tcl) \
-  $(wildcard $(PNR_HOOKS)/resolver/*.tcl)
+resolver_backend := $(resolver_inputs) flow/backend.tcl flow/resolver/backend.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 
-$(eval $(call resolver_stage,10_cts,flow/resolver/cts.tcl,9_placed,$(resolver_backend)))
+$(eval $(call resolver_stage,10_cts,flow/resolver/cts.tcl,9_placed,$(resolver_backend) flow/scan_order.tcl))
 $(eval $(call resolver_stage,11_global_route,flow/resolver/global_route.tcl,10_cts,$(resolver_backend)))
 $(eval $(call resolver_stage,12_route,flow/resolver/route.tcl,11_global_route,$(resolver_backend)))
 $(eval $(call resolver_stage,13_eco,flow/resolver/eco.tcl,12_route,$(resolver_backend)))

@@ -16,18 +16,6 @@ proc read_corner_libs {corner {scene ""}} {
   }
 }
 
-# Run the tool layer's own script of the top for a step, where it has one
-proc run_top_hook {step} {
-  if {![info exists ::env(TOP_HOOKS)]} {
-    return
-  }
-  set file [file join $::env(TOP_HOOKS) $step.tcl]
-  if {[file exists $file]} {
-    puts "stage: running the top's $step hook"
-    uplevel #0 [list source $file]
-  }
-}
-
 # Options of the top that only the layout tool of the day takes
 proc top_tool_options {step} {
   if {![info exists ::env(TOP_HOOKS)] || ![file exists [file join $::env(TOP_HOOKS) options.tcl]]} {

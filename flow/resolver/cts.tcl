@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/backend.tcl
+source $flow_dir/../scan_order.tcl
 
 guard_sdc_queries
 open_top $::env(STAGE_IN)
@@ -30,6 +31,10 @@ foreach clock {clk pclk} {
 detailed_placement
 run_hook clock_tree
 set_dont_use [get_lib_cells $clock_buffers]
+estimate_parasitics -placement
+
+# Order each chain by clock arrival, so that shifting needs no hold cells
+order_scan_chains ff
 estimate_parasitics -placement
 report_top_clock ss
 report_top_clock ff

@@ -66,9 +66,9 @@ set synchronizer_patterns {*sync.stage1* *_reset.stage1*}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
 set place_density_margin 0.08
 
-# Timing-driven placement kept some 14,000 buffers on the long spine and scan wires, which took
-# the top past its cell ceiling, so the top leaves buffering to repair after placement.
-set global_place_options {}
+# Place for timing, as the partition does. Its buffers on the spine ran to some 14,000 only while
+# the repair also buffered against crosstalk, which the top's repair settings turn off.
+set global_place_options {-timing_driven}
 set repair_slew_margin 20
 set repair_cap_margin 20
 
