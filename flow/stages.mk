@@ -111,6 +111,8 @@ $(PARTITION)/partition_%.lib: $(view_inputs)
 	$(call run_stage,flow/partition/views.tcl,$(PARTITION)/logs/views_$*.log)
 
 $(PARTITION)/partition.lef: $(PARTITION)/partition_ss.lib
+$(addprefix $(PARTITION)/partition_,ss.latency tt.latency ff.latency): $(PARTITION)/partition_%.latency: \
+  $(PARTITION)/partition_%.lib ;
 
 # Early views from the placed partition, for a top floorplan ahead of routing
 $(PARTITION)/early/%: export VIEW_DIR := $(PARTITION)/early
@@ -159,6 +161,7 @@ ifeq ($(PARTITION_VIEWS),final)
 RESOLVER_PARTITION_LEF := $(PARTITION)/partition.lef
 RESOLVER_PARTITION_SS := $(PARTITION)/partition_ss.lib
 RESOLVER_PARTITION_FF := $(PARTITION)/partition_ff.lib
+RESOLVER_PARTITION_LATENCY := $(PARTITION)/partition_ff.latency
 else
 RESOLVER_PARTITION_LEF := $(PARTITION)/early/partition.lef
 RESOLVER_PARTITION_SS := $(RESOLVER)/views/partition_ss.lib
@@ -179,7 +182,8 @@ $(RESOLVER)/views/partition_ff.lib: $(RESOLVER)/views/inputs.stamp
 # The partition's views are checksummed with each stage's inputs but never made from here,
 # so that a top run leaves the partition's own stages alone. Build them first with
 # partition-views or partition-early-abstract.
-resolver_views := $(sort $(RESOLVER_PARTITION_LEF) $(RESOLVER_PARTITION_SS) $(RESOLVER_PARTITION_FF))
+resolver_views := $(sort $(RESOLVER_PARTITION_LEF) $(RESOLVER_PARTITION_SS) $(RESOLVER_PARTITION_FF) \
+  $(RESOLVER_PARTITION_LATENCY))
 resolver_view_files := $(filter $(RESOLVER)/%,$(resolver_views))
 resolver_inputs := flow/resolver/settings.tcl $(RESOLVER_SDC) $(wildcard $(PNR_HOOKS)/resolver/*.tcl)
 
@@ -200,6 +204,7 @@ $(RESOLVER)/%: export MACRO_LEFS := $(RESOLVER_PARTITION_LEF)
 $(RESOLVER)/%: export MACRO_LIBS := $(RESOLVER_PARTITION_SS)
 $(RESOLVER)/%: export MACRO_LIBS_SS := $(RESOLVER_PARTITION_SS)
 $(RESOLVER)/%: export MACRO_LIBS_FF := $(RESOLVER_PARTITION_FF)
+$(RESOLVER)/%: export PARTITION_LATENCY_FF := $(RESOLVER_PARTITION_LATENCY)
 $(RESOLVER)/%: export SETTINGS := flow/resolver/settings.tcl
 $(RESOLVER)/%: export PNR_HOOKS := $(PNR_HOOKS)
 $(RESOLVER)/%: export TOP_HOOKS := $(PNR_HOOKS)/resolver

@@ -20,6 +20,11 @@ set ::clock_tree_built 1
 read_sdc $partition_view_sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
-report_clock_arrivals $corner
+set mean [report_clock_arrivals $corner]
+
+# Note the mean latency and sink count, from which the top sizes its input hold
+set handle [open $build_dir/partition_$corner.latency w]
+puts $handle [format "%.1f %d" $mean [dict size [clock_arrivals $corner]]]
+close $handle
 write_timing_model -library_name partition_$corner $build_dir/partition_$corner.lib
 puts "views: wrote $build_dir/partition_$corner.lib"

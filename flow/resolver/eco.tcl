@@ -25,12 +25,39 @@ foreach group {clk pclk} {
     set worst_setup [expr {min($worst_setup, [get_property $path slack])}]
   }
 }
-# Ask the core clock's data inputs for more hold than their budget. It counts from the mean
-# clock arrival at the top's own registers, which at FF comes about 12 ps after the mean over
-# the partitions' registers too, and flat timing of both levels found 29 pass-through and 9
-# record inputs short. Every reading of the constraints drops this again.
+# Ask the core clock's data inputs for more hold than their budget. The budget counts from the
+# mean clock arrival at the top's own registers, but across both levels the mean over every
+# register is the reference, and at FF the two part by the offset that this measures. Every
+# reading of the constraints drops this again.
+proc port_hold_offset {} {
+  set latency_file $::env(PARTITION_LATENCY_FF)
+  if {$latency_file eq "" || ![file exists $latency_file]} {
+    stop "no partition latency at FF, which the input hold margin needs"
+  }
+  lassign [read [open $latency_file]] partition_mean partition_sinks
+  set top_sum 0.0
+  set top_sinks 0
+  dict for {pin time} [clock_arrivals ff] {
+    if {![string match u_partition*/clk $pin]} {
+      set top_sum [expr {$top_sum + $time}]
+      incr top_sinks
+    }
+  }
+  set all_sum $top_sum
+  set all_sinks $top_sinks
+  foreach pin [get_pins u_partition*/clk] {
+    set all_sum [expr {$all_sum + $partition_sinks * ([clock_pin_arrival ff $pin] + $partition_mean)}]
+    incr all_sinks $partition_sinks
+  }
+  set offset [expr {$top_sum / $top_sinks - $all_sum / $all_sinks}]
+  puts [format "eco: at ff the top's registers are clocked %.1f ps after the mean over both levels" $offset]
+  return $offset
+}
+set port_hold_extra [expr {max(0.0, [port_hold_offset]) + $port_hold_guard}]
+puts [format "eco: core clock data inputs ask %.1f ps of hold beyond their budget" $port_hold_extra]
+
 proc ask_port_hold {} {
-  set_input_delay {*}$::clk_outside -min [expr {-$::port_hold_margin}] [get_ports $::port_hold_inputs]
+  set_input_delay {*}$::clk_outside -min [expr {-$::port_hold_extra}] [get_ports $::port_hold_inputs]
 }
 ask_port_hold
 
