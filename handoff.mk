@@ -1,0 +1,74 @@
+# Hand-off views and virus activity
+
+.PHONY: activity activity-bad
+
+HANDOFF := build/handoff
+ACTIVITY := build/activity
+comma := ,
+
+# Final netlists, with the physical cells and without them
+write_final_netlist = @mkdir -p $(HANDOFF)/logs && DB=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl \
+  > $(HANDOFF)/logs/$(1)_netlist.log 2>&1 || { tail -5 $(HANDOFF)/logs/$(1)_netlist.log; exit 1; }
+
+$(HANDOFF)/partition_physical.v: $(PARTITION)/final.odb scripts/write_netlist.tcl
+	$(call write_final_netlist,partition)
+
+$(HANDOFF)/resolver_physical.v: $(RESOLVER)/final.odb scripts/write_netlist.tcl
+	$(call write_final_netlist,resolver)
+
+$(HANDOFF)/partition.v $(HANDOFF)/resolver.v: $(HANDOFF)/%.v: $(HANDOFF)/%_physical.v scripts/strip_netlist.py
+	scripts/strip_netlist.py $< $@
+
+# Virus activity, from the run and the window that sign-off's power check reads. Both levels
+# take it from one simulation of the final netlists, the partition from the instance that its
+# own sign-off measures.
+power_setting = $(shell sed -n 's/^$(1) = "\(.*\)"/\1/p' signoff/$(2).toml)
+VIRUS_WORKLOAD := $(call power_setting,workload,resolver)
+VIRUS_FROM := $(call power_setting,from_ns,resolver)
+VIRUS_TO := $(call power_setting,to_ns,resolver)
+ifneq ($(VIRUS_WORKLOAD) $(VIRUS_FROM) $(VIRUS_TO),$(foreach key,workload from_ns to_ns,$(call power_setting,$(key),partition)))
+$(error the two levels' sign-off configurations name different power runs)
+endif
+VIRUS_PLUSARGS := $(addprefix +,$(subst $(comma), ,$(VIRUS_WORKLOAD)))
+bench_figure = $(shell sed -n 's/^FIGURE $(1) //p' $(ACTIVITY)/bench.log)
+PARTITION_INSTANCE := $(shell sed -n 's/.*"instance": "\([^"]*\)".*/\1/p' designs/partition.json)
+PARTITION_SCOPE := resolver_tb/$(subst .,/,$(PARTITION_INSTANCE))
+RESOLVER_SCOPE := resolver_tb/dut
+
+$(ACTIVITY)/virus_nets.saif: $(HANDOFF)/partition.v $(HANDOFF)/resolver.v tools/activity_sim.sh \
+  signoff/resolver.toml $(wildcard tb/*.sv) rtl/macros/fakeregfile_128x64.sv
+	KIT_DIR=$(KIT_DIR) tools/activity_sim.sh $(ACTIVITY) '$(VIRUS_PLUSARGS)' $(VIRUS_FROM) $(VIRUS_TO) \
+	  $(HANDOFF)/partition.v $(HANDOFF)/resolver.v
+
+# Give each cell pin of a level the activity of its net, which the simulator counts once a net
+$(ACTIVITY)/partition.saif: $(ACTIVITY)/virus_nets.saif scripts/saif_pins.py
+	scripts/saif_pins.py --saif $< --scope $(PARTITION_SCOPE) --netlist $(HANDOFF)/partition.v --module partition --out $@
+
+$(ACTIVITY)/resolver.saif: $(ACTIVITY)/virus_nets.saif scripts/saif_pins.py
+	scripts/saif_pins.py --saif $< --scope $(RESOLVER_SCOPE) --netlist $(HANDOFF)/resolver.v --module resolver --out $@
+
+# Read each level's activity on its final layout at the power corner. Sign-off's power check
+# asks for the activity of 95% of the pins.
+ACTIVITY_PERCENT := 95
+read_activity = LIBS='$(2)' DB=$(3)/final.odb SDC='$(4)' SPEF=$(3)/final.spef SCOPE=$(strip $(5)) SAIF=$(strip $(6)) \
+  MIN_PERCENT=$(ACTIVITY_PERCENT) $(PNR) scripts/read_activity.tcl > $(7) 2>&1; result=$$?; \
+  grep "^activity:" $(7); test $$result = 0
+
+$(ACTIVITY)/partition_read.log: $(ACTIVITY)/partition.saif scripts/read_activity.tcl $(PARTITION)/final.odb $(SRAM_LIB)
+	@$(call read_activity,partition,$(call flat_libs,TT),$(PARTITION),$(PARTITION_SDC),$(PARTITION_SCOPE),$<,$@.tmp)
+	@mv $@.tmp $@
+
+$(ACTIVITY)/resolver_read.log: $(ACTIVITY)/resolver.saif scripts/read_activity.tcl $(RESOLVER)/final.odb \
+  $(PARTITION)/partition_tt.lib
+	@$(call read_activity,resolver,$(call flat_libs,TT) $(PARTITION)/partition_tt.lib,$(RESOLVER),$(RESOLVER_SDC),\
+	  $(RESOLVER_SCOPE),$<,$@.tmp)
+	@mv $@.tmp $@
+
+activity: $(ACTIVITY)/partition_read.log $(ACTIVITY)/resolver_read.log
+
+# Show that the read fails on the simulator's own file, which names nets but no cell pins
+activity-bad: $(ACTIVITY)/virus_nets.saif $(SRAM_LIB)
+	@! $(call read_activity,partition,$(call flat_libs,TT),$(PARTITION),$(PARTITION_SDC),$(PARTITION_SCOPE),\
+	  $<,$(ACTIVITY)/read_bad.log)
+	grep -q "activity: FAIL, under $(ACTIVITY_PERCENT)%" $(ACTIVITY)/read_bad.log
+	@echo "activity-bad: the read failed on the net activity alone, as it must"
