@@ -1,9 +1,10 @@
 # Hand-off views and virus activity
 
-.PHONY: activity activity-bad
+.PHONY: activity activity-bad resolver-abstract
 
 HANDOFF := build/handoff
 ACTIVITY := build/activity
+HANDOFF_CORNERS := ss tt ff
 comma := ,
 
 # Final netlists, with the physical cells and without them
@@ -72,3 +73,76 @@ activity-bad: $(ACTIVITY)/virus_nets.saif $(SRAM_LIB)
 	  $<,$(ACTIVITY)/read_bad.log)
 	grep -q "activity: FAIL, under $(ACTIVITY_PERCENT)%" $(ACTIVITY)/read_bad.log
 	@echo "activity-bad: the read failed on the net activity alone, as it must"
+
+# Top abstract and timing views, each corner in a session of its own, against the partition's
+# final view of the same corner
+RESOLVER_TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(RESOLVER)/resolver_$(corner).lib)
+
+$(RESOLVER_TIMING_VIEWS): export MACRO_LEFS := $(PARTITION)/partition.lef
+$(RESOLVER_TIMING_VIEWS): export MACRO_LIBS_SS := $(PARTITION)/partition_ss.lib
+$(RESOLVER_TIMING_VIEWS): export MACRO_LIBS_TT := $(PARTITION)/partition_tt.lib
+$(RESOLVER_TIMING_VIEWS): export MACRO_LIBS_FF := $(PARTITION)/partition_ff.lib
+$(RESOLVER_TIMING_VIEWS): export VIEW_DIR := $(RESOLVER)
+$(RESOLVER)/resolver_ss.lib: export VIEW_CORNER := ss
+$(RESOLVER)/resolver_tt.lib: export VIEW_CORNER := tt
+$(RESOLVER)/resolver_ff.lib: export VIEW_CORNER := ff
+
+$(RESOLVER)/resolver_%.lib: $(RESOLVER)/final.odb flow/resolver/views.tcl flow/resolver/backend.tcl flow/backend.tcl \
+  $(RESOLVER_SDC) $(PARTITION_FINAL_VIEWS)
+	$(call run_stage,flow/resolver/views.tcl,$(RESOLVER)/logs/views_$*.log)
+
+$(RESOLVER)/resolver.lef: $(RESOLVER)/resolver_ss.lib
+
+resolver-abstract: $(RESOLVER)/resolver.lef $(RESOLVER_TIMING_VIEWS)
+
+$(PARTITION)/final.spef: $(PARTITION)/final.odb
+$(RESOLVER)/final.spef: $(RESOLVER)/final.odb
+
+# Views copied from each level's build: GDS, abstract, timing views and parasitics. The kit
+# has one set of extraction rules, so every corner's SPEF is the same extraction.
+copy_view = @mkdir -p $(HANDOFF) && cp $< $@ && echo "handoff: $@ from $<"
+
+$(HANDOFF)/partition.gds: $(PARTITION)/final.gds
+	$(copy_view)
+
+$(HANDOFF)/resolver.gds: $(RESOLVER)/final.gds
+	$(copy_view)
+
+$(HANDOFF)/partition.lef: $(PARTITION)/partition.lef
+	$(copy_view)
+
+$(HANDOFF)/resolver.lef: $(RESOLVER)/resolver.lef
+	$(copy_view)
+
+$(HANDOFF)/partition_%.lib: $(PARTITION)/partition_%.lib
+	$(copy_view)
+
+$(HANDOFF)/resolver_%.lib: $(RESOLVER)/resolver_%.lib
+	$(copy_view)
+
+$(HANDOFF)/partition_%.spef: $(PARTITION)/final.spef
+	$(copy_view)
+
+$(HANDOFF)/resolver_%.spef: $(RESOLVER)/final.spef
+	$(copy_view)
+
+$(HANDOFF)/partition_virus.saif: $(ACTIVITY)/partition.saif $(ACTIVITY)/partition_read.log
+	$(copy_view)
+
+$(HANDOFF)/resolver_virus.saif: $(ACTIVITY)/resolver.saif $(ACTIVITY)/resolver_read.log
+	$(copy_view)
+
+# Check the timing views of both levels at every corner
+LIBERTY_CHECK_PARTITION := --cell partition --clocks clk --inputs rec_valid,cfg_clear,drain_req \
+  --outputs rec_credit,drain_valid,drain_data[0]
+LIBERTY_CHECK_RESOLVER := --cell resolver --clocks clk,pclk --inputs tri_valid,vis_ready,l2_north_data[0],apb_psel \
+  --outputs tri_ready,vis_data[0],l2_south_data[0],apb_pready
+liberty_views = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(1)_$(corner).lib)
+
+$(HANDOFF)/liberty_check.txt: scripts/check_liberty.py $(foreach level,partition resolver,\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib))
+	@scripts/check_liberty.py $(LIBERTY_CHECK_PARTITION) $(call liberty_views,partition) > $@.tmp \
+	  && scripts/check_liberty.py $(LIBERTY_CHECK_RESOLVER) $(call liberty_views,resolver) >> $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	@cat $@.tmp
+	@mv $@.tmp $@
