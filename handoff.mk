@@ -1,11 +1,28 @@
 # Hand-off views and virus activity
 
-.PHONY: activity activity-bad resolver-abstract
+.PHONY: handoff handoff-views handoff-bad activity activity-bad resolver-abstract
 
 HANDOFF := build/handoff
 ACTIVITY := build/activity
+HANDOFF_LEVELS := partition resolver
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
 comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Runs whose layouts the views come from, as the run table names them
+HANDOFF_RUN ?= unrecorded
+HANDOFF_RUN_PARTITION ?= $(HANDOFF_RUN)
+HANDOFF_RUN_RESOLVER ?= $(HANDOFF_RUN)
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),-modified)
+
+# Every level from the RTL to its views. The partition is built in a make of its own, as for
+# sign-off, so that the top reads its final views.
+handoff:
+	$(MAKE) synth-partition partition-final partition-gds partition-views
+	$(MAKE) synth-resolver resolver-final resolver-gds
+	$(MAKE) handoff-views
 
 # Final netlists, with the physical cells and without them
 write_final_netlist = @mkdir -p $(HANDOFF)/logs && DB=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl \
@@ -98,6 +115,51 @@ resolver-abstract: $(RESOLVER)/resolver.lef $(RESOLVER_TIMING_VIEWS)
 $(PARTITION)/final.spef: $(PARTITION)/final.odb
 $(RESOLVER)/final.spef: $(RESOLVER)/final.odb
 
+# Check the timing views of both levels at every corner
+LIBERTY_CHECK_PARTITION := --cell partition --clocks clk --inputs rec_valid,cfg_clear,drain_req \
+  --outputs rec_credit,drain_valid,drain_data[0]
+LIBERTY_CHECK_RESOLVER := --cell resolver --clocks clk,pclk --inputs tri_valid,vis_ready,l2_north_data[0],apb_psel \
+  --outputs tri_ready,vis_data[0],l2_south_data[0],apb_pready
+liberty_views = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(1)_$(corner).lib)
+
+$(HANDOFF)/liberty_check.txt: scripts/check_liberty.py $(foreach level,partition resolver,\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib))
+	@scripts/check_liberty.py $(LIBERTY_CHECK_PARTITION) $(call liberty_views,partition) > $@.tmp \
+	  && scripts/check_liberty.py $(LIBERTY_CHECK_RESOLVER) $(call liberty_views,resolver) >> $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	@cat $@.tmp
+	@mv $@.tmp $@
+
+# Constraints of each mode, as sign-off reads them, written out whole from the final layout
+partition_func_sdc := $(PARTITION_SDC)
+partition_shift_sdc := constraints/partition_shift.sdc constraints/partition_drivers.sdc
+resolver_func_sdc := $(RESOLVER_SDC)
+resolver_shift_sdc := constraints/resolver_shift.sdc
+
+$(HANDOFF)/partition_%.sdc: export KIT_DIR := $(KIT_DIR)
+$(HANDOFF)/partition_%.sdc: export BUILD_DIR := $(PARTITION)
+$(HANDOFF)/partition_%.sdc: export SETTINGS := flow/partition/settings.tcl
+$(HANDOFF)/partition_%.sdc: export BACKEND := flow/backend.tcl
+$(HANDOFF)/partition_%.sdc: export MACRO_LIBS := $(SRAM_LIB)
+$(HANDOFF)/partition_%.sdc: export SDC = $(partition_$*_sdc)
+$(HANDOFF)/partition_%.sdc: export SDC_OUT = $@
+
+$(HANDOFF)/partition_%.sdc: $(PARTITION)/final.odb $(PARTITION)/final.spef flow/mode_sdc.tcl $(wildcard constraints/partition*.sdc)
+	$(call run_stage,flow/mode_sdc.tcl,$(HANDOFF)/logs/partition_$*_sdc.log)
+
+$(HANDOFF)/resolver_%.sdc: export KIT_DIR := $(KIT_DIR)
+$(HANDOFF)/resolver_%.sdc: export BUILD_DIR := $(RESOLVER)
+$(HANDOFF)/resolver_%.sdc: export SETTINGS := flow/resolver/settings.tcl
+$(HANDOFF)/resolver_%.sdc: export BACKEND := flow/resolver/backend.tcl
+$(HANDOFF)/resolver_%.sdc: export MACRO_LIBS_SS := $(PARTITION)/partition_ss.lib
+$(HANDOFF)/resolver_%.sdc: export MACRO_LIBS_FF := $(PARTITION)/partition_ff.lib
+$(HANDOFF)/resolver_%.sdc: export SDC = $(resolver_$*_sdc)
+$(HANDOFF)/resolver_%.sdc: export SDC_OUT = $@
+
+$(HANDOFF)/resolver_%.sdc: $(RESOLVER)/final.odb $(RESOLVER)/final.spef flow/mode_sdc.tcl \
+  $(wildcard constraints/resolver*.sdc) $(PARTITION_FINAL_VIEWS)
+	$(call run_stage,flow/mode_sdc.tcl,$(HANDOFF)/logs/resolver_$*_sdc.log)
+
 # Views copied from each level's build: GDS, abstract, timing views and parasitics. The kit
 # has one set of extraction rules, so every corner's SPEF is the same extraction.
 copy_view = @mkdir -p $(HANDOFF) && cp $< $@ && echo "handoff: $@ from $<"
@@ -132,17 +194,31 @@ $(HANDOFF)/partition_virus.saif: $(ACTIVITY)/partition.saif $(ACTIVITY)/partitio
 $(HANDOFF)/resolver_virus.saif: $(ACTIVITY)/resolver.saif $(ACTIVITY)/resolver_read.log
 	$(copy_view)
 
-# Check the timing views of both levels at every corner
-LIBERTY_CHECK_PARTITION := --cell partition --clocks clk --inputs rec_valid,cfg_clear,drain_req \
-  --outputs rec_credit,drain_valid,drain_data[0]
-LIBERTY_CHECK_RESOLVER := --cell resolver --clocks clk,pclk --inputs tri_valid,vis_ready,l2_north_data[0],apb_psel \
-  --outputs tri_ready,vis_data[0],l2_south_data[0],apb_pready
-liberty_views = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(1)_$(corner).lib)
+# Every view and the manifest that names them
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
+  $(addprefix $(HANDOFF)/$(level),.gds .lef .v _physical.v _virus.saif \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 
-$(HANDOFF)/liberty_check.txt: scripts/check_liberty.py $(foreach level,partition resolver,\
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib))
-	@scripts/check_liberty.py $(LIBERTY_CHECK_PARTITION) $(call liberty_views,partition) > $@.tmp \
-	  && scripts/check_liberty.py $(LIBERTY_CHECK_RESOLVER) $(call liberty_views,resolver) >> $@.tmp \
-	  || { cat $@.tmp; exit 1; }
-	@cat $@.tmp
-	@mv $@.tmp $@
+handoff-views: $(HANDOFF_FILES) $(HANDOFF)/liberty_check.txt
+	$(KLAYOUT_PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --commit $(HANDOFF_COMMIT) \
+	  --level partition=$(HANDOFF_RUN_PARTITION) --level resolver=$(HANDOFF_RUN_RESOLVER) \
+	  --corners $(subst $(space),$(comma),$(HANDOFF_CORNERS)) --modes $(subst $(space),$(comma),$(HANDOFF_MODES)) \
+	  --scope partition=$(PARTITION_SCOPE) --scope resolver=$(RESOLVER_SCOPE) \
+	  --workload "the run $(VIRUS_WORKLOAD) from $(call bench_figure,$(VIRUS_FROM)) to $(call bench_figure,$(VIRUS_TO)) ns"
+
+# Show that the manifest stops on an empty view, and the Liberty check on swapped corners
+handoff-bad: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF)_bad
+	mkdir -p $(HANDOFF)_bad
+	ln -s $(abspath $(HANDOFF_FILES)) $(HANDOFF)_bad/
+	rm $(HANDOFF)_bad/partition_tt.spef
+	touch $(HANDOFF)_bad/partition_tt.spef
+	! $(KLAYOUT_PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF)_bad --commit $(HANDOFF_COMMIT) \
+	  --level partition=bad --level resolver=bad --workload "no run" > $(HANDOFF)_bad/manifest.log
+	@cat $(HANDOFF)_bad/manifest.log
+	grep -q "manifest: FAIL, .*partition_tt.spef is empty" $(HANDOFF)_bad/manifest.log
+	! scripts/check_liberty.py $(LIBERTY_CHECK_RESOLVER) ss=$(HANDOFF)/resolver_ff.lib tt=$(HANDOFF)/resolver_tt.lib \
+	  ff=$(HANDOFF)/resolver_ss.lib > $(HANDOFF)_bad/liberty.log
+	@grep FAIL $(HANDOFF)_bad/liberty.log
+	grep -q "liberty: FAIL, clk max: .* not in order" $(HANDOFF)_bad/liberty.log
+	@echo "handoff-bad: the manifest failed the empty view and the Liberty check the swapped corners, as they must"
