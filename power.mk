@@ -8,8 +8,8 @@ RESOLVER_SIGNOFF ?= build/signoff/resolver
 CHECK_PYTHON ?= python3
 
 # Drop at both levels, summed at every partition cell and clock buffer
-IR_LIMITS := --scale 1.25 --limit 3.0 --clock-limit 2.0 --partition-clock-limit 0.6 \
-  --resolver-limit 1.0 --partition-limit 1.4
+IR_SUM_LIMITS := --scale 1.25 --limit 3.0 --clock-limit 2.0
+IR_LIMITS := $(IR_SUM_LIMITS) --partition-clock-limit 0.6 --resolver-limit 1.0 --partition-limit 1.4
 
 ir-check:
 	$(CHECK_PYTHON) scripts/ir_check.py --partition $(PARTITION_SIGNOFF) --resolver $(RESOLVER_SIGNOFF) $(IR_LIMITS)
@@ -39,11 +39,12 @@ sram-power-check-bad:
 	grep -q "counts 6.9" $(POWER_CHECKS)/sram_power_bad.log
 	@echo "sram-power-check-bad: failed on the full SRAM view as it must"
 
-# Static drop pictures of both levels
+# Static drop pictures of each level at the virus power, and of both levels summed at every cell
+# and clock buffer at the scaled power
 ir-maps:
 	@mkdir -p $(POWER_CHECKS)
 	$(CHECK_PYTHON) scripts/ir_maps.py --level partition=$(PARTITION_SIGNOFF) --level resolver=$(RESOLVER_SIGNOFF) \
-	  --out $(POWER_CHECKS)
+	  $(IR_SUM_LIMITS) --out $(POWER_CHECKS)
 
 # Flat timing of the top with every partition copy, one corner a session
 FLAT_CORNERS := SS FF

@@ -156,6 +156,60 @@ def read_voltages(path, rail):
     return rows
 
 
+def drops(rows, rail, supply):
+    """Worst drop of each instance in percent of the supply, with its place"""
+    worst = {}
+    for instance, x, y, volts in rows:
+        drop = supply - volts if rail == "VDD" else volts
+        percent = 100.0 * drop / supply
+        if instance not in worst or percent > worst[instance][0]:
+            worst[instance] = (percent, x, y)
+    return worst
+
+
+def level_drops(partition, resolver, block_rows, top_rows, rail, supply, copies):
+    """Own drop of the partition's cells and of the top's cells, and the top's pin points of
+    each partition copy, leaving out tap, fill and decap cells"""
+    block_physical = partition.physical()
+    top_physical = resolver.physical()
+    block = drops([row for row in block_rows if row[0] not in block_physical], rail, supply)
+    top = drops([row for row in top_rows if row[0] not in copies and row[0] not in top_physical], rail, supply)
+    pins = {}
+    for instance, x, y, volts in top_rows:
+        if instance in copies:
+            drop = supply - volts if rail == "VDD" else volts
+            pins.setdefault(instance, []).append((x, y, 100.0 * drop / supply))
+    for instance in copies:
+        if instance not in pins:
+            raise LayoutError(f"{rail}: the top's file has no pin point of {instance}")
+    return block, top, pins
+
+
+def add_top_drop(partition, resolver, block, pins, copies):
+    """Place every partition cell of each copy in the top, and add the top's drop at the copy's
+    nearest pin point to the cell's own. Gives the cells' names, their own drop, and for each copy
+    its name, the cells' places, the top's drop added to each and the pin point it was read at."""
+    import numpy
+    width, height = partition.size()
+    origin = numpy.array([partition.die[0] / partition.units, partition.die[1] / partition.units])
+    names = list(block)
+    local = numpy.array([block[name][1:] for name in names]) - origin
+    own = numpy.array([block[name][0] for name in names])
+    placed_copies = []
+    for instance, (_, x0, y0, orient) in sorted(copies.items()):
+        placed = numpy.array([transform(x, y, width, height, orient) for x, y in local])
+        placed += numpy.array([x0 / resolver.units, y0 / resolver.units])
+        points = numpy.array([pin[:2] for pin in pins[instance]])
+        pin_drop = numpy.array([pin[2] for pin in pins[instance]])
+        nearest = numpy.empty(len(names), dtype=int)
+        for start in range(0, len(names), 4096):
+            chunk = placed[start:start + 4096]
+            distance = ((chunk[:, None, :] - points[None, :, :]) ** 2).sum(axis=2)
+            nearest[start:start + 4096] = distance.argmin(axis=1)
+        placed_copies.append((instance, placed, pin_drop[nearest], points[nearest]))
+    return names, own, placed_copies
+
+
 def read_report(path):
     import json
     try:

@@ -8,7 +8,7 @@ import sys
 import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from drop_inputs import Layout, LayoutError, read_report, read_voltages, transform  # noqa: E402
+from drop_inputs import Layout, LayoutError, add_top_drop, level_drops, read_report, read_voltages  # noqa: E402
 
 RAILS = ("VDD", "VSS")
 SHOWN = 5
@@ -28,17 +28,6 @@ def supply_volts(folder, default):
         if abs(volts - default) > 0.005 * default:
             fail(f"{folder}: its drop figures imply a {volts:.3f} V supply, not {default} V")
     return default
-
-
-def drops(rows, rail, supply):
-    """Worst drop of each instance in percent of the supply, with its place"""
-    worst = {}
-    for instance, x, y, volts in rows:
-        drop = supply - volts if rail == "VDD" else volts
-        percent = 100.0 * drop / supply
-        if instance not in worst or percent > worst[instance][0]:
-            worst[instance] = (percent, x, y)
-    return worst
 
 
 def judge(title, items, limit, scale=1.0, count=None):
@@ -80,7 +69,6 @@ def main():
         if not copies:
             fail(f"the top places no {args.block}")
         width, height = partition.size()
-        origin = (partition.die[0] / partition.units, partition.die[1] / partition.units)
         print(f"ir check: {len(copies)} copies of {args.block} ({width} x {height} um), supply {supply} V")
         print(f"ir check: clock cells: {len(partition.clock_cells)} in {args.block} "
               f"on {partition.clock_nets} clock nets, {len(resolver.clock_cells)} in the top "
@@ -88,31 +76,18 @@ def main():
         if not partition.clock_cells or not resolver.clock_cells:
             fail("a level has no cell on a clock net")
 
-        block_physical = partition.physical()
-        top_physical = resolver.physical()
-        print(f"ir check: leaving out {len(block_physical)} tap, fill and decap cells in {args.block} "
-              f"and {len(top_physical)} in the top")
+        print(f"ir check: leaving out {len(partition.physical())} tap, fill and decap cells in {args.block} "
+              f"and {len(resolver.physical())} in the top")
 
         passed = True
         for rail in RAILS:
             print(f"ir check: {rail}")
             block_rows = read_voltages(os.path.join(args.partition, "ir", f"{rail}.voltage.csv"), rail)
             top_rows = read_voltages(os.path.join(args.resolver, "ir", f"{rail}.voltage.csv"), rail)
-            block = drops([row for row in block_rows if row[0] not in block_physical], rail, supply)
+            block, top, pins = level_drops(partition, resolver, block_rows, top_rows, rail, supply, copies)
             missing = partition.clock_cells - block.keys()
             if missing:
                 fail(f"{rail}: {len(missing)} partition clock cells have no voltage, first {sorted(missing)[0]}")
-
-            # Split the top's rows into its own cells and the partitions' pin points
-            top = drops([row for row in top_rows if row[0] not in copies and row[0] not in top_physical], rail, supply)
-            pins = {}
-            for instance, x, y, volts in top_rows:
-                if instance in copies:
-                    drop = supply - volts if rail == "VDD" else volts
-                    pins.setdefault(instance, []).append((x, y, 100.0 * drop / supply))
-            for instance in copies:
-                if instance not in pins:
-                    fail(f"{rail}: the top's file has no pin point of {instance}")
 
             # Compare each copy's pin points with the top's cells around its outline
             worst_around = {}
@@ -146,31 +121,20 @@ def main():
                             args.partition_clock_limit)
 
             # Add the top's drop at the nearest pin point of each copy
-            names = list(block)
-            local = numpy.array([block[name][1:] for name in names]) - numpy.array(origin)
-            own = numpy.array([block[name][0] for name in names])
+            names, own, placed_copies = add_top_drop(partition, resolver, block, pins, copies)
             clock = numpy.array([name in partition.clock_cells for name in names])
             cells = []
             buffers = []
-            for instance, (_, x0, y0, orient) in sorted(copies.items()):
-                placed = numpy.array([transform(x, y, width, height, orient) for x, y in local])
-                placed += numpy.array([x0 / resolver.units, y0 / resolver.units])
-                points = numpy.array([pin[:2] for pin in pins[instance]])
-                pin_drop = numpy.array([pin[2] for pin in pins[instance]])
-                nearest = numpy.empty(len(names), dtype=int)
-                for start in range(0, len(names), 4096):
-                    chunk = placed[start:start + 4096]
-                    distance = ((chunk[:, None, :] - points[None, :, :]) ** 2).sum(axis=2)
-                    nearest[start:start + 4096] = distance.argmin(axis=1)
-                total = own + pin_drop[nearest]
+            for instance, _, top_drop, points in placed_copies:
+                total = own + top_drop
                 for index in numpy.argsort(-total)[:SHOWN]:
-                    detail = (f"own {own[index]:.3f}% + top {pin_drop[nearest[index]]:.3f}% at pin point "
-                              + "({:.2f}, {:.2f})".format(*points[nearest[index]]))
+                    detail = (f"own {own[index]:.3f}% + top {top_drop[index]:.3f}% at pin point "
+                              + "({:.2f}, {:.2f})".format(*points[index]))
                     cells.append((f"{instance}/{names[index]}", total[index], detail))
                 clocked = numpy.flatnonzero(clock)
                 for index in clocked[numpy.argsort(-total[clocked])][:SHOWN]:
-                    detail = (f"own {own[index]:.3f}% + top {pin_drop[nearest[index]]:.3f}% at pin point "
-                              + "({:.2f}, {:.2f})".format(*points[nearest[index]]))
+                    detail = (f"own {own[index]:.3f}% + top {top_drop[index]:.3f}% at pin point "
+                              + "({:.2f}, {:.2f})".format(*points[index]))
                     buffers.append((f"{instance}/{names[index]}", total[index], detail))
             passed &= judge(f"{rail} partition cells, top and own", cells, args.limit, args.scale,
                             len(names) * len(copies))
