@@ -223,16 +223,18 @@ handoff-bad: $(HANDOFF_FILES)
 	grep -q "liberty: FAIL, clk max: .* not in order" $(HANDOFF)_bad/liberty.log
 	@echo "handoff-bad: the manifest failed the empty view and the Liberty check the swapped corners, as they must"
 
-# Pin and bump tables of the integration notes, from the top's final layout
+# Pin and bump tables of the integration notes, from the top's final layout of run HANDOFF_RUN_RESOLVER
 pin-table: $(RESOLVER)/final.def
 	scripts/pin_table.py --def $(RESOLVER)/final.def --settings flow/resolver/settings.tcl \
-	  --sources signoff/resolver.sources.toml --run $(HANDOFF_RUN_RESOLVER) --out doc/integration_pins.rst
+	  --sources signoff/resolver.sources.toml --run $(HANDOFF_RUN_RESOLVER) \
+	  --pins-out doc/integration_pins.rst --bumps-out doc/integration_bumps.rst
 
 # Show that the tables stop on a feed point outside the bumps of its supply
 pin-table-bad: $(RESOLVER)/final.def
 	@mkdir -p $(HANDOFF)_bad
 	! scripts/pin_table.py --def $(RESOLVER)/final.def --settings flow/resolver/settings.tcl \
-	  --sources tests/cases/bump_sources_moved.toml --run bad --out $(HANDOFF)_bad/pins.rst > $(HANDOFF)_bad/pins.log
+	  --sources tests/cases/bump_sources_moved.toml --run bad --pins-out $(HANDOFF)_bad/pins.rst \
+	  --bumps-out $(HANDOFF)_bad/bumps.rst > $(HANDOFF)_bad/pins.log
 	@cat $(HANDOFF)_bad/pins.log
 	grep -q "pin table: FAIL, VDD feed point M9 (40.464, 42.26) lies in no VDD bump square" $(HANDOFF)_bad/pins.log
 	@echo "pin-table-bad: the tables stopped on the moved feed point, as they must"
