@@ -1,85 +1,302 @@
 Integration notes
 =================
 
-The resolver is delivered as one hard macro per shader cluster, with its
-eight partitions already placed inside it. This page tells you what the
-cluster around it must provide and what you receive.
+The resolver is delivered as one hard macro for each shader cluster. Its
+eight partitions are placed and routed inside it, so you place one block,
+feed its bumps, connect its edge pins and time it by its own views. This
+page gives what you need for that, and which figures rest on estimates.
+
+Each figure names the run that made it, and the table at the end of this
+page gives the report and the field that it was read from, so that a later
+run can replace it. The run records are in ``runs/``.
+
+Outline and pins
+----------------
+
+The block's die is 530.928 x 209.520 um (R09), with its core inset by
+0.54 um on every side. Inside it, each partition is a 122.472 x 82.080 um
+macro (R08), in two rows of four around the spine. The block's signals use
+M2 to M7 and its supplies M1 to M9. The abstract blocks M1 to M9 over the
+whole die, so no wire of the chip crosses the block, and the chip reaches
+the block's supplies only at its bumps.
+
+.. include:: integration_pins.rst
+
+``make pin-table`` writes these tables from the top's final layout.
 
 Clocks and resets
 -----------------
 
-======== ============ ============================================================
-Port     Frequency    What the cluster must provide
-======== ============ ============================================================
-``clk``  1.0 GHz      the cluster clock, entering at the west edge; the resolver's
-                      tree adds at most 590 ps of insertion delay to any register
-                      or SRAM, with at most 100 ps of skew
-``pclk`` 200 MHz      the APB clock, asynchronous to ``clk``
-======== ============ ============================================================
+======== ========= ===========================================================
+Port     Frequency What the cluster must provide
+======== ========= ===========================================================
+``clk``  1.0 GHz   the cluster clock, at the west edge
+``pclk`` 200 MHz   the APB clock, asynchronous to ``clk``, at the west edge
+======== ========= ===========================================================
+
+The block's clock tree adds its insertion delay between the ``clk`` pin and
+every register and SRAM of both levels. The table gives the mean arrival at
+the top's own registers, as the sign-off measures it with a
+``BUFx4_ASAP7_75t_R`` driving the pin, the latency that the block's timing
+view gives at the pin for the smallest input slew, and the latency of a
+partition's own tree from its ``clk`` pin.
+
+====== =============================== ============================= ===================
+Corner Mean arrival at top registers   Timing view, min to max       Partition's tree
+====== =============================== ============================= ===================
+SS     469 ps (R09)                    409 to 477 ps (R09 views)     213 ps (R08)
+TT     363 ps (R09)                    315 to 365 ps (R09 views)     157 ps (R08)
+FF     305 ps (R09)                    262 to 310 ps (R09 views)     126 ps (R08)
+====== =============================== ============================= ===================
+
+Timed flat across both levels, the insertion delay reaches 518 ps at SS and
+341 ps at FF, with a skew of 48.6 ps and 44.1 ps (R09). Balance the cluster
+clock to the block's mean arrival, because every port budget below counts
+from it. ``pclk`` reaches the APB registers after 129 ps at SS, 95 ps at TT
+and 77 ps at FF (R09).
 
 ``rst_n`` and ``presetn`` are active low. Assert and release each
-synchronously to its own clock while the clock runs. Each is resynchronized
-inside by three flops, so a reset shorter than three cycles of its clock may
-be missed. Either reset can be applied alone, and the interface document
-(Visibility resolver interface, section Resets) states what each does.
+synchronously to its own clock while the clock runs. Each passes through a
+three-stage synchronizer, so hold a reset for at least three cycles of its
+clock. The block stops accepting transfers on a domain's ports one cycle
+before the logic behind them enters reset, and starts again one cycle after
+it leaves. Either reset can be applied alone:
 
-Port timing
------------
+* After ``rst_n`` the core drops ``tri_ready`` and ``vis_valid``, loses the
+  open tile, asks the APB side for its configuration and clears its banks in
+  128 cycles before it raises ``tri_ready`` again. The APB registers keep
+  their values.
+* After ``presetn`` the APB registers return to their reset values and are
+  sent to the core as one update. The core's tiles continue.
 
-Budgets count from the mean clock arrival at the resolver's registers, which
-the cluster clock matches at the neighbours. The inputs on ``clk`` meet their
-hold budget whether that mean is taken over the top's own registers or over
-every register of both levels. At FF the two differ by about 12 ps.
+The interface document (Visibility resolver interface, section Resets) gives
+every case, including an APB read of a core register in the first cycles
+after ``rst_n``.
 
-==================================== =========== ====================================
-Interface                            Edge        Budget outside the resolver
-==================================== =========== ====================================
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers, and is the same at every corner. Every
+input is driven by a ``BUFx4_ASAP7_75t_R`` or weaker and every output is
+loaded by 5 fF, except the pass-through outputs, which drive 10 fF toward
+their distant neighbour.
+
+==================================== =========== ===================================
+Interface                            Edge        Budget outside the block
+==================================== =========== ===================================
 ``tri_*`` from the binner            west        400 ps, also on ``tri_ready``
 ``vis_*`` to the buffer writer       east        450 ps, also on ``vis_ready``
-``l2_north_*`` in                    north       550 ps, on M7, one x per bit
-``l2_south_*`` out                   south       550 ps into 10 fF, on M7
+``l2_north_*`` in                    north       550 ps, on M7
+``l2_south_*`` out                   south       550 ps, on M7, into 10 fF
 ``apb_*``                            west        2.5 ns each way
-``scan_in``, ``scan_out``            west, east  5 ns in the shift mode at 100 MHz
-==================================== =========== ====================================
+``rst_n``, ``presetn``               west        asynchronous, into a synchronizer
+``scan_*``                           west, east  5 ns in the shift mode
+==================================== =========== ===================================
 
-Every input is driven by a ``BUFx4_ASAP7_75t_R`` or weaker and every output
-is loaded by 5 fF, except the pass-through outputs.
+The block meets every budget at each corner. Its worst port paths in the
+functional mode are:
+
+====== ============================== ============================== ==============================
+Corner Setup, input to register       Setup, register to output      Hold, register to output
+====== ============================== ============================== ==============================
+SS     +31.0 ps, ``l2_north_data``    +101.2 ps, ``l2_south_data``   +92.4 ps, ``vis_data``
+TT     +169.9 ps, ``l2_north_data``   +201.7 ps, ``l2_south_data``   +58.5 ps, ``vis_data``
+FF     +242.5 ps, ``l2_north_data``   +258.9 ps, ``l2_south_data``   +38.4 ps, ``vis_data``
+====== ============================== ============================== ==============================
+
+All come from the top's sign-off (R09). Its worst hold on any path is
++1.7 ps at FF, and timed flat across both levels the worst is +1.6 ps (R09).
+The inputs on ``clk`` meet their hold budget whether
+the mean arrival is taken over the top's own registers or over every
+register of both levels, which at FF differ by about 12 ps.
 
 The pass-through bus (``l2_north_*`` to ``l2_south_*``) has exactly two flop
-stages in the resolver, with no reset. Its bits enter on M7 at the north edge
-and leave on M7 at the south edge at the same x, so the bus runs straight
+stages in the block, with no reset. Each bit leaves on M7 at the south edge
+at the same x as it enters at the north edge, so the bus runs straight
 through the block.
 
 Test
 ----
 
-The resolver has 58 scan chains (``scan_in[57:0]`` and ``scan_out[57:0]``).
-Chains 0 to 47 run through the partitions, six a partition, and chains 48 to
-56 through the top's own ``clk`` registers. Chain 57 holds the ``pclk``
-registers. In the shift mode hold ``scan_en`` and ``scan_mode`` at 1 and
-run both clocks at 100 MHz. In functional use both must be 0. Every scan
-port passes an AND with ``scan_mode`` at the edge of the block, so the chains
-carry no functional timing. Each chain inverts once per flop, because the
-ASAP7 scan flop has only an inverted output.
+The block has 58 scan chains, from ``scan_in[57:0]`` to ``scan_out[57:0]``.
 
-Power
------
+========== ======================== ======== ============================
+Chains     Registers                Clock    Flops in a chain
+========== ======================== ======== ============================
+0 to 47    six for each partition   ``clk``  1,044 or 1,045 (R08)
+48 to 56   the top's                ``clk``  832 or 840 (R09)
+57         the top's                ``pclk`` 246 (R09)
+========== ======================== ======== ============================
 
-VDD and VSS are reached from bumps on a 50 um grid over the whole block, the
-two grids offset by 25 um on both axes, each bump on a 16 um square of M9.
-M8 and M9 carry power only. Static IR drop inside the resolver is budgeted
-at 1.0% from the bump to a partition's supply pins and 1.4% inside a
-partition, at the power-virus power.
+Partition N holds chains 6N to 6N+5. To shift, hold ``scan_en`` and
+``scan_mode`` at 1 and run both clocks at 100 MHz. ``scan_mode`` holds both
+synchronized resets inactive and opens every clock gate. A full load takes
+1,045 shift cycles. Each chain inverts once a flop, because the ASAP7 scan
+flop has only an inverted output. Every scan port passes an AND with
+``scan_mode`` at the edge of the block, so in functional use, with both
+ports at 0, the chains carry no functional timing. Only the shift mode is
+timed. Capture, with ``scan_en`` at 0 and ``scan_mode`` at 1, is no mode of
+the sign-off, so run it at the shift clock.
 
-Outline
--------
+Power and drop
+--------------
 
-The block is 530.928 x 209.520 um, with its core inset by 0.54 um on every
-side. Each partition inside it is 122.472 x 82.080 um.
+VDD and VSS each reach the block through bumps on a 50 um grid over the
+whole die, the two grids offset by 25 um on both axes. The sign-off feeds
+the block at the M9 straps under each bump.
+
+.. include:: integration_bumps.rst
+
+At the virus run, the testbench's ``workload`` test with seed 9 counted from
+282.5 to 3,281.5 ns at TT, the block draws:
+
+================================= =========== ======
+Part                              Power       Run
+================================= =========== ======
+whole block                       189.7 mW    R09
+eight partitions                  169.7 mW    R09
+top's own cells                   20.0 mW     R09
+one partition                     21.2 mW     R08
+four SRAMs of one partition       6.2 mW      R08
+================================= =========== ======
+
+The limit is 3% static drop per rail at 1.25 times that power, and 2% at
+every clock buffer. The levels share it, and the block uses:
+
+============================================== ========== =========== ========
+Drop, VSS                                      Share      Measured    Run
+============================================== ========== =========== ========
+top, bump to any top cell                      1.0%       0.88%       R09
+partition, pin to any cell                     1.4%       0.42%       R08
+partition, pin to a clock buffer               0.6%       0.42%       R08
+both levels at a partition cell, at 1.25x      3.0%       1.62%       R08, R09
+both levels at a clock buffer, at 1.25x        2.0%       1.62%       R08, R09
+============================================== ========== =========== ========
+
+VSS is the worse rail at every step. The first three rows are at the virus
+power. ``make ir-check`` sums the last two, adding the top's drop at each
+partition's supply pins to the partition's own drop at every cell, and
+``make ir-maps`` draws each level's drop and the sums. The figures take the
+bumps as ideal supplies, so the drop in the package and in the chip above
+the bumps comes on top.
 
 Views
 -----
 
-The build writes the GDS, LEF, a Liberty view per corner, the netlist, the
-parasitics and the constraints of each level. ``make`` lists the targets in
-the README.
+``make handoff`` builds both levels from the RTL, as ``make signoff`` does,
+and writes every view of both levels into ``build/handoff``, with a manifest
+that names each file, the stage and run that made it, its corner or mode and
+its checksum. Give the runs as ``HANDOFF_RUN_PARTITION`` and
+``HANDOFF_RUN_RESOLVER``. The manifest stops on a missing or empty view, and
+``make handoff-bad`` shows it doing so.
+
+============================== ========================================= ==========================
+View                           Files, for each level                     Written by
+============================== ========================================= ==========================
+layout, merged                 ``LEVEL.gds``                             ``partition-gds``,
+                                                                         ``resolver-gds``
+abstract                       ``LEVEL.lef``                             ``partition-views``,
+                                                                         ``resolver-abstract``
+timing view of each corner     ``LEVEL_ss.lib``, ``_tt``, ``_ff``        ``partition-views``,
+                                                                         ``resolver-abstract``
+netlist, logic only            ``LEVEL.v``                               ``handoff-views``
+netlist with taps and fill     ``LEVEL_physical.v``                      ``handoff-views``
+parasitics of each corner      ``LEVEL_ss.spef``, ``_tt``, ``_ff``       ``handoff-views``
+constraints of each mode       ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``   ``handoff-views``
+virus activity                 ``LEVEL_virus.saif``                      ``activity``
+drop maps                      ``build/checks/power/ir_*.png``           ``ir-maps``
+pin and bump tables            this page                                 ``pin-table``
+============================== ========================================= ==========================
+
+The top's GDS holds the partitions' GDS. The SRAM cell
+``fakeregfile_128x64`` is empty in both GDS files, because the kit ships no
+layout for it and the merge allows it by name. The SRAM's own layout must
+replace it.
+
+Each timing view is written in a session that loads its corner alone, from
+the functional constraints without port drivers, on the parasitics of the
+hand-off. The top's view holds the setup and hold of every input and the
+clock-to-output of every output against ``clk`` or ``pclk``, and the
+latency of both clock pins. It reads each partition as that partition's own
+view of the same corner. Every port of the block is registered in the top,
+so no port arc passes through a partition. The view's clock latency is that
+of the top's registers, because a partition is a macro to the model and no
+sink of the tree, and the partitions' registers lie within the flat skew
+given above. The scan ports, held constant in the functional mode, have no
+arcs, and neither have the 31 reserved bits of ``tri_data``. The resets have
+a setup arc only. The model leaves out the exceptions between ``clk`` and
+``pclk``, which bind no port path. ``make handoff`` checks the clock latency
+and a few port arcs of every view at each corner, and that each is fastest
+at FF.
+
+The kit has one set of extraction rules, so the SS, TT and FF parasitics of
+a level are the same extraction, and the hand-off gives the same file under
+each corner's name. The sign-off extracts each level again with the same
+rules, and its three corners are the same file too. The hand-off's SPEF is
+the one that the timing views were written on, not the one that the
+sign-off timed with.
+
+Each mode's constraints are written whole from the final layout, with every
+port budget referred to the register at the block's mean clock arrival, and
+need no other file. Their sources, with the reason for each exception, are
+in ``constraints/``.
+
+Both levels' virus activity comes from one simulation of both final
+netlists, counted over the window that the sign-off's power check uses.
+The top's file covers its own cells and the partitions' pins, and the
+partition's is that of ``u_partition0``, the copy that the partition's own
+power is measured on. ``make activity`` reads each file on its final layout
+and fails unless 95% of the pins take their activity from it.
+
+Estimates and limits
+--------------------
+
+* The SRAM has a typical view only, so its timing is an estimate at every
+  corner, carried with a 10% derate, and its power is the stated 1.5 mW.
+* The SRAM cell is empty in the GDS, so DRC and LVS treat it as a black
+  box.
+* DRC ran on 36 of the partition's 117 windows (R08) and 227 of the top's
+  1,134 (R09). LVS traced the metal to the cells' and macros' pins, and no
+  device was extracted.
+* The activity comes from a simulation without cell delays, so glitch power
+  is left out.
+* The top's timing view does not hold the partitions' internal latency, and
+  its arcs rest on the partitions' views, which rest on the SRAM's.
+* The drop figures take the bumps as ideal supplies.
+
+Sources of the figures
+----------------------
+
+The sign-off reports are ``build/signoff/partition/report.json`` (R08) and
+``build/signoff/resolver/report.json`` (R09). The other figures come from the
+project's checks on those runs' outputs, or from ``make handoff`` on their
+layouts.
+
+====================================== ==================================================================
+Figure                                 Report and field
+====================================== ==================================================================
+die sizes                              each level's report, ``figures.die_width_um``, ``die_height_um``
+mean arrival at top registers          top's report, ``figures.clock_arrival_clk_func_SS_ns``, ``_TT_``,
+                                       ``_FF_``, and the ``pclk`` figures of the same name
+partition's tree                       partition's report, ``figures.clock_arrival_clk_func_SS_ns`` and
+                                       the TT and FF figures
+timing view latency                    ``build/handoff/liberty_check.txt``, lines
+                                       ``resolver CORNER clk tree path``
+flat insertion, skew and hold          ``build/checks/power/flat_timing_SS.log`` and ``_FF.log``, lines
+                                       ``insertion`` and ``hold WNS``
+port paths                             top's report, ``checks.slack`` items ``setup/func/CORNER``,
+                                       ``output_setup/func/CORNER`` and ``output_hold/func/CORNER``
+worst hold                             top's report, ``figures.hold_slack_ns``
+chain lengths                          each level's ``logs/8_scan_stitch.log``, lines ``scan: chain``
+virus window and corner                top's report, ``figures.bench_virus_start_ns``,
+                                       ``bench_virus_end_ns``, ``checks.power`` item ``total``
+power                                  ``figures.power_mw`` and ``macro_power_mw`` of each report; the
+                                       top's own cells are the difference
+own drop                               each level's report, ``checks.ir`` item ``drop/VSS``, and for the
+                                       partition's clock buffers ``make ir-check``, line
+                                       ``VSS partition clock buffers, own drop``
+summed drop                            ``make ir-check``, lines ``VSS partition cells, top and own x 1.25``
+                                       and ``VSS partition clock buffers, top and own x 1.25``
+DRC windows                            each level's report, ``checks.drc`` notes
+====================================== ==================================================================
