@@ -1,0 +1,240 @@
+# Hand-off views and virus activity
+
+.PHONY: handoff handoff-views handoff-bad activity activity-bad resolver-abstract pin-table pin-table-bad
+
+HANDOFF := build/handoff
+ACTIVITY := build/activity
+HANDOFF_LEVELS := partition resolver
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Runs whose layouts the views come from, as the run table names them
+HANDOFF_RUN ?= unrecorded
+HANDOFF_RUN_PARTITION ?= $(HANDOFF_RUN)
+HANDOFF_RUN_RESOLVER ?= $(HANDOFF_RUN)
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),-modified)
+
+# Every level from the RTL to its views. The partition is built in a make of its own, as for
+# sign-off, so that the top reads its final views.
+handoff:
+	$(MAKE) synth-partition partition-final partition-gds partition-views
+	$(MAKE) synth-resolver resolver-final resolver-gds
+	$(MAKE) handoff-views
+
+# Final netlists, with the physical cells and without them
+write_final_netlist = @mkdir -p $(HANDOFF)/logs && DB=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl \
+  > $(HANDOFF)/logs/$(1)_netlist.log 2>&1 || { tail -5 $(HANDOFF)/logs/$(1)_netlist.log; exit 1; }
+
+$(HANDOFF)/partition_physical.v: $(PARTITION)/final.odb scripts/write_netlist.tcl
+	$(call write_final_netlist,partition)
+
+$(HANDOFF)/resolver_physical.v: $(RESOLVER)/final.odb scripts/write_netlist.tcl
+	$(call write_final_netlist,resolver)
+
+$(HANDOFF)/partition.v $(HANDOFF)/resolver.v: $(HANDOFF)/%.v: $(HANDOFF)/%_physical.v scripts/strip_netlist.py
+	scripts/strip_netlist.py $< $@
+
+# Virus activity, from the run and the window that sign-off's power check reads. Both levels
+# take it from one simulation of the final netlists, the partition from the instance that its
+# own sign-off measures.
+power_setting = $(shell sed -n 's/^$(1) = "\(.*\)"/\1/p' signoff/$(2).toml)
+VIRUS_WORKLOAD := $(call power_setting,workload,resolver)
+VIRUS_FROM := $(call power_setting,from_ns,resolver)
+VIRUS_TO := $(call power_setting,to_ns,resolver)
+ifneq ($(VIRUS_WORKLOAD) $(VIRUS_FROM) $(VIRUS_TO),$(foreach key,workload from_ns to_ns,$(call power_setting,$(key),partition)))
+$(error the two levels' sign-off configurations name different power runs)
+endif
+VIRUS_PLUSARGS := $(addprefix +,$(subst $(comma), ,$(VIRUS_WORKLOAD)))
+bench_figure = $(shell sed -n 's/^FIGURE $(1) //p' $(ACTIVITY)/bench.log)
+PARTITION_INSTANCE := $(shell sed -n 's/.*"instance": "\([^"]*\)".*/\1/p' designs/partition.json)
+PARTITION_SCOPE := resolver_tb/$(subst .,/,$(PARTITION_INSTANCE))
+RESOLVER_SCOPE := resolver_tb/dut
+
+$(ACTIVITY)/virus_nets.saif: $(HANDOFF)/partition.v $(HANDOFF)/resolver.v tools/activity_sim.sh \
+  signoff/resolver.toml $(wildcard tb/*.sv) rtl/macros/fakeregfile_128x64.sv
+	KIT_DIR=$(KIT_DIR) tools/activity_sim.sh $(ACTIVITY) '$(VIRUS_PLUSARGS)' $(VIRUS_FROM) $(VIRUS_TO) \
+	  $(HANDOFF)/partition.v $(HANDOFF)/resolver.v
+
+# Give each cell pin of a level the activity of its net, which the simulator counts once a net
+$(ACTIVITY)/partition.saif: $(ACTIVITY)/virus_nets.saif scripts/saif_pins.py
+	scripts/saif_pins.py --saif $< --scope $(PARTITION_SCOPE) --netlist $(HANDOFF)/partition.v --module partition --out $@
+
+$(ACTIVITY)/resolver.saif: $(ACTIVITY)/virus_nets.saif scripts/saif_pins.py
+	scripts/saif_pins.py --saif $< --scope $(RESOLVER_SCOPE) --netlist $(HANDOFF)/resolver.v --module resolver --out $@
+
+# Read each level's activity on its final layout at the power corner. Sign-off's power check
+# asks for the activity of 95% of the pins.
+ACTIVITY_PERCENT := 95
+read_activity = LIBS='$(2)' DB=$(3)/final.odb SDC='$(4)' SPEF=$(3)/final.spef SCOPE=$(strip $(5)) SAIF=$(strip $(6)) \
+  MIN_PERCENT=$(ACTIVITY_PERCENT) $(PNR) scripts/read_activity.tcl > $(7) 2>&1; result=$$?; \
+  grep "^activity:" $(7); test $$result = 0
+
+$(ACTIVITY)/partition_read.log: $(ACTIVITY)/partition.saif scripts/read_activity.tcl $(PARTITION)/final.odb $(SRAM_LIB)
+	@$(call read_activity,partition,$(call flat_libs,TT),$(PARTITION),$(PARTITION_SDC),$(PARTITION_SCOPE),$<,$@.tmp)
+	@mv $@.tmp $@
+
+$(ACTIVITY)/resolver_read.log: $(ACTIVITY)/resolver.saif scripts/read_activity.tcl $(RESOLVER)/final.odb \
+  $(PARTITION)/partition_tt.lib
+	@$(call read_activity,resolver,$(call flat_libs,TT) $(PARTITION)/partition_tt.lib,$(RESOLVER),$(RESOLVER_SDC),\
+	  $(RESOLVER_SCOPE),$<,$@.tmp)
+	@mv $@.tmp $@
+
+activity: $(ACTIVITY)/partition_read.log $(ACTIVITY)/resolver_read.log
+
+# Show that the read fails on the simulator's own file, which names nets but no cell pins
+activity-bad: $(ACTIVITY)/virus_nets.saif $(SRAM_LIB)
+	@! $(call read_activity,partition,$(call flat_libs,TT),$(PARTITION),$(PARTITION_SDC),$(PARTITION_SCOPE),\
+	  $<,$(ACTIVITY)/read_bad.log)
+	grep -q "activity: FAIL, under $(ACTIVITY_PERCENT)%" $(ACTIVITY)/read_bad.log
+	@echo "activity-bad: the read failed on the net activity alone, as it must"
+
+# Top abstract and timing views, each corner in a session of its own, against the partition's
+# final view of the same corner
+RESOLVER_TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(RESOLVER)/resolver_$(corner).lib)
+
+$(RESOLVER_TIMING_VIEWS): export MACRO_LEFS := $(PARTITION)/partition.lef
+$(RESOLVER_TIMING_VIEWS): export MACRO_LIBS_SS := $(PARTITION)/partition_ss.lib
+$(RESOLVER_TIMING_VIEWS): export MACRO_LIBS_TT := $(PARTITION)/partition_tt.lib
+$(RESOLVER_TIMING_VIEWS): export MACRO_LIBS_FF := $(PARTITION)/partition_ff.lib
+$(RESOLVER_TIMING_VIEWS): export VIEW_DIR := $(RESOLVER)
+$(RESOLVER)/resolver_ss.lib: export VIEW_CORNER := ss
+$(RESOLVER)/resolver_tt.lib: export VIEW_CORNER := tt
+$(RESOLVER)/resolver_ff.lib: export VIEW_CORNER := ff
+
+$(RESOLVER)/resolver_%.lib: $(RESOLVER)/final.odb flow/resolver/views.tcl flow/resolver/backend.tcl flow/backend.tcl \
+  $(RESOLVER_SDC) $(PARTITION_FINAL_VIEWS)
+	$(call run_stage,flow/resolver/views.tcl,$(RESOLVER)/logs/views_$*.log)
+
+$(RESOLVER)/resolver.lef: $(RESOLVER)/resolver_ss.lib
+
+resolver-abstract: $(RESOLVER)/resolver.lef $(RESOLVER_TIMING_VIEWS)
+
+$(PARTITION)/final.spef: $(PARTITION)/final.odb
+$(RESOLVER)/final.spef: $(RESOLVER)/final.odb
+
+# Check the timing views of both levels at every corner
+LIBERTY_CHECK_PARTITION := --cell partition --clocks clk --inputs rec_valid,cfg_clear,drain_req \
+  --outputs rec_credit,drain_valid,drain_data[0]
+LIBERTY_CHECK_RESOLVER := --cell resolver --clocks clk,pclk --inputs tri_valid,vis_ready,l2_north_data[0],apb_psel \
+  --outputs tri_ready,vis_data[0],l2_south_data[0],apb_pready
+liberty_views = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF)/$(1)_$(corner).lib)
+
+$(HANDOFF)/liberty_check.txt: scripts/check_liberty.py $(foreach level,partition resolver,\
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib))
+	@scripts/check_liberty.py $(LIBERTY_CHECK_PARTITION) $(call liberty_views,partition) > $@.tmp \
+	  && scripts/check_liberty.py $(LIBERTY_CHECK_RESOLVER) $(call liberty_views,resolver) >> $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	@cat $@.tmp
+	@mv $@.tmp $@
+
+# Constraints of each mode, as sign-off reads them, written out whole from the final layout
+partition_func_sdc := $(PARTITION_SDC)
+partition_shift_sdc := constraints/partition_shift.sdc constraints/partition_drivers.sdc
+resolver_func_sdc := $(RESOLVER_SDC)
+resolver_shift_sdc := constraints/resolver_shift.sdc
+
+$(HANDOFF)/partition_%.sdc: export KIT_DIR := $(KIT_DIR)
+$(HANDOFF)/partition_%.sdc: export BUILD_DIR := $(PARTITION)
+$(HANDOFF)/partition_%.sdc: export SETTINGS := flow/partition/settings.tcl
+$(HANDOFF)/partition_%.sdc: export BACKEND := flow/backend.tcl
+$(HANDOFF)/partition_%.sdc: export MACRO_LIBS := $(SRAM_LIB)
+$(HANDOFF)/partition_%.sdc: export SDC = $(partition_$*_sdc)
+$(HANDOFF)/partition_%.sdc: export SDC_OUT = $@
+
+$(HANDOFF)/partition_%.sdc: $(PARTITION)/final.odb $(PARTITION)/final.spef flow/mode_sdc.tcl $(wildcard constraints/partition*.sdc)
+	$(call run_stage,flow/mode_sdc.tcl,$(HANDOFF)/logs/partition_$*_sdc.log)
+
+$(HANDOFF)/resolver_%.sdc: export KIT_DIR := $(KIT_DIR)
+$(HANDOFF)/resolver_%.sdc: export BUILD_DIR := $(RESOLVER)
+$(HANDOFF)/resolver_%.sdc: export SETTINGS := flow/resolver/settings.tcl
+$(HANDOFF)/resolver_%.sdc: export BACKEND := flow/resolver/backend.tcl
+$(HANDOFF)/resolver_%.sdc: export MACRO_LIBS_SS := $(PARTITION)/partition_ss.lib
+$(HANDOFF)/resolver_%.sdc: export MACRO_LIBS_FF := $(PARTITION)/partition_ff.lib
+$(HANDOFF)/resolver_%.sdc: export SDC = $(resolver_$*_sdc)
+$(HANDOFF)/resolver_%.sdc: export SDC_OUT = $@
+
+$(HANDOFF)/resolver_%.sdc: $(RESOLVER)/final.odb $(RESOLVER)/final.spef flow/mode_sdc.tcl \
+  $(wildcard constraints/resolver*.sdc) $(PARTITION_FINAL_VIEWS)
+	$(call run_stage,flow/mode_sdc.tcl,$(HANDOFF)/logs/resolver_$*_sdc.log)
+
+# Views copied from each level's build: GDS, abstract, timing views and parasitics. The kit
+# has one set of extraction rules, so every corner's SPEF is the same extraction.
+copy_view = @mkdir -p $(HANDOFF) && cp $< $@ && echo "handoff: $@ from $<"
+
+$(HANDOFF)/partition.gds: $(PARTITION)/final.gds
+	$(copy_view)
+
+$(HANDOFF)/resolver.gds: $(RESOLVER)/final.gds
+	$(copy_view)
+
+$(HANDOFF)/partition.lef: $(PARTITION)/partition.lef
+	$(copy_view)
+
+$(HANDOFF)/resolver.lef: $(RESOLVER)/resolver.lef
+	$(copy_view)
+
+$(HANDOFF)/partition_%.lib: $(PARTITION)/partition_%.lib
+	$(copy_view)
+
+$(HANDOFF)/resolver_%.lib: $(RESOLVER)/resolver_%.lib
+	$(copy_view)
+
+$(HANDOFF)/partition_%.spef: $(PARTITION)/final.spef
+	$(copy_view)
+
+$(HANDOFF)/resolver_%.spef: $(RESOLVER)/final.spef
+	$(copy_view)
+
+$(HANDOFF)/partition_virus.saif: $(ACTIVITY)/partition.saif $(ACTIVITY)/partition_read.log
+	$(copy_view)
+
+$(HANDOFF)/resolver_virus.saif: $(ACTIVITY)/resolver.saif $(ACTIVITY)/resolver_read.log
+	$(copy_view)
+
+# Every view and the manifest that names them
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
+  $(addprefix $(HANDOFF)/$(level),.gds .lef .v _physical.v _virus.saif \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+
+handoff-views: $(HANDOFF_FILES) $(HANDOFF)/liberty_check.txt
+	$(KLAYOUT_PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --commit $(HANDOFF_COMMIT) \
+	  --level partition=$(HANDOFF_RUN_PARTITION) --level resolver=$(HANDOFF_RUN_RESOLVER) \
+	  --corners $(subst $(space),$(comma),$(HANDOFF_CORNERS)) --modes $(subst $(space),$(comma),$(HANDOFF_MODES)) \
+	  --scope partition=$(PARTITION_SCOPE) --scope resolver=$(RESOLVER_SCOPE) \
+	  --workload "the run $(VIRUS_WORKLOAD) from $(call bench_figure,$(VIRUS_FROM)) to $(call bench_figure,$(VIRUS_TO)) ns"
+
+# Show that the manifest stops on an empty view, and the Liberty check on swapped corners
+handoff-bad: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF)_bad
+	mkdir -p $(HANDOFF)_bad
+	ln -s $(abspath $(HANDOFF_FILES)) $(HANDOFF)_bad/
+	rm $(HANDOFF)_bad/partition_tt.spef
+	touch $(HANDOFF)_bad/partition_tt.spef
+	! $(KLAYOUT_PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF)_bad --commit $(HANDOFF_COMMIT) \
+	  --level partition=bad --level resolver=bad --workload "no run" > $(HANDOFF)_bad/manifest.log
+	@cat $(HANDOFF)_bad/manifest.log
+	grep -q "manifest: FAIL, .*partition_tt.spef is empty" $(HANDOFF)_bad/manifest.log
+	! scripts/check_liberty.py $(LIBERTY_CHECK_RESOLVER) ss=$(HANDOFF)/resolver_ff.lib tt=$(HANDOFF)/resolver_tt.lib \
+	  ff=$(HANDOFF)/resolver_ss.lib > $(HANDOFF)_bad/liberty.log
+	@grep FAIL $(HANDOFF)_bad/liberty.log
+	grep -q "liberty: FAIL, clk max: .* not in order" $(HANDOFF)_bad/liberty.log
+	@echo "handoff-bad: the manifest failed the empty view and the Liberty check the swapped corners, as they must"
+
+# Pin and bump tables of the integration notes, from the top's final layout of run HANDOFF_RUN_RESOLVER
+pin-table: $(RESOLVER)/final.def
+	scripts/pin_table.py --def $(RESOLVER)/final.def --settings flow/resolver/settings.tcl \
+	  --sources signoff/resolver.sources.toml --run $(HANDOFF_RUN_RESOLVER) \
+	  --pins-out doc/integration_pins.rst --bumps-out doc/integration_bumps.rst
+
+# Show that the tables stop on a feed point outside the bumps of its supply
+pin-table-bad: $(RESOLVER)/final.def
+	@mkdir -p $(HANDOFF)_bad
+	! scripts/pin_table.py --def $(RESOLVER)/final.def --settings flow/resolver/settings.tcl \
+	  --sources tests/cases/bump_sources_moved.toml --run bad --pins-out $(HANDOFF)_bad/pins.rst \
+	  --bumps-out $(HANDOFF)_bad/bumps.rst > $(HANDOFF)_bad/pins.log
+	@cat $(HANDOFF)_bad/pins.log
+	grep -q "pin table: FAIL, VDD feed point M9 (40.464, 42.26) lies in no VDD bump square" $(HANDOFF)_bad/pins.log
+	@echo "pin-table-bad: the tables stopped on the moved feed point, as they must"
