@@ -21,6 +21,9 @@ R06   partition sign-off        +1.6     0        +2.4     0         0     6,283
 R07   resolver  sign-off        +54.5    0        +0.9     0         0     85,077     `r07-resolver-signoff.rst`_
 R08   partition sign-off        +4.3     0        +8.0     0         0     6,355      `r08-partition-signoff.rst`_
 R09   resolver  sign-off        +31.0    0        +1.7     0         0     85,367     `r09-resolver-signoff.rst`_
+R10   resolver  global route    0.0      0        +0.4     0         n/a   85,053     `r10-resolver-closure.rst`_
+R11   partition sign-off        +4.3     0        +8.0     0         0     6,355      `r11-partition-signoff.rst`_
+R12   resolver  sign-off        +47.0    0        +4.7     0         0     85,062     `r12-resolver-signoff.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -37,3 +40,6 @@ extraction later shows.
 .. _r07-resolver-signoff.rst: r07-resolver-signoff.rst
 .. _r08-partition-signoff.rst: r08-partition-signoff.rst
 .. _r09-resolver-signoff.rst: r09-resolver-signoff.rst
+.. _r10-resolver-closure.rst: r10-resolver-closure.rst
+.. _r11-partition-signoff.rst: r11-partition-signoff.rst
+.. _r12-resolver-signoff.rst: r12-resolver-signoff.rst
