@@ -129,11 +129,20 @@ Drain round trip and output buffer depth
   accepted.
 
 Size
-  The planned size is 26,000 cells per partition and 15,000 in the top.
-  Synthesis gives 24,942 cells for the partition with four lanes and 21,267
-  with two, so ``LANES`` is 4, which is also what the throughput needs. The
-  top has 17,065 cells, of which 7,798 are registers. The run record of the
+  The planned size is 26,000 cells per partition and about 17,000 in the
+  top. Synthesis gives 24,942 cells for the partition with four lanes and
+  21,267 with two, so ``LANES`` is 4, which is also what the throughput
+  needs. The top was first estimated at 15,000 cells, but its output buffer
+  alone holds 2,560 flops (ten drain words) and the spine's return merge a
+  256-bit register and selector in each of three columns, so it synthesizes
+  to about 17,000 cells, of which 7,798 are registers. The run record of the
   first synthesis has the details.
+
+  As placed, taps and fill aside, one partition has 33,328 cells and the top
+  25,480, so the whole block holds 292,104 cells and 32 SRAMs (runs R11 and
+  R12), against the specification's first estimate of about 223,000. Scan
+  flops, hold pads at the partition and top inputs, and the buffers of the
+  long spine wires make the difference.
 
 Partition port budgets
   Every partition port is registered inside the partition, and the budgets
