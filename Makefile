@@ -97,6 +97,7 @@ equiv-resolver: build/resolver/synth.v
 include flow/stages.mk
 include checks.mk
 include power.mk
+include hotspots.mk
 
 # Testbench on the simulator
 .PHONY: bench

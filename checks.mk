@@ -7,7 +7,7 @@ CHECKS := build/checks
 checks: scan-partition scan-resolver four-state vt-share equiv-partition-placed
 checks-bad: scan-partition-bad scan-resolver-bad four-state-bad vt-share-bad equiv-partition-placed-bad \
   partition-check-bad resolver-route-check-bad resolver-drivers-bad gds-merge-bad ir-check-bad \
-  sram-power-check-bad flat-timing-bad
+  sram-power-check-bad flat-timing-bad hotspots-bad
 
 # Netlists of the placed databases, or of a later stage given as CHECK_STAGE
 CHECK_STAGE ?= 9_placed

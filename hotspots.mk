@@ -1,0 +1,70 @@
+# Static drop hot spots
+
+.PHONY: hotspots hotspots-partition hotspots-resolver hotspots-compare hotspots-bad
+
+HOTSPOT_OUT ?= build/hotspots
+HOTSPOT_TABLES ?= runs
+HOTSPOT_PARTITION_SIGNOFF ?= $(PARTITION_SIGNOFF)
+HOTSPOT_RESOLVER_SIGNOFF ?= $(RESOLVER_SIGNOFF)
+HOTSPOT_PARTITION_RUN ?= R08
+HOTSPOT_RESOLVER_RUN ?= R09
+HOTSPOT_VIEWS ?= $(PARTITION)
+HOTSPOT_SOURCES ?= signoff/resolver.sources.toml
+HOTSPOT_CORNERS := SS FF
+
+# The regions of an earlier run, FILE:LABEL, to time again at their boxes in this one
+HOTSPOT_EARLIER ?=
+hotspot_earlier = $(if $(HOTSPOT_EARLIER),--areas-from $(HOTSPOT_EARLIER))
+
+# The named areas: each bank's forward registers, the clock cells at each SRAM, and each column's broadcast stage
+HOTSPOT_PARTITION_AREAS := --area 'bank loop=g_bank\[(\d+)\]\.u_bank\.(?:forward|second)_word' \
+  --clock-area 'SRAM clock buffers=$(MACROS)'
+HOTSPOT_RESOLVER_AREAS := --area 'broadcast spine=u_spine\.gen_column\[(\d+)\]\.(?:shared_register|u_record_delay)'
+
+# Time one level's regions at one corner; $(1) level, $(2) corner, $(3) sign-off folder, $(4) libraries,
+# $(5) constraints, $(6) macros whose inputs end paths
+hotspot_timing = echo "hotspots: timing $(1) at $(2)"; \
+  CORNER=$(2) SIGNOFF_OUT=$(3) TOP=$(1) LIBS='$(4)' SDC='$(5)' MACROS='$(6)' \
+  REGIONS=$(HOTSPOT_OUT)/$(1)/regions.txt TIMING_OUT=$(HOTSPOT_OUT)/$(1)/timing_$(2).tsv \
+  $(PNR) scripts/hotspot_timing.tcl > $(HOTSPOT_OUT)/$(1)/timing_$(2).log 2>&1 \
+  || { grep "hotspot timing" $(HOTSPOT_OUT)/$(1)/timing_$(2).log; tail -5 $(HOTSPOT_OUT)/$(1)/timing_$(2).log; exit 1; }; \
+  grep "hotspot timing $(2): level" $(HOTSPOT_OUT)/$(1)/timing_$(2).log
+
+hotspots: hotspots-partition hotspots-resolver
+
+hotspots-partition: $(SRAM_LIB)
+	@mkdir -p $(HOTSPOT_OUT)/partition
+	$(CHECK_PYTHON) scripts/hotspots.py find --level partition --signoff $(HOTSPOT_PARTITION_SIGNOFF) \
+	  --top $(HOTSPOT_RESOLVER_SIGNOFF) --feed M5 --pins M6 $(HOTSPOT_PARTITION_AREAS) $(hotspot_earlier) --prefix P \
+	  --out $(HOTSPOT_OUT)/partition
+	@$(foreach corner,$(HOTSPOT_CORNERS),$(call hotspot_timing,partition,$(corner),$(HOTSPOT_PARTITION_SIGNOFF),\
+	  $(call flat_libs,$(corner)),$(PARTITION_SDC),$(MACROS)) &&) true
+	$(CHECK_PYTHON) scripts/hotspots.py table --regions $(HOTSPOT_OUT)/partition/regions.json \
+	  $(foreach corner,$(HOTSPOT_CORNERS),--timing $(corner)=$(HOTSPOT_OUT)/partition/timing_$(corner).tsv) \
+	  --run $(HOTSPOT_PARTITION_RUN) --out $(HOTSPOT_TABLES)/hotspots-partition.inc
+
+hotspots-resolver: $(SRAM_LIB)
+	@mkdir -p $(HOTSPOT_OUT)/resolver
+	$(CHECK_PYTHON) scripts/hotspots.py find --level resolver --signoff $(HOTSPOT_RESOLVER_SIGNOFF) \
+	  --partition $(HOTSPOT_PARTITION_SIGNOFF) --sources $(HOTSPOT_SOURCES) --feed M7 $(HOTSPOT_RESOLVER_AREAS) $(hotspot_earlier) \
+	  --prefix T --out $(HOTSPOT_OUT)/resolver
+	@$(foreach corner,$(HOTSPOT_CORNERS),$(call hotspot_timing,resolver,$(corner),$(HOTSPOT_RESOLVER_SIGNOFF),\
+	  $(call flat_libs,$(corner)) $(HOTSPOT_VIEWS)/partition_$(shell echo $(corner) | tr A-Z a-z).lib,\
+	  $(RESOLVER_SDC),partition) &&) true
+	$(CHECK_PYTHON) scripts/hotspots.py table --regions $(HOTSPOT_OUT)/resolver/regions.json \
+	  $(foreach corner,$(HOTSPOT_CORNERS),--timing $(corner)=$(HOTSPOT_OUT)/resolver/timing_$(corner).tsv) \
+	  --run $(HOTSPOT_RESOLVER_RUN) --out $(HOTSPOT_TABLES)/hotspots-resolver.inc
+
+# Compare a run's regions with the same boxes in a later run that was found with HOTSPOT_EARLIER
+hotspots-compare:
+	$(CHECK_PYTHON) scripts/hotspots.py compare --before $(HOTSPOT_BEFORE) --before-run $(HOTSPOT_BEFORE_RUN) \
+	  --after $(HOTSPOT_AFTER) --after-run $(HOTSPOT_AFTER_RUN) --out $(HOTSPOT_COMPARE_OUT)
+
+# Show that the region finder fails on a level whose drop file leaves out a cell
+hotspots-bad:
+	@mkdir -p $(HOTSPOT_OUT)/bad
+	! $(CHECK_PYTHON) scripts/hotspots.py find --level partition --signoff tests/cases/hotspots_bad --feed M5 \
+	  --pins M6 --prefix P --out $(HOTSPOT_OUT)/bad > $(HOTSPOT_OUT)/bad/find.log
+	@cat $(HOTSPOT_OUT)/bad/find.log
+	grep -q "FAIL, 1 instances lack a voltage on a rail, first u_hot" $(HOTSPOT_OUT)/bad/find.log
+	@echo "hotspots-bad: the region finder failed on the cell without a voltage as it must"
