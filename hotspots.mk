@@ -11,6 +11,7 @@ HOTSPOT_RESOLVER_RUN ?= R09
 HOTSPOT_VIEWS ?= $(PARTITION)
 HOTSPOT_SOURCES ?= signoff/resolver.sources.toml
 HOTSPOT_CORNERS := SS FF
+HOTSPOT_INSERTED_PORTS := scan_in* scan_out*
 
 # The regions of an earlier run, FILE:LABEL, to time again at their boxes in this one
 HOTSPOT_EARLIER ?=
@@ -24,7 +25,7 @@ HOTSPOT_RESOLVER_AREAS := --area 'broadcast spine=u_spine\.gen_column\[(\d+)\]\.
 # Time one level's regions at one corner; $(1) level, $(2) corner, $(3) sign-off folder, $(4) libraries,
 # $(5) constraints, $(6) macros whose inputs end paths
 hotspot_timing = echo "hotspots: timing $(1) at $(2)"; \
-  CORNER=$(2) SIGNOFF_OUT=$(3) TOP=$(1) LIBS='$(4)' SDC='$(5)' MACROS='$(6)' \
+  CORNER=$(2) SIGNOFF_OUT=$(3) TOP=$(1) LIBS='$(4)' SDC='$(5)' MACROS='$(6)' INSERTED_PORTS='$(HOTSPOT_INSERTED_PORTS)' \
   REGIONS=$(HOTSPOT_OUT)/$(1)/regions.txt TIMING_OUT=$(HOTSPOT_OUT)/$(1)/timing_$(2).tsv \
   $(PNR) scripts/hotspot_timing.tcl > $(HOTSPOT_OUT)/$(1)/timing_$(2).log 2>&1 \
   || { grep "hotspot timing" $(HOTSPOT_OUT)/$(1)/timing_$(2).log; tail -5 $(HOTSPOT_OUT)/$(1)/timing_$(2).log; exit 1; }; \

@@ -32,6 +32,21 @@ foreach sdc $::env(SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# Leave out the ports that the layout inserts, as sign-off's functional timing does
+foreach pattern $::env(INSERTED_PORTS) {
+  set ports [get_ports -quiet $pattern]
+  if {![llength $ports]} {
+    fail "no port matches $pattern"
+  }
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      set_false_path -from $port
+    } else {
+      set_false_path -to $port
+    }
+  }
+}
+
 # Read the regions, one instance a line
 set regions {}
 set missing 0
@@ -80,9 +95,18 @@ proc worst_path {side args} {
   return [list [format %.1f [lindex $worst 0]] {*}[lrange $worst 1 2]]
 }
 
-# Mark the register and macro data pins, where paths end, and the macro outputs
+# Mark the register, clock gate and macro data pins, where paths end, and the macro outputs
 foreach pin [all_registers -data_pins] {
   set endpoint([get_full_name $pin]) $pin
+}
+foreach cell [get_cells *] {
+  if {[get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        set endpoint([get_full_name $pin]) $pin
+      }
+    }
+  }
 }
 foreach macro [get_cells -quiet -filter "ref_name =~ $::env(MACROS)" *] {
   foreach pin [get_pins -of_objects $macro] {
