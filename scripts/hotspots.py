@@ -812,7 +812,7 @@ def grid(args):
         rows.append([layer, f"{old[0]} / {new[0]}", f"{old[1]:.1f} / {new[1]:.1f}", f"{old[2]:.1f} / {new[2]:.1f}",
                      f"{new[2] - old[2]:+.1f}"])
     lines += table_rows(["Layer", "Supply shapes", "Shape length um", "Track length under them um",
-                         "Tracks taken um"], rows, [10, 14, 18, 20, 14])
+                         "Track length taken um"], rows, [10, 14, 18, 20, 14])
 
     def count(vias):
         counts = {}
