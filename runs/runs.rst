@@ -28,6 +28,11 @@ partitions. R04's hold is that of
 global routing before its repair, where the tree is priced worse than
 extraction later shows.
 
+The hot spots of the static drop at both levels, the two grid fixes that
+came before R08 and R09, and the fall of the top's setup slack from R07 to
+R09 are recorded in `hotspots.rst`_.
+
+.. _hotspots.rst: hotspots.rst
 .. _r01-first-synthesis.rst: r01-first-synthesis.rst
 .. _r02-first-placement.rst: r02-first-placement.rst
 .. _r03-scan-port-gates.rst: r03-scan-port-gates.rst
