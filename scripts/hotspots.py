@@ -720,8 +720,9 @@ def figures(region, timings):
     """Drop and slack of one region as table text"""
     summed = max(region["summed"].values(), key=lambda item: item["scaled"])
     return [f"{region['worst']['VDD']['percent']:.3f}", f"{region['worst']['VSS']['percent']:.3f}",
-            f"{summed['scaled']:.3f}", slack(timings["SS"], region["name"], "setup"),
-            slack(timings["FF"], region["name"], "hold"), slack(timings["SS"], region["name"], "setup_through")]
+            f"{summed['scaled']:.3f}"] + [slack(timings[corner], region["name"], check)
+                                          for corner in ("SS", "FF") for check in ("setup", "hold")] + \
+        [slack(timings["SS"], region["name"], "setup_through")]
 
 
 def compare(args):
@@ -744,9 +745,9 @@ def compare(args):
                     + [f"{first} / {second}" for first, second in zip(old, new)])
 
     lines += table_rows(["Region", "What", "At (um)", "VDD drop %", "VSS drop %",
-                         f"Summed x {before['level']['scale']:g} %", "Setup SS ps", "Hold FF ps",
-                         "Setup SS ps, passing through"],
-                        rows, [6, 18, 12, 10, 10, 10, 10, 10, 10])
+                         f"Summed x {before['level']['scale']:g} %", "Setup SS ps", "Hold SS ps", "Setup FF ps",
+                         "Hold FF ps", "Setup SS ps, passing through"],
+                        rows, [5, 14, 10, 9, 9, 9, 9, 9, 9, 9, 9])
     # Whole level, slack from sign-off and totals from the session
     rows = []
     for data, timing, run in ((before, before_timing, args.before_run), (after, after_timing, args.after_run)):
