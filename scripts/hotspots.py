@@ -200,7 +200,7 @@ def bus(name):
 
 
 def ranked(counts, shown=SHOWN):
-    return [f"{name} ({count})" for name, count in sorted(counts.items(), key=lambda item: -item[1])[:shown]]
+    return [f"{name} ({count})" for name, count in sorted(counts.items(), key=lambda item: (-item[1], item[0]))[:shown]]
 
 
 class Finder:
