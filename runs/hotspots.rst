@@ -84,9 +84,10 @@ the sign-off parasitics of the corner and the functional constraints. The
 scan ports that the layout inserts are left out, as sign-off's functional
 timing leaves them out. The session's level slack to registers, clock gates
 and macros is held to sign-off's within 3 ps, and the script fails beyond
-that. The table shows both. Paths to output ports read 10 to 47 ps lower in
-the session than in sign-off's output checks, so a region's slack on such a
-path is the more pessimistic figure.
+that. The table shows both. Paths to output ports read up to 47 ps apart
+from sign-off's output checks, lower at the top and on hold, higher on the
+partition's output setup, so a region's slack on such a path is the
+session's and not sign-off's.
 
 Partition, R08
 --------------
@@ -398,8 +399,9 @@ Not measured
 * The summed drop of the partition's rebuilds adds the top's drop of R09, and
   that of the top's rebuilds adds the worst own drop of the partition whose
   views they read.
-* The session reads paths to output ports 10 to 47 ps lower than sign-off's
-  output checks, and those paths count in a region's slack as read.
+* The session reads paths to output ports up to 47 ps apart from sign-off's
+  output checks, and those paths count in a region's slack as the session
+  reads them. Why the two differ there was not traced.
 * Timing rests on the typical-only SRAM view, so SRAM path slacks are
   estimates.
 * The top's row for each partition is where the voltage file reports it, not
