@@ -353,8 +353,8 @@ R09                  ``09f9306`` +31.0 ps   ``l2_north_data[249]`` to          +
                                             ``data_stage[249]``
 ==================== =========== ========== ================================== ==================== ========
 
-The partition's new views cost the top 5.7 ps on its output buffer paths and
-the channel pairs gave 8.7 ps back, but the worst path stayed a ``vis_ready``
+R08's partition views cost the top's ``vis_ready`` paths 5.7 ps and the
+channel pairs gave 8.7 ps back, but the worst path stayed a ``vis_ready``
 path between +48.8 and +57.5 ps up to commit ``810decd``. Commit ``b9c505b``
 took the pass-through path from +149.9 ps to +31.9 ps and made it the worst.
 In R09, 12 pass-through endpoints lie below R07's +54.5 ps, all with such
