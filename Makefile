@@ -98,6 +98,7 @@ include flow/stages.mk
 include checks.mk
 include power.mk
 include handoff.mk
+include hotspots.mk
 
 # Testbench on the simulator
 .PHONY: bench
