@@ -6,14 +6,17 @@ virus power the top may drop 1.0% from the bumps to every top cell and to
 each partition's supply pins, and the partition 1.4% from its pins to its
 cells, of which at most 0.6% to a clock buffer. Summed and scaled by 1.25,
 every partition cell must stay within 3% and every clock buffer within 2%.
-This record describes each hot spot of the drop reports of the partition's
-sign-off run R08 and the top's R09, what causes it, what was done about it
-and what that cost in timing. It also measures the two grid fixes that were
-made before those runs in rebuilds of the earlier grids, and explains the
-fall of the top's setup slack between R07 and R09.
+This record describes each hot spot of the drop reports of the final
+layouts, the partition's sign-off run R11 and the top's R12, what causes it,
+what was done about it and what that cost in timing. The partition of R11 is
+the layout of R08, and the spots of R08 and of the top's R09, before the
+closure work of R10, are kept below for comparison. The record also measures
+the two grid fixes that were made before those runs in rebuilds of the
+earlier grids, and explains the fall of the top's setup slack between R07
+and R09.
 
-Every figure below names its run. R06, R07, R08 and R09 are the records in
-this folder. The rebuilds are listed under `Rebuilds`_.
+Every figure below names its run. R06 to R12 are the records in this
+folder. The rebuilds are listed under `Rebuilds`_.
 
 Making the records
 ------------------
@@ -26,7 +29,9 @@ layout.
 Command                           What it does
 ================================= ==============================================
 ``make hotspots``                 both levels' tables, ``hotspots-partition.inc``
-                                  and ``hotspots-resolver.inc`` in ``runs/``
+                                  and ``hotspots-resolver.inc`` in ``runs/``;
+                                  the tables of R08 and R09 were written by it
+                                  from those runs' outputs
 ``make hotspots-partition``       the partition's table alone
 ``make hotspots-resolver``        the top's table alone
 ``make hotspots-compare``         one run's regions against the same places in
@@ -40,7 +45,7 @@ elsewhere, the folders:
 
 .. code-block:: sh
 
-   make hotspots HOTSPOT_PARTITION_RUN=R08 HOTSPOT_RESOLVER_RUN=R10
+   make hotspots HOTSPOT_PARTITION_RUN=R11 HOTSPOT_RESOLVER_RUN=R12
 
 ``HOTSPOT_PARTITION_SIGNOFF`` and ``HOTSPOT_RESOLVER_SIGNOFF`` name other
 sign-off folders, ``HOTSPOT_VIEWS`` the folder of the partition's timing
@@ -89,10 +94,21 @@ from sign-off's output checks, lower at the top and on hold, higher on the
 partition's output setup, so a region's slack on such a path is the
 session's and not sign-off's.
 
-Partition, R08
+Partition, R11
 --------------
 
 .. include:: hotspots-partition.inc
+
+R11 rebuilt the layout of R08 byte for byte, so its spots are those of R08
+below, with the same cells, drop and timing. Only the summed column moves,
+because it adds the top's drop of R12 at each partition's row: the worst
+partition cell and clock buffer now reach 1.620% on VSS in ``u_partition4``
+(P4), against 1.616% with R09's top. No spot needs a fix.
+
+Partition, R08
+--------------
+
+.. include:: hotspots-partition-r08.inc
 
 The partition's worst own drop is 0.414% on VDD and 0.420% on VSS against its
 1.4%, and 0.42% at a clock buffer against 0.6%. Summed with the top's drop of
@@ -206,10 +222,71 @@ from +1.6 ps to +6.4 ps and its hold from +2.4 ps to +2.9 ps, so no loss
 reached the worst path. The drop at the old hot spots fell from 1.287% to
 0.301% on VSS and from 0.703% to 0.162% on VDD.
 
-Top, R09
+Top, R12
 --------
 
 .. include:: hotspots-resolver.inc
+
+The top's worst own drop is 0.873% on VDD, at the port buffer
+``port_buffer8037`` on the north edge (T40), and 0.876% on VSS, at the row of
+``u_partition4`` (T53), against its 1.0%. Every top clock buffer stays within
+1.04% at 1.25 times against 2%. No spot of this run needs a fix, and the top
+keeps 0.124% of its own share.
+
+T1 to T45 on the north edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Thirty-seven of the regions lie in the 5 um strip between the north
+partitions and the die edge, where the pass-through bus enters. Each holds
+the port buffers of ``l2_north_data`` (BUFx2) and their hold delay cells, at
+4.6 to 6.9 times the mean density. The rails there are fed every 11 um by the M7
+pairs, but the northmost VDD bumps stand at 168.5 um, 40 um from the strip.
+In R12 every pass-through input has a port buffer of its own (528), where in
+R09 the setup repair's buffers stood in their place, so the strip draws more
+and its worst VDD drop rose from 0.764% (R09) to 0.873% (T40), 1.092% at
+1.25 times against 3%. None of the cells is a clock buffer, and the paths
+through them keep +97 to +165 ps of setup at SS. No fix is made. A VDD feed
+point nearer the north edge, or port buffers placed a few rows into the
+core, would be the fix if the drop grew further.
+
+T2, T4, T6, T9, T20, T30, T42, T46 and T47, the south edge of the spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Leaf clock buffers, the pass-through registers of the south stage and the
+buffers of their outputs sit in the spine's southmost rows, at 10.5 to 16.4
+times the mean density. Their VSS drop is 0.71% to 0.85% (T47 at the east end),
+within 1.07% at 1.25 times, and the worst clock buffer among them,
+``clkbuf_2_0__f__09879_`` in T6, reads 1.04% at 1.25 times against 2%.
+Their paths to ``l2_south_data`` keep +88 to +141 ps of setup at SS and +9 to
++21 ps of hold at FF. No fix is made.
+
+T11 and T48, the south die edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two small groups of repair buffers in the edge channel under the south
+partitions drop 0.74% and 0.72% on VSS. Their paths keep +85 ps and more. No
+fix is made.
+
+T49 to T55, the partitions' rows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As in R09, each partition's row in the top's voltage file is one reported
+point. Summed with the partition's worst own drop at 1.25 times, the worst
+copy is ``u_partition4`` at 1.620% on VSS, the figure that ``make ir-check``
+reports, against 3% for cells and 2% for clock buffers. No fix is made.
+
+T56 to T59, the broadcast spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast registers of each column drop 0.54% to 0.83%, and their areas
+take in the spine's hot rows. The paths through them keep +56 to +90 ps of
+setup at SS and +4.7 to +16.6 ps of hold at FF, where the worst hold of the
+level, a scan hop at FF, passes through column 0's area. No fix is made.
+
+Top, R09
+--------
+
+.. include:: hotspots-resolver-r09.inc
 
 The top's worst own drop is 0.784% on VDD, at the row of ``u_partition1``,
 and 0.878% on VSS, at the clock buffer ``clkbuf_leaf_50_clk``, against its
@@ -392,8 +469,9 @@ old-top-padded       ``b9c505b`` top, R08 views             setup +31.9 ps, drop
 Not measured
 ------------
 
-* No new fix was built, since no spot of R08 or R09 exceeds its limit. The
-  fixes named for P4 and T2 are untried.
+* No new fix was built, since no spot of R08, R09, R11 or R12 exceeds its
+  limit. The fixes named for P4, for T2 of R09 and for the north edge of R12
+  are untried.
 * The top rebuilds count each partition at R08's power, not at the power of
   the partition they were built against. R07 counted 20.97 mW a partition.
 * The summed drop of the partition's rebuilds adds the top's drop of R09, and
