@@ -223,8 +223,11 @@ chains of at most about 1,000 flops, separately for ``clk`` and ``pclk``. No
 chain ends on the first stage of a synchronizer. The partition has six chains
 with their own ``scan_in`` and ``scan_out`` pins, which the top connects to
 its ports 6N to 6N+5. The top has nine ``clk`` chains and one ``pclk`` chain
-of its own. In the ``shift`` mode ``scan_mode`` holds the resets inactive and
-opens every clock gate.
+of its own. After the clock tree is built, the top's chains are stitched
+again, the flops of each clock leaf together and the leaves from the latest
+arrival at FF to the earliest, so that no flop shifts into one clocked later
+and shifting needs no hold cells. In the ``shift`` mode ``scan_mode`` holds
+the resets inactive and opens every clock gate.
 
 Floorplan
 ---------

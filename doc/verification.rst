@@ -153,6 +153,14 @@ Check (``make``)                           What it shows                        
                                                                                               its clock-pin energy
 ``flat-timing``                            setup and hold at SS and FF, skew and insertion    a partition clock made
                                            delay across both levels' final netlists           late
+``handoff``                                every view of both levels is there and not empty,  an empty SPEF, swapped
+                                           and each timing view is fastest at FF              corners
+``activity``                               the virus activity annotates 95% of each level's   the net activity alone
+                                           pins on its final layout
+``pin-table``                              every bump feed point lies in a bump of its own    a moved feed point
+                                           supply
+``hotspots``                               every placed cell has a voltage on both rails      a cell without a
+                                                                                              voltage
 ========================================== ================================================== ========================
 
 The run records in ``runs/`` say which of these ran on which layout.
