@@ -30,6 +30,7 @@ proc open_corners {name} {
   read_constraints
   source $::kit_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+  run_hook repair
   puts "stage: opened $name at corners ss and ff"
 }
 
@@ -88,18 +89,6 @@ proc report_clock_arrivals {corner} {
     }
   }
   return $mean
-}
-
-# Run the tool layer's own script for a step, where it has one
-proc run_hook {step} {
-  if {![info exists ::env(PNR_HOOKS)]} {
-    return
-  }
-  set file [file join $::env(PNR_HOOKS) $step.tcl]
-  if {[file exists $file]} {
-    puts "stage: running the $step hook"
-    uplevel #0 [list source $file]
-  }
 }
 
 # Report the figures of a stage, one line each, for the run table
@@ -171,6 +160,18 @@ proc balance_sram_clocks {} {
     $buffer swapMaster [[ord::get_db] findMaster $last]
     puts [format "clock: %s through %s and %s, %.1f ps from the registers' mean of %.1f" \
       [$inst getName] $first $last $best_gap $target]
+  }
+}
+
+# Repair hold, with the level's delay cells where its settings name them. The general bar on
+# weak cells keeps them out of every other repair.
+proc repair_hold {margin args} {
+  if {[info exists ::hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $::hold_delay_cells]
+  }
+  repair_timing -hold -hold_margin $margin {*}$args
+  if {[info exists ::hold_delay_cells]} {
+    set_dont_use [get_lib_cells $::hold_delay_cells]
   }
 }
 

@@ -26,14 +26,14 @@ proc read_kit_libs {} {
   }
 }
 
-# Run the tool layer's own script of the top for a step, where it has one
-proc run_top_hook {step} {
-  if {![info exists ::env(TOP_HOOKS)]} {
+# Run the tool layer's own script for a step, where it has one
+proc run_hook {step} {
+  if {![info exists ::env(PNR_HOOKS)]} {
     return
   }
-  set file [file join $::env(TOP_HOOKS) $step.tcl]
+  set file [file join $::env(PNR_HOOKS) $step.tcl]
   if {[file exists $file]} {
-    puts "stage: running the top's $step hook"
+    puts "stage: running the $step hook"
     uplevel #0 [list source $file]
   }
 }
@@ -44,7 +44,7 @@ proc open_stage {name} {
   read_db $::build_dir/$name.odb
   read_constraints
   source $::kit_dir/setRC.tcl
-  run_top_hook repair
+  run_hook repair
   puts "stage: opened $name"
 }
 

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/backend.tcl
+source $flow_dir/scan_order.tcl
 
 guard_sdc_queries
 define_corners ss ff
@@ -11,6 +12,7 @@ read_db $build_dir/$::env(STAGE_IN).odb
 read_constraints
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer M5
+run_hook repair
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -206,6 +208,12 @@ detailed_placement
 run_hook clock_tree
 estimate_parasitics -placement
 balance_sram_clocks
+
+# Order each chain by clock arrival, so that shifting needs no hold cells
+if {[info exists scan_order_corner]} {
+  order_scan_chains $scan_order_corner
+  estimate_parasitics -placement
+}
 report_clock_arrivals ss
 report_clock_arrivals ff
 
@@ -220,7 +228,7 @@ repair_timing -setup -setup_margin $setup_margin
 report_checks -path_delay min -scene ff -from [all_inputs -no_clocks] -group_path_count 200 -endpoint_path_count 1 \
   -format end > $build_dir/cts_input_hold.rpt
 set before_hold [instance_names]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 report_hold_buffers $before_hold cts
 detailed_placement
 optimize_mirroring

@@ -85,11 +85,11 @@ set limit_lines [llength [regexp -all -inline {VIOLATED} [read [open $limits]]]]
 puts "eco: $limit_lines slew, capacitance or fanout violations"
 
 # Repair what is left, then route only the touched nets
-if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < 0 || $limit_lines > 0} {
+if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin || $limit_lines > 0} {
   global_route -start_incremental
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $eco_hold_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

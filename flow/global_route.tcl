@@ -34,7 +34,7 @@ global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [instance_names]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 report_hold_buffers $before_hold global_route
 detailed_placement
 check_placement -verbose

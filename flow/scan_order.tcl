@@ -94,23 +94,31 @@ proc order_scan_chains {corner} {
     }
   }
   foreach index $indices {
+    # A chain starts on its gate's net where the scan ports are gated, else on its port's net
     set first_net [$block findNet "${::scan_in_port}_chain_$index"]
-    if {$first_net eq "NULL"} {
-      stop "no chain net behind [$bterm getName]"
+    set out_end [$block findInst "${::scan_out_port}_gate_$index"]
+    if {$first_net eq "NULL" && $out_end eq "NULL"} {
+      set first_net [[$block findBTerm "${::scan_in_port}\[$index\]"] getNet]
+      set out_end [$block findBTerm "${::scan_out_port}\[$index\]"]
+    }
+    if {$first_net eq "NULL" || $out_end eq "NULL"} {
+      stop "no chain net or scan output for chain $index"
     }
     set chain [scan_chain $first_net]
     if {[llength $chain] < 2} {
       stop "chain $index has [llength $chain] flops"
     }
     set last [lindex $chain end]
-    set out_gate [$block findInst "${::scan_out_port}_gate_$index"]
     set reached 0
     set pending [list [[$last findITerm QN] getNet]]
     while {[llength $pending] > 0} {
       set pending [lassign $pending net]
+      if {$out_end in [$net getBTerms]} {
+        set reached 1
+      }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {$inst eq $out_gate} {
+        if {$inst eq $out_end} {
           set reached 1
         } elseif {[$iterm isInputSignal] && [repeater $inst]} {
           lappend pending [[$inst findITerm Y] getNet]

@@ -30,7 +30,7 @@ $(1)/$(2).odb: $(1)/$(2).stamp $(if $(4),$(1)/$(4).odb) $(5)
 endef
 
 # Partition
-partition_inputs := flow/partition/settings.tcl $(PARTITION_SDC) $(SRAM_LIB)
+partition_inputs := flow/partition/settings.tcl $(PARTITION_SDC) $(SRAM_LIB) $(wildcard $(PNR_HOOKS)/*.tcl)
 
 $(PARTITION)/%: export KIT_DIR := $(KIT_DIR)
 $(PARTITION)/%: export BUILD_DIR := $(PARTITION)
@@ -59,7 +59,7 @@ $(eval $(call stage,$(PARTITION),8_scan_stitch,flow/scan_stitch.tcl,7_global_pla
 $(eval $(call stage,$(PARTITION),9_placed,flow/place.tcl,8_scan_stitch,$(partition_inputs)))
 
 # Clock tree to final layout
-backend_inputs := $(partition_inputs) flow/backend.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+backend_inputs := $(partition_inputs) flow/backend.tcl
 
 $(PARTITION)/%: export PNR_HOOKS := $(PNR_HOOKS)
 $(PARTITION)/%: export STAGE_THREADS := $(PNR_THREADS)
@@ -74,7 +74,7 @@ $(PARTITION)/13_eco.odb: export STAGE_OUT := 13_eco
 $(PARTITION)/final.odb: export STAGE_IN := 13_eco
 $(PARTITION)/final.odb: export STAGE_OUT := final
 
-$(eval $(call stage,$(PARTITION),10_cts,flow/cts.tcl,9_placed,$(backend_inputs)))
+$(eval $(call stage,$(PARTITION),10_cts,flow/cts.tcl,9_placed,$(backend_inputs) flow/scan_order.tcl))
 $(eval $(call stage,$(PARTITION),11_global_route,flow/global_route.tcl,10_cts,$(backend_inputs)))
 $(eval $(call stage,$(PARTITION),12_route,flow/route.tcl,11_global_route,$(backend_inputs)))
 $(eval $(call stage,$(PARTITION),13_eco,flow/eco.tcl,12_route,$(backend_inputs)))
@@ -185,7 +185,8 @@ $(RESOLVER)/views/partition_ff.lib: $(RESOLVER)/views/inputs.stamp
 resolver_views := $(sort $(RESOLVER_PARTITION_LEF) $(RESOLVER_PARTITION_SS) $(RESOLVER_PARTITION_FF) \
   $(RESOLVER_PARTITION_LATENCY))
 resolver_view_files := $(filter $(RESOLVER)/%,$(resolver_views))
-resolver_inputs := flow/resolver/settings.tcl $(RESOLVER_SDC) $(wildcard $(PNR_HOOKS)/resolver/*.tcl)
+resolver_inputs := flow/resolver/settings.tcl $(RESOLVER_SDC) $(wildcard $(PNR_HOOKS)/*.tcl) \
+  $(wildcard $(PNR_HOOKS)/resolver/*.tcl)
 
 # Stage rule of the top: $(1) stage, $(2) script, $(3) stage before, $(4) other inputs
 define resolver_stage
@@ -207,7 +208,6 @@ $(RESOLVER)/%: export MACRO_LIBS_FF := $(RESOLVER_PARTITION_FF)
 $(RESOLVER)/%: export PARTITION_LATENCY_FF := $(RESOLVER_PARTITION_LATENCY)
 $(RESOLVER)/%: export SETTINGS := flow/resolver/settings.tcl
 $(RESOLVER)/%: export PNR_HOOKS := $(PNR_HOOKS)
-$(RESOLVER)/%: export TOP_HOOKS := $(PNR_HOOKS)/resolver
 $(RESOLVER)/%: export STAGE_THREADS := $(PNR_THREADS)
 $(RESOLVER)/6_scan_swap.odb: export STAGE_IN := 5_grid
 $(RESOLVER)/6_scan_swap.odb: export STAGE_OUT := 6_scan_swap
@@ -238,7 +238,7 @@ $(eval $(call resolver_stage,8_scan_stitch,flow/scan_stitch.tcl,7_global_place,f
 $(eval $(call resolver_stage,9_placed,flow/place.tcl,8_scan_stitch,$(resolver_inputs)))
 
 # Clock tree to final layout
-resolver_backend := $(resolver_inputs) flow/backend.tcl flow/resolver/backend.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+resolver_backend := $(resolver_inputs) flow/backend.tcl flow/resolver/backend.tcl
 
 $(eval $(call resolver_stage,10_cts,flow/resolver/cts.tcl,9_placed,$(resolver_backend) flow/scan_order.tcl))
 $(eval $(call resolver_stage,11_global_route,flow/resolver/global_route.tcl,10_cts,$(resolver_backend)))

@@ -70,6 +70,7 @@ set sram_clock_pins {rclk wclk}
 # Timing repair after the tree
 set setup_margin 0
 set hold_margin 5
+set eco_hold_margin 5
 
 # Keep 5 ps of setup in hand at the routed ECO. Input paths that carry hold buffers read a few
 # ps worse in sign-off than in the flow, and one missed by 0.6 ps with none kept.

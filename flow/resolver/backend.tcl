@@ -18,22 +18,20 @@ proc read_corner_libs {corner {scene ""}} {
 
 # Options of the top that only the layout tool of the day takes
 proc top_tool_options {step} {
-  if {![info exists ::env(TOP_HOOKS)] || ![file exists [file join $::env(TOP_HOOKS) options.tcl]]} {
+  if {![info exists ::env(PNR_HOOKS)] || ![file exists [file join $::env(PNR_HOOKS) resolver options.tcl]]} {
     return {}
   }
-  source [file join $::env(TOP_HOOKS) options.tcl]
+  source [file join $::env(PNR_HOOKS) resolver options.tcl]
   if {![dict exists $top_tool_options $step]} {
     return {}
   }
   return [dict get $top_tool_options $step]
 }
 
-# Pad hold with the kit's delay cells, which the general bar on weak cells also keeps out.
-# Port and scan ends need 30 to 60 ps each at FF, several buffers' worth.
-proc repair_hold {margin} {
-  unset_dont_use [get_lib_cells $::hold_delay_cells]
-  repair_timing -hold -hold_margin $margin {*}[top_tool_options hold_repair]
-  set_dont_use [get_lib_cells $::hold_delay_cells]
+# Pad hold with the kit's delay cells and the top's own options. Port and scan ends need 30 to
+# 60 ps each at FF, several buffers' worth.
+proc repair_top_hold {margin} {
+  repair_hold $margin {*}[top_tool_options hold_repair]
 }
 
 # Repair slew, capacitance and fanout, on the mode ports' nets too. Both modes hold these
@@ -84,7 +82,7 @@ proc open_top {name} {
   read_constraints
   source $::kit_dir/setRC.tcl
   set_wire_rc -clock -layer $::clock_wire_layer
-  run_top_hook repair
+  run_hook repair
   puts "stage: opened $name at corners ss and ff"
 }
 
