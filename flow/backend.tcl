@@ -34,21 +34,19 @@ proc open_corners {name} {
   puts "stage: opened $name at corners ss and ff"
 }
 
-# Options that only the layout tool of the day takes live with the tool layer
+# Options that only the layout tool of the day takes live with the tool layer, those of both
+# levels first and then the level's own, which win
 proc tool_options {step} {
-  if {![info exists ::env(PNR_HOOKS)]} {
-    return {}
+  set options {}
+  foreach file [hook_files options] {
+    source $file
+    if {[dict exists $tool_options $step]} {
+      set options [dict get $tool_options $step]
+    }
   }
-  set file [file join $::env(PNR_HOOKS) options.tcl]
-  if {![file exists $file]} {
-    return {}
+  if {[llength $options] > 0} {
+    puts "stage: $step takes the tool options $options"
   }
-  source $file
-  if {![dict exists $tool_options $step]} {
-    return {}
-  }
-  set options [dict get $tool_options $step]
-  puts "stage: $step takes the tool options $options"
   return $options
 }
 
@@ -163,16 +161,44 @@ proc balance_sram_clocks {} {
   }
 }
 
-# Repair hold, with the level's delay cells where its settings name them. The general bar on
-# weak cells keeps them out of every other repair.
-proc repair_hold {margin args} {
+# Repair hold, with the level's delay cells where its settings name them, and the tool options
+# of hold repair. The general bar on weak cells keeps the delay cells out of every other repair.
+proc repair_hold {margin} {
   if {[info exists ::hold_delay_cells]} {
     unset_dont_use [get_lib_cells $::hold_delay_cells]
   }
-  repair_timing -hold -hold_margin $margin {*}$args
+  repair_timing -hold -hold_margin $margin {*}[tool_options hold_repair]
   if {[info exists ::hold_delay_cells]} {
     set_dont_use [get_lib_cells $::hold_delay_cells]
   }
+}
+
+# Put a delay cell straight in front of each end that still misses the hold margin at FF, where
+# its setup slack at SS can take the cell. Hold repair leaves some ends as they are (RSZ-0064):
+# a chain's first scan input behind its port buffer was one. Returns the number of cells added.
+proc mend_hold {margin cell setup_room rounds} {
+  set added 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set mended 0
+    foreach path [find_timing_paths -path_delay min -scene ff -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      set setup [get_property [lindex [find_timing_paths -path_delay max -scene ss -to $pin] 0] slack]
+      if {$setup ne "" && $setup < $setup_room} {
+        puts [format "hold: %s misses hold by %.1f ps, but has only %.1f ps of setup" [get_full_name $pin] \
+          [expr {$margin - [get_property $path slack]}] $setup]
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_mend -net_name hold_mend_net
+      incr mended
+    }
+    incr added $mended
+    if {$mended == 0} {
+      break
+    }
+  }
+  puts "hold: $added delay cells put in front of ends that hold repair left short"
+  return $added
 }
 
 # Count the buffers that hold repair added, by what they feed: SRAM inputs, paths from the

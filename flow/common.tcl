@@ -26,14 +26,29 @@ proc read_kit_libs {} {
   }
 }
 
-# Run the tool layer's own script for a step, where it has one
-proc run_hook {step} {
+# The tool layer's files for a step that exist: that of both levels, then the level's own
+proc hook_files {step} {
+  set files {}
   if {![info exists ::env(PNR_HOOKS)]} {
-    return
+    return $files
   }
-  set file [file join $::env(PNR_HOOKS) $step.tcl]
-  if {[file exists $file]} {
-    puts "stage: running the $step hook"
+  set folders [list $::env(PNR_HOOKS)]
+  if {[info exists ::env(LEVEL)]} {
+    lappend folders [file join $::env(PNR_HOOKS) $::env(LEVEL)]
+  }
+  foreach folder $folders {
+    set file [file join $folder $step.tcl]
+    if {[file exists $file]} {
+      lappend files $file
+    }
+  }
+  return $files
+}
+
+# Run the tool layer's own scripts for a step, where it has them
+proc run_hook {step} {
+  foreach file [hook_files $step] {
+    puts "stage: running the hook $file"
     uplevel #0 [list source $file]
   }
 }

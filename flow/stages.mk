@@ -30,9 +30,11 @@ $(1)/$(2).odb: $(1)/$(2).stamp $(if $(4),$(1)/$(4).odb) $(5)
 endef
 
 # Partition
-partition_inputs := flow/partition/settings.tcl $(PARTITION_SDC) $(SRAM_LIB) $(wildcard $(PNR_HOOKS)/*.tcl)
+partition_inputs := flow/partition/settings.tcl $(PARTITION_SDC) $(SRAM_LIB) $(wildcard $(PNR_HOOKS)/*.tcl) \
+  $(wildcard $(PNR_HOOKS)/partition/*.tcl)
 
 $(PARTITION)/%: export KIT_DIR := $(KIT_DIR)
+$(PARTITION)/%: export LEVEL := partition
 $(PARTITION)/%: export BUILD_DIR := $(PARTITION)
 $(PARTITION)/%: export NETLIST := $(PARTITION_NETLIST)
 $(PARTITION)/%: export SDC := $(PARTITION_SDC)
@@ -198,6 +200,7 @@ $(RESOLVER)/$(1).odb: $(RESOLVER)/$(1).stamp $(if $(3),$(RESOLVER)/$(3).odb) $(4
 endef
 
 $(RESOLVER)/%: export KIT_DIR := $(KIT_DIR)
+$(RESOLVER)/%: export LEVEL := resolver
 $(RESOLVER)/%: export BUILD_DIR := $(RESOLVER)
 $(RESOLVER)/%: export NETLIST := $(RESOLVER_NETLIST)
 $(RESOLVER)/%: export SDC := $(RESOLVER_SDC)

@@ -16,23 +16,6 @@ proc read_corner_libs {corner {scene ""}} {
   }
 }
 
-# Options of the top that only the layout tool of the day takes
-proc top_tool_options {step} {
-  if {![info exists ::env(PNR_HOOKS)] || ![file exists [file join $::env(PNR_HOOKS) resolver options.tcl]]} {
-    return {}
-  }
-  source [file join $::env(PNR_HOOKS) resolver options.tcl]
-  if {![dict exists $top_tool_options $step]} {
-    return {}
-  }
-  return [dict get $top_tool_options $step]
-}
-
-# Pad hold with the kit's delay cells and the top's own options. Port and scan ends need 30 to
-# 60 ps each at FF, several buffers' worth.
-proc repair_top_hold {margin} {
-  repair_hold $margin {*}[top_tool_options hold_repair]
-}
 
 # Repair slew, capacitance and fanout, on the mode ports' nets too. Both modes hold these
 # ports constant, so that timing passes over their nets, but the limits hold on every net.

@@ -48,7 +48,7 @@ estimate_parasitics -placement
 # Repair setup at the slow corner and hold at the fast one, then legalize
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
-repair_top_hold $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

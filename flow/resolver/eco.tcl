@@ -66,7 +66,7 @@ if {$worst_setup < 0 || [sta::worst_slack -min] < $eco_hold_margin || $limit_lin
   repair_limits
   repair_timing -setup -setup_margin $setup_margin
   ask_port_hold
-  repair_top_hold $eco_hold_margin
+  repair_hold $eco_hold_margin
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

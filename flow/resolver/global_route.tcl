@@ -48,7 +48,7 @@ set_dont_use [get_lib_cells $clock_buffers]
 estimate_parasitics -global_routing
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
-repair_top_hold $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion
