@@ -21,8 +21,28 @@ proc extract_routed {} {
     read_spef -corner ff $spef
     if {$pass == 1} {
       read_constraints
+      ask_sram_hold
     }
   }
+}
+
+# Ask the SRAM inputs for more hold than the constraints do. Sign-off's extraction read hold at
+# these inputs up to 2.8 ps worse than the flow's, where the SRAM asks 50 ps of hold at FF. Every
+# reading of the constraints drops this again.
+proc ask_sram_hold {} {
+  if {![info exists ::sram_hold_guard]} {
+    return
+  }
+  set pins {}
+  foreach cell [get_cells -hierarchical * -filter "ref_name == $::sram_master"] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] in $::sram_clock_pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  set_clock_uncertainty -hold [expr {$::sram_hold_uncertainty + $::sram_hold_guard}] $pins
+  puts "eco: SRAM clock pins ask [expr {$::sram_hold_uncertainty + $::sram_hold_guard}] ps of hold uncertainty"
 }
 extract_routed
 report_figures eco_before
@@ -79,17 +99,34 @@ for {set pass 1} {$pass <= $clock_eco_passes && [clock_skew] > $clock_skew_limit
 }
 report_figures eco_clock
 
-set limits $build_dir/eco_limits.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
-set limit_lines [llength [regexp -all -inline {VIOLATED} [read [open $limits]]]]
-puts "eco: $limit_lines slew, capacitance or fanout violations"
+proc limit_violations {} {
+  set limits $::build_dir/eco_limits.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
+  set handle [open $limits]
+  set lines [llength [regexp -all -inline {VIOLATED} [read $handle]]]
+  close $handle
+  puts "eco: $lines slew, capacitance or fanout violations"
+  return $lines
+}
 
-# Repair what is left, then route only the touched nets
-if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin || $limit_lines > 0} {
+# Repair what is left, then route only the touched nets, in rounds while either margin is short.
+# Hold repair sizes cells down where setup has slack, which can take setup under its margin again.
+set round 0
+while {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $eco_hold_margin
+    || [limit_violations] > 0} {
+  incr round
+  if {$round > $eco_rounds} {
+    puts "eco: margins still short after $eco_rounds rounds"
+    break
+  }
+  puts "eco: repair round $round"
   global_route -start_incremental
   repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold $eco_hold_margin
+  if {[info exists hold_mend_cell]} {
+    mend_hold $eco_hold_margin $hold_mend_cell $hold_mend_setup_room 3
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
@@ -99,7 +136,9 @@ if {[sta::worst_slack -max] < $eco_setup_margin || [sta::worst_slack -min] < $ec
   set count [count_markers $build_dir/eco_drc.rpt]
   puts "eco: $count markers left after the repair"
   extract_routed
-} else {
+  report_figures eco_round_$round
+}
+if {$round == 0} {
   puts "eco: nothing to repair"
 }
 

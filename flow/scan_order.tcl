@@ -82,7 +82,9 @@ proc remove_idle_buffers {} {
 
 # Restitch each chain so that a flop never shifts into one clocked later. Flops of one clock leaf
 # stay together, leaves go from the latest arrival at FF to the earliest, and the last flop stays
-# last, because stitching placed it off a synchronizer's first stage.
+# last, because stitching placed it off a synchronizer's first stage. The first flop stays first,
+# nearest the scan input: where the port is not gated, its path is timed within the port's
+# budget, which a flop across the die missed.
 proc order_scan_chains {corner} {
   set block [ord::get_db_block]
   set hops 0
@@ -130,8 +132,9 @@ proc order_scan_chains {corner} {
     }
 
     # Group the flops by clock leaf with the leaf's mean arrival
+    set first [lindex $chain 0]
     set leaves {}
-    foreach inst [lrange $chain 0 end-1] {
+    foreach inst [lrange $chain 1 end-1] {
       dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
     }
     set ranked {}
@@ -144,7 +147,7 @@ proc order_scan_chains {corner} {
       set ordered [lsort -integer -index 1 [lmap inst $flops {list $inst {*}[$inst getLocation]}]]
       lappend ranked [list [expr {$total / [llength $flops]}] [lmap entry $ordered {lindex $entry 0}]]
     }
-    set order {}
+    set order [list $first]
     foreach entry [lsort -real -decreasing -index 0 $ranked] {
       lappend order {*}[lindex $entry 1]
     }

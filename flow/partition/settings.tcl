@@ -13,8 +13,11 @@ set clock_layers M3-M5
 # SRAMs
 set sram_master fakeregfile_128x64
 set sram_halo 0.54
+# The zone beyond each SRAM's pin edge keeps room for the hold cells of its inputs. R11 put 0 cells
+# in front of 529 of the 584 SRAM inputs, one in front of 49 and two in front of 6, so the zone
+# holds one buffer an input, at half fill, where it held five.
 set hold_buffer_master BUFx2_ASAP7_75t_R
-set hold_buffers_per_input 5
+set hold_buffers_per_input 1
 set hold_zone_fill 0.5
 
 # Pins
@@ -41,6 +44,10 @@ set scan_domains {clk {0 5}}
 # bank's forward register was added, so the chain limit stands at 1,100.
 set scan_chain_limit 1100
 set scan_band_height 5.4
+# Restitch the chains after the tree by clock leaf, from the latest arrival at FF to the earliest,
+# so that no flop shifts into one clocked later. Stitched by place, chain hops took 2,719 of
+# R11's 4,209 hold cells.
+set scan_order_corner ff
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
@@ -67,14 +74,27 @@ set clock_skew_limit 20
 set clock_ndr clock_double
 set sram_clock_pins {rclk wclk}
 
-# Timing repair after the tree
+# Timing repair after the tree. Hold gets no margin before the wires are extracted, which read it
+# worse than extraction does: a margin of 5 ps there added 1,415 cells by global route. The
+# routed ECO keeps 6.5 ps on extracted wires, because sign-off's extraction read hold between
+# registers up to 1.3 ps worse than the flow's (+3.9 against +5.1 ps), and the target is +5 ps.
+# It also puts a delay cell in front of each end that hold repair leaves short, where setup has
+# room for it.
 set setup_margin 0
-set hold_margin 5
-set eco_hold_margin 5
+set hold_margin 0
+set eco_hold_margin 6.5
+set hold_delay_cells {HB*xp67_ASAP7_75t_R}
+set hold_mend_cell HB1xp67_ASAP7_75t_R
+set hold_mend_setup_room 50
+# The ECO asks the SRAM inputs for 2 ps more hold, beyond the constraints' 10 ps of uncertainty and
+# its own margin: sign-off read them up to 2.8 ps worse than the flow did (+2.3 against +5.1 ps).
+set sram_hold_uncertainty 10
+set sram_hold_guard 2
 
 # Keep 5 ps of setup in hand at the routed ECO. Input paths that carry hold buffers read a few
 # ps worse in sign-off than in the flow, and one missed by 0.6 ps with none kept.
 set eco_setup_margin 5
+set eco_rounds 3
 
 # Global route
 set route_signal_layers M2-M5
