@@ -78,7 +78,11 @@ set repair_cap_margin 20
 # SS to FF.
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_skew_limit 30
+# The builder keeps about 53 ps of the skew limit back for what routing adds (CTS-0911), so a
+# limit of 30 ps left it no room but depth: with the partition views of release 1.1 it built 15
+# levels, and both levels' insertion at global route rose from 568.7 to 622.6 ps at SS, over
+# the 590 ps limit. At 60 ps it built 13 levels, 557.5 ps. The flat skew limit is 100 ps.
+set clock_skew_limit 60
 set clock_wire_layer M5
 set small_clock_buffer BUFx4_ASAP7_75t_L
 set clock_pin_slew 40
