@@ -7,7 +7,8 @@ CHECKS := build/checks
 checks: scan-partition scan-resolver four-state vt-share equiv-partition-placed
 checks-bad: scan-partition-bad scan-resolver-bad four-state-bad vt-share-bad equiv-partition-placed-bad \
   partition-check-bad resolver-route-check-bad resolver-drivers-bad gds-merge-bad ir-check-bad \
-  sram-power-check-bad flat-timing-bad handoff-bad activity-bad pin-table-bad hotspots-bad
+  sram-power-check-bad flat-timing-bad handoff-bad activity-bad pin-table-bad hotspots-bad \
+  cell-groups-bad
 
 # Netlists of the placed databases, or of a later stage given as CHECK_STAGE
 CHECK_STAGE ?= 9_placed
@@ -109,3 +110,39 @@ equiv-partition-placed-bad: $(PARTITION_CHECK_NETLIST) $(SRAM_LIB)
 	  $(CHECKS)/equiv_partition_placed_bad $(PARTITION)/stages '$(PLACED_LIBS)' '$(MACROS)' $(PARTITION_RTL)
 	grep -q "NOT-EQUIVALENT (exit 1)" $(CHECKS)/equiv_partition_placed_bad/run.log
 	@echo "equiv-partition-placed-bad: failed on the changed netlist as it must"
+
+# Placed cells of each level by net group, kind and the stage that added them
+CELLS := build/cells
+CELL_STAGES := 6_scan_swap 7_global_place 8_scan_stitch 9_placed 10_cts 11_global_route 12_route 13_eco final
+.PHONY: cell-groups cell-groups-bad
+
+cell-groups: $(CELLS)/partition.txt $(CELLS)/resolver.txt
+
+$(CELLS)/partition.txt: $(PARTITION)/final.odb scripts/cell_groups.tcl scripts/cell_stages.py
+	@mkdir -p $(CELLS)
+	scripts/cell_stages.py --out $(CELLS)/partition_stages.txt $(foreach s,$(CELL_STAGES),$(s)=$(PARTITION)/$(s).def)
+	DB=$< LEVEL=partition STAGES=$(CELLS)/partition_stages.txt $(PNR) scripts/cell_groups.tcl > $(CELLS)/partition.log 2>&1 \
+	  || { tail -5 $(CELLS)/partition.log; exit 1; }
+	grep "^cells:\|^area:\|^stages:" $(CELLS)/partition.log > $@
+	@cat $@
+
+$(CELLS)/resolver.txt: $(RESOLVER)/final.odb scripts/cell_groups.tcl scripts/cell_stages.py
+	@mkdir -p $(CELLS)
+	scripts/cell_stages.py --out $(CELLS)/resolver_stages.txt $(foreach s,$(CELL_STAGES),$(s)=$(RESOLVER)/$(s).def)
+	DB=$< LEVEL=resolver STAGES=$(CELLS)/resolver_stages.txt $(PNR) scripts/cell_groups.tcl > $(CELLS)/resolver.log 2>&1 \
+	  || { tail -5 $(CELLS)/resolver.log; exit 1; }
+	grep "^cells:\|^area:\|^stages:" $(CELLS)/resolver.log > $@
+	@cat $@
+
+# Show that the stage list stops on a DEF without components, and the count on a cell that the
+# stage list does not name
+cell-groups-bad: $(PARTITION)/final.odb
+	@mkdir -p $(CELLS)/bad
+	sed '/^COMPONENTS/,/^END COMPONENTS/d' $(PARTITION)/final.def > $(CELLS)/bad/no_components.def
+	! scripts/cell_stages.py --out $(CELLS)/bad/stages.txt 6_scan_swap=$(PARTITION)/6_scan_swap.def \
+	  final=$(CELLS)/bad/no_components.def 2> $(CELLS)/bad/stages.log
+	grep -q "has no COMPONENTS section" $(CELLS)/bad/stages.log
+	printf '# stages 6_scan_swap\n' > $(CELLS)/bad/empty_stages.txt
+	! DB=$< LEVEL=partition STAGES=$(CELLS)/bad/empty_stages.txt $(PNR) scripts/cell_groups.tcl > $(CELLS)/bad/groups.log 2>&1
+	grep -q "ERROR: the stage file does not name" $(CELLS)/bad/groups.log
+	@echo "cell-groups-bad: both stopped on their bad inputs as they must"

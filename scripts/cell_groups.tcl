@@ -311,7 +311,12 @@ proc resolver_group {inst kind} {
 # Stage of each cell, where a file names them
 set stage_of [dict create]
 set stages {}
-if {[info exists ::env(STAGES)]} {
+set have_stages [info exists ::env(STAGES)]
+if {$have_stages} {
+  if {![file readable $::env(STAGES)]} {
+    puts "ERROR: can't read the stage file $::env(STAGES)"
+    exit 1
+  }
   set handle [open $::env(STAGES)]
   foreach line [split [read $handle] \n] {
     if {[regexp {^# stages (.*)$} $line -> order]} {
@@ -364,7 +369,7 @@ foreach inst [$block getInsts] {
   dict incr counts "*|$kind"
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   dict set areas $kind [expr {([dict exists $areas $kind] ? [dict get $areas $kind] : 0.0) + $area}]
-  if {[dict size $stage_of] > 0} {
+  if {$have_stages} {
     set name [string map {\\ ""} [$inst getName]]
     if {![dict exists $stage_of $name]} {
       puts "ERROR: the stage file does not name $name"
@@ -409,6 +414,6 @@ foreach kind $kinds {
   set total [expr {$total + $value}]
 }
 puts [format "area: %-24s %s %8.1f" um2 [join $line ""] $total]
-if {[dict size $stage_of] > 0} {
+if {$have_stages} {
   print_table stages $stages $by_stage
 }
