@@ -4,18 +4,18 @@ partition,bench_drain_cycles,1024
 partition,bench_records_per_cycle,1
 partition,bench_virus_end_ns,3281.5
 partition,bench_virus_start_ns,282.5
-partition,cell_area_um2,5187.36
+partition,cell_area_um2,4882.59
 partition,core_area_um2,9832.75
 partition,die_area_um2,10052.5
 partition,excepted_endpoints,0
 partition,exceptions,2
-partition,hold_slack_ns,0.007997
+partition,hold_slack_ns,0.005136
 partition,period_ns,1
-partition,power_mw,21.2157
-partition,setup_slack_ns,0.004256
+partition,power_mw,20.9388
+partition,setup_slack_ns,0.005453
 partition,synth_cells,26126
 partition,timed_endpoints,26318
-partition,wire_length_um,197239
+partition,wire_length_um,223814
 resolver,bench_cycles,4477
 resolver,bench_drain_cycles,1024
 resolver,bench_records_per_cycle,1

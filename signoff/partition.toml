@@ -49,3 +49,26 @@ reason = "scan flops and chains are added after synthesis"
 workload = "test=workload,seed=9"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# Release 1.1 targets of the partition, each against release 1.0's run R11: at most half of its
+# growth from 26,126 synthesized to 33,328 placed cells, cell area and virus power below its
+# 5,187.4 um2 and 21.22 mW, setup at SS at least its +4.3 ps, and hold at FF at least +5 ps
+[[goal]]
+figure = "placed_cells"
+max = 29700
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5187.3
+
+[[goal]]
+figure = "power_mw"
+max = 21.21
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.00425
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
