@@ -22,12 +22,17 @@ HOTSPOT_PARTITION_AREAS := --area 'bank loop=g_bank\[(\d+)\]\.u_bank\.(?:forward
   --clock-area 'SRAM clock buffers=$(MACROS)'
 HOTSPOT_RESOLVER_AREAS := --area 'broadcast spine=u_spine\.gen_column\[(\d+)\]\.(?:shared_register|u_record_delay)'
 
+# The regions are timed in OpenSTA, the timer that sign-off runs. The layout tool's timer read the
+# partition of R14 at SS 5 ps apart from sign-off's on a high-fanout input (rec_valid, hold
+# +20.2 against +25.2 ps); OpenSTA reads +25.2 ps.
+HOTSPOT_STA ?= sta -no_splash -exit
+
 # Time one level's regions at one corner; $(1) level, $(2) corner, $(3) sign-off folder, $(4) libraries,
 # $(5) constraints, $(6) macros whose inputs end paths
 hotspot_timing = echo "hotspots: timing $(1) at $(2)"; \
   CORNER=$(2) SIGNOFF_OUT=$(3) TOP=$(1) LIBS='$(4)' SDC='$(5)' MACROS='$(6)' INSERTED_PORTS='$(HOTSPOT_INSERTED_PORTS)' \
   REGIONS=$(HOTSPOT_OUT)/$(1)/regions.txt TIMING_OUT=$(HOTSPOT_OUT)/$(1)/timing_$(2).tsv \
-  $(PNR) scripts/hotspot_timing.tcl > $(HOTSPOT_OUT)/$(1)/timing_$(2).log 2>&1 \
+  $(HOTSPOT_STA) scripts/hotspot_timing.tcl > $(HOTSPOT_OUT)/$(1)/timing_$(2).log 2>&1 \
   || { grep "hotspot timing" $(HOTSPOT_OUT)/$(1)/timing_$(2).log; tail -5 $(HOTSPOT_OUT)/$(1)/timing_$(2).log; exit 1; }; \
   grep "hotspot timing $(2): level" $(HOTSPOT_OUT)/$(1)/timing_$(2).log
 

@@ -7,15 +7,16 @@ each partition's supply pins, and the partition 1.4% from its pins to its
 cells, of which at most 0.6% to a clock buffer. Summed and scaled by 1.25,
 every partition cell must stay within 3% and every clock buffer within 2%.
 This record describes each hot spot of the drop reports of the final
-layouts, the partition's sign-off run R11 and the top's R12, what causes it,
-what was done about it and what that cost in timing. The partition of R11 is
-the layout of R08, and the spots of R08 and of the top's R09, before the
-closure work of R10, are kept below for comparison. The record also measures
+layouts, the partition's sign-off run R14 and the top's R15 (release 1.1),
+what causes it, what was done about it and what that cost in timing, and
+sets each spot of release 1.0 (R11 and R12) beside the same place in
+release 1.1. The records of R11 and R12, and of R08 and R09 before the
+closure work of R10, are kept below. The record also measures
 the two grid fixes that were made before those runs in rebuilds of the
 earlier grids, and explains the fall of the top's setup slack between R07
 and R09.
 
-Every figure below names its run. R06 to R12 are the records in this
+Every figure below names its run. R06 to R15 are the records in this
 folder. The rebuilds are listed under `Rebuilds`_.
 
 Making the records
@@ -45,7 +46,7 @@ elsewhere, the folders:
 
 .. code-block:: sh
 
-   make hotspots HOTSPOT_PARTITION_RUN=R11 HOTSPOT_RESOLVER_RUN=R12
+   make hotspots HOTSPOT_PARTITION_RUN=R14 HOTSPOT_RESOLVER_RUN=R15
 
 ``HOTSPOT_PARTITION_SIGNOFF`` and ``HOTSPOT_RESOLVER_SIGNOFF`` name other
 sign-off folders, ``HOTSPOT_VIEWS`` the folder of the partition's timing
@@ -84,8 +85,12 @@ For each region the table gives:
 * the slack of the paths that start or end in it, and apart from those, of
   the paths that only pass through its cells, at SS and FF.
 
-The timing comes from a session of the layout tool on the final netlist with
-the sign-off parasitics of the corner and the functional constraints. The
+The timing comes from an OpenSTA session on the final netlist with the
+sign-off parasitics of the corner and the functional constraints. Up to
+release 1.0 it was a session of the layout tool, whose timer read the
+partition of R14 at SS 5 ps apart from sign-off's on the high-fanout input
+``rec_valid`` (hold +20.2 against +25.2 ps), where OpenSTA reads +25.2 ps;
+the tables of R08 to R12 come from that timer. The
 scan ports that the layout inserts are left out, as sign-off's functional
 timing leaves them out. The session's level slack to registers, clock gates
 and macros is held to sign-off's within 3 ps, and the script fails beyond
@@ -94,10 +99,38 @@ from sign-off's output checks, lower at the top and on hold, higher on the
 partition's output setup, so a region's slack on such a path is the
 session's and not sign-off's.
 
-Partition, R11
+Partition, R14
 --------------
 
 .. include:: hotspots-partition.inc
+
+The partition's worst own drop is 0.335% on VDD, at the FIFO input registers
+of the south pin edge (P4, the place of R11's P3), and 0.299% on VSS, at the
+clock buffer of bank 3's SRAM (P6, P20), against its 1.4%; against R11's
+0.414% and 0.420%, because the layout has 4,000 fewer hold cells and 5.9%
+less cell area. The SRAM clock buffers keep 0.17% to 0.30%, against 0.6%.
+Summed with the top's drop of R15 at 1.25 times, the worst cell and clock
+buffer reach 1.456% on VSS in ``u_partition4``. The level's worst setup path
+at SS, +5.5 ps, starts at ``rec_prim[2]`` in P4 and is set by the port
+budget, as in R11. No spot needs a fix.
+
+The spots of R11, measured again at the same places in R14, and the named
+areas in each run:
+
+.. include:: hotspots-partition-r11-r14.inc
+
+Every spot of R11 dropped less or about the same in R14: its worst, P4 below
+bank 2's SRAM, fell from 0.420% to 0.117% on VSS, where the clock buffers of
+R11 no longer stand. The bank loops of banks 0 and 1 rose by 0.03 to 0.04
+points and gained 2 to 13 ps of setup. Hold at FF fell by up to 13 ps at the
+SRAM clock buffers and bank loops, because the ECO now pads hold to 6.5 ps on
+extracted wires and no longer to 5 ps at every stage; the level keeps +5.1
+ps.
+
+Partition, R11
+--------------
+
+.. include:: hotspots-partition-r11.inc
 
 R11 rebuilt the layout of R08 byte for byte, so its spots are those of R08
 below, with the same cells, drop and timing. Only the summed column moves,
@@ -222,10 +255,41 @@ from +1.6 ps to +6.4 ps and its hold from +2.4 ps to +2.9 ps, so no loss
 reached the worst path. The drop at the old hot spots fell from 1.287% to
 0.301% on VSS and from 0.703% to 0.162% on VDD.
 
-Top, R12
+Top, R15
 --------
 
 .. include:: hotspots-resolver.inc
+
+The top's worst own drop is 0.892% on VDD, at the hold buffer ``hold7881``
+on the north edge (T6, R12's T8), and 0.918% on VSS, at the repair buffer
+``rebuffer1138`` on the south edge of the spine (T38, R12's T46), against its
+1.0%; R12 read 0.873% and 0.876%. The north edge is as in R12: port buffers
+and hold cells of the pass-through inputs, 41 to 45 um from the nearest VDD
+bump, whose paths start at the ports and only pass through. The south spine
+edge holds the repair buffers in front of ``l2_south_data``, 18 to 21 um from
+a VSS bump, at 16 times the level's mean density; their paths keep +125 to
++197 ps of setup at SS and +16 to +19 ps of hold at FF. Summed at 1.25
+times, the worst partition cell and clock buffer reach 1.456% in
+``u_partition4`` (T42), and every top clock buffer stays within 0.77% against
+2%. No spot needs a fix. The top keeps 0.08% of its own share; the north
+edge is the first place where the drop would reach the limit if the port
+buffers of the pass-through grew again.
+
+The spots of R12, measured again at the same places in R15:
+
+.. include:: hotspots-resolver-r12-r15.inc
+
+The north-edge spots moved by up to 0.04 points (T8 from 0.851% to 0.892%
+on VDD). The south spine edge rose most (T46 from 0.742% to 0.918% on VSS,
+T30 from 0.739% to 0.903%), where repair buffers now stand in front of the
+south pass-through outputs at 16 times the mean density; their setup rose
+by 34 to 56 ps. The broadcast spine areas gained 28 to 44 ps of setup at
+SS.
+
+Top, R12
+--------
+
+.. include:: hotspots-resolver-r12.inc
 
 The top's worst own drop is 0.873% on VDD, at the port buffer
 ``port_buffer8037`` on the north edge (T40), and 0.876% on VSS, at the row of

@@ -100,7 +100,7 @@ foreach pin [all_registers -data_pins] {
   set endpoint([get_full_name $pin]) $pin
 }
 foreach cell [get_cells *] {
-  if {[get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
+  if {[string match ICG* [get_property $cell ref_name]]} {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {![get_property $pin is_clock]} {
         set endpoint([get_full_name $pin]) $pin
@@ -130,10 +130,11 @@ foreach {check side} {setup max hold min} {
     puts $report "level\t$kind$check\tall\t$slack\t$from\t$to"
     puts "hotspot timing $corner: level $kind$check WNS $slack ps, $from to $to"
   }
-  with_output_to_variable text {report_tns -$side -digits 2}
-  if {![regexp {tns(?:\s+m[a-z]+)?\s+(-?[0-9.]+)} $text -> tns]} {
-    fail "can't read the total negative slack from '$text'"
+  set tns [total_negative_slack -$side]
+  if {![string is double -strict $tns]} {
+    fail "can't read the total negative slack from '$tns'"
   }
+  set tns [format %.2f $tns]
   puts $report "level\t${check}_tns\tall\t$tns\t-\t-"
   puts "hotspot timing $corner: level $check TNS $tns ps"
 }
