@@ -233,7 +233,8 @@ $(RESOLVER)/final.odb: export STAGE_OUT := final
 
 $(eval $(call resolver_stage,1_floorplan,flow/resolver/floorplan.tcl,,$(resolver_inputs) $(RESOLVER_NETLIST)))
 $(eval $(call resolver_stage,2_macros,flow/resolver/macros.tcl,1_floorplan,flow/resolver/settings.tcl))
-$(eval $(call resolver_stage,3_pins,flow/resolver/pins.tcl,2_macros,flow/resolver/settings.tcl flow/resolver/straps.tcl))
+$(eval $(call resolver_stage,3_pins,flow/resolver/pins.tcl,2_macros,flow/resolver/settings.tcl flow/resolver/straps.tcl \
+  flow/resolver/side_pins.tcl))
 $(eval $(call resolver_stage,5_grid,flow/resolver/grid.tcl,3_pins,flow/resolver/settings.tcl flow/resolver/straps.tcl))
 $(eval $(call resolver_stage,6_scan_swap,flow/scan_swap.tcl,5_grid,flow/resolver/settings.tcl))
 $(eval $(call resolver_stage,7_global_place,flow/global_place.tcl,6_scan_swap,$(resolver_inputs)))
@@ -302,6 +303,18 @@ resolver-drivers-bad: $(RESOLVER)/10_cts.odb tests/cases/bad_drivers.tcl
 	! ( $(call run_stage,tests/cases/bad_drivers.tcl,$(RESOLVER)/logs/bad_drivers.log) )
 	grep -q "nets without exactly one driver" $(RESOLVER)/logs/bad_drivers.log
 	@echo "resolver-drivers-bad: the driver check failed the rewired buffer as it must"
+
+# Show that the pin stage stops on a released pin map that leaves out a side port
+.PHONY: resolver-pins-bad
+resolver-pins-bad: $(RESOLVER)/2_macros.odb
+	rm -rf $(RESOLVER)/pins_bad && mkdir -p $(RESOLVER)/pins_bad
+	cp -r flow $(RESOLVER)/pins_bad/flow
+	cp $(RESOLVER)/2_macros.odb $(RESOLVER)/pins_bad/
+	grep -v '{{tri_data\[5\]}' flow/resolver/side_pins.tcl > $(RESOLVER)/pins_bad/flow/resolver/side_pins.tcl
+	! KIT_DIR=$(KIT_DIR) BUILD_DIR=$(RESOLVER)/pins_bad $(PNR) $(RESOLVER)/pins_bad/flow/resolver/pins.tcl \
+	  > $(RESOLVER)/pins_bad/pins.log 2>&1
+	grep -qF "leaves out 1 side ports ({tri_data[5]})" $(RESOLVER)/pins_bad/pins.log
+	@echo "resolver-pins-bad: the pin stage stopped on the short pin map as it must"
 
 resolver-check: $(RESOLVER)/9_placed.odb
 	scripts/check_floorplan.py --level resolver --settings flow/resolver/settings.tcl \

@@ -157,13 +157,31 @@ set last_x [lindex $tracks [expr {int(($placed - 1) * $spacing + $spacing / 2)}]
 puts [format "pins: %d pass-through bits on M7, %.3f um apart on average, flops at most %.3f um off their pins" \
   $placed [ord::dbu_to_microns [expr {($last_x - $first_x) / ($placed - 1)}]] [ord::dbu_to_microns $shift]]
 
-# Spread the other ports over the west and east edges
+# Put the other ports on the west and east edges where the released pin map has them, or spread
+# them there where the settings name no such map
 set west [ports_matching $west_pins]
 set east [ports_matching $east_pins]
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-place_pins -hor_layers $side_layers -ver_layers $bus_pin_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-  -exclude top:* -exclude bottom:*
+if {[info exists side_pin_file]} {
+  source [file join [file dirname [file normalize [info script]]] $side_pin_file]
+  set listed {}
+  foreach entry $side_pin_places {
+    lassign $entry name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend listed $name
+  }
+  set unlisted [lmap name [concat $west $east] {expr {$name in $listed ? [continue] : $name}}]
+  set unknown [lmap name $listed {expr {$name in [concat $west $east] ? [continue] : $name}}]
+  if {[llength $unlisted] > 0 || [llength $unknown] > 0} {
+    stop "the pin map $side_pin_file leaves out [llength $unlisted] side ports ([lrange $unlisted 0 4]) and names\
+      [llength $unknown] that the settings do not put on a side ([lrange $unknown 0 4])"
+  }
+  puts "pins: [llength $listed] side pins placed from $side_pin_file"
+} else {
+  set_io_pin_constraint -pin_names $west -region left:*
+  set_io_pin_constraint -pin_names $east -region right:*
+  place_pins -hor_layers $side_layers -ver_layers $bus_pin_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+    -exclude top:* -exclude bottom:*
+}
 puts "pins: [llength $west] on the west edge, [llength $east] on the east edge"
 
 save_stage 3_pins

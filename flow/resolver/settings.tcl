@@ -29,6 +29,9 @@ set bus_pin_layer M7
 set bus_edge_margin 2.16
 set pass_through_rows 3
 set pin_spacing_tracks 2
+# The west and east pins stay where release 1.0 put them. The pin placer spreads them by the
+# wires inside, so the partition's new pins of release 1.1 moved 581 of them by up to 21 um.
+set side_pin_file side_pins.tcl
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_R
