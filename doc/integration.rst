@@ -13,16 +13,19 @@ run can replace it. The run records are in ``runs/``.
 Outline and pins
 ----------------
 
-The block's die is 530.928 x 209.520 um (R12), with its core inset by
+The block's die is 530.928 x 209.520 um (R15), with its core inset by
 0.54 um on every side. Inside it, each partition is a 122.472 x 82.080 um
-macro (R11), in two rows of four around the spine. The block's signals use
+macro (R14), in two rows of four around the spine. The block's signals use
 M2 to M7 and its supplies M1 to M9. The abstract blocks M1 to M9 over the
 whole die, so no wire of the chip crosses the block, and the chip reaches
 the block's supplies only at its bumps.
 
 .. include:: integration_pins.rst
 
-``make pin-table`` writes these tables from the top's final layout.
+``make pin-table`` writes these tables from the top's final layout. The west
+and east pins are held where release 1.0 put them, by a pin map written from
+its layout (R12), so that release 1.1's pins lie within 1 nm of release
+1.0's; the north and south pins sit on their fixed M7 tracks.
 
 Clocks and resets
 -----------------
@@ -44,16 +47,16 @@ partition's own tree from its ``clk`` pin.
 ====== =============================== ============================= ===================
 Corner Mean arrival at top registers   Timing view, min to max       Partition's tree
 ====== =============================== ============================= ===================
-SS     480 ps (R12)                    407 to 475 ps (R12 views)     213 ps (R11)
-TT     361 ps (R12)                    304 to 362 ps (R12 views)     157 ps (R11)
-FF     293 ps (R12)                    245 to 298 ps (R12 views)     126 ps (R11)
+SS     471 ps (R15)                    421 to 478 ps (R15 views)     219 ps (R14)
+TT     358 ps (R15)                    320 to 363 ps (R15 views)     160 ps (R14)
+FF     294 ps (R15)                    262 to 301 ps (R15 views)     129 ps (R14)
 ====== =============================== ============================= ===================
 
-Timed flat across both levels, the insertion delay reaches 535 ps at SS and
-335 ps at FF, with a skew of 55.3 ps and 47.6 ps (R12). Balance the cluster
+Timed flat across both levels, the insertion delay reaches 526 ps at SS and
+330 ps at FF, with a skew of 46.1 ps and 31.2 ps (R15). Balance the cluster
 clock to the block's mean arrival, because every port budget below counts
-from it. ``pclk`` reaches the APB registers after 140 ps at SS, 101 ps at TT
-and 80 ps at FF (R12).
+from it. ``pclk`` reaches the APB registers after 133 ps at SS, 96 ps at TT
+and 76 ps at FF (R15).
 
 ``rst_n`` and ``presetn`` are active low. Assert and release each
 synchronously to its own clock while the clock runs. Each passes through a
@@ -100,17 +103,17 @@ functional mode are:
 ====== ============================== ============================== ==============================
 Corner Setup, input to register       Setup, register to output      Hold, register to output
 ====== ============================== ============================== ==============================
-SS     +47.0 ps, ``vis_ready``        +99.5 ps, ``l2_south_data``    +107.7 ps, ``vis_data``
-TT     +182.1 ps, ``vis_ready``       +202.7 ps, ``l2_south_data``   +69.6 ps, ``vis_data``
-FF     +260.9 ps, ``l2_north_data``   +253.8 ps, ``l2_south_data``   +48.3 ps, ``vis_data``
+SS     +67.1 ps, ``vis_ready``        +97.0 ps, ``l2_south_data``    +104.0 ps, ``vis_data``
+TT     +191.4 ps, ``vis_ready``       +204.7 ps, ``l2_south_data``   +67.0 ps, ``vis_data``
+FF     +257.8 ps, ``l2_north_data``   +265.1 ps, ``l2_south_data``   +44.7 ps, ``vis_data``
 ====== ============================== ============================== ==============================
 
-All come from the top's sign-off (R12). Its worst hold on any path is
-+4.7 ps at FF. Timed flat across both levels, the worst hold is +4.7 ps at FF
-and +0.5 ps at SS, at the record input ``tri_data[36]`` (R12). The inputs on
-``clk`` meet their hold budget whether the mean arrival is taken over the
-top's own registers or over every register of both levels, which differ by
-4.4 ps at FF and 14.5 ps at SS (R12).
+All come from the top's sign-off (R15). Its worst hold on any path is
++5.2 ps at FF. Timed flat across both levels, the worst hold is +2.7 ps at FF,
+on a path from a top input, and +10.2 ps at SS (R15). The inputs on ``clk``
+meet their hold budget whether the mean arrival is taken over the top's own
+registers or over every register of both levels, which differ by 1.2 ps at
+FF and 7.1 ps at SS (R15).
 
 The pass-through bus (``l2_north_*`` to ``l2_south_*``) has exactly two flop
 stages in the block, with no reset. Each bit leaves on M7 at the south edge
@@ -125,9 +128,9 @@ The block has 58 scan chains, from ``scan_in[57:0]`` to ``scan_out[57:0]``.
 ========== ======================== ======== ============================
 Chains     Registers                Clock    Flops in a chain
 ========== ======================== ======== ============================
-0 to 47    six for each partition   ``clk``  1,044 or 1,045 (R11)
-48 to 56   the top's                ``clk``  832 or 840 (R12)
-57         the top's                ``pclk`` 246 (R12)
+0 to 47    six for each partition   ``clk``  1,044 or 1,045 (R14)
+48 to 56   the top's                ``clk``  832 or 840 (R15)
+57         the top's                ``pclk`` 246 (R15)
 ========== ======================== ======== ============================
 
 Partition N holds chains 6N to 6N+5. To shift, hold ``scan_en`` and
@@ -155,28 +158,30 @@ At the virus run, the testbench's ``workload`` test with seed 9 counted from
 ================================= =========== ======
 Part                              Power       Run
 ================================= =========== ======
-whole block                       190.2 mW    R12
-eight partitions                  169.7 mW    R12
-top's own cells                   20.5 mW     R12
-one partition                     21.2 mW     R11
-four SRAMs of one partition       6.2 mW      R11
+whole block                       187.5 mW    R15
+eight partitions                  167.5 mW    R15
+top's own cells                   20.0 mW     R15
+one partition                     20.9 mW     R14
+four SRAMs of one partition       6.2 mW      R14
 ================================= =========== ======
 
 The limit is 3% static drop per rail at 1.25 times that power, and 2% at
 every clock buffer. The levels share it, and the block uses:
 
 ============================================== ========== =========== ========
-Drop, VSS                                      Share      Measured    Run
+Drop, worse rail                               Share      Measured    Run
 ============================================== ========== =========== ========
-top, bump to any top cell                      1.0%       0.88%       R12
-partition, pin to any cell                     1.4%       0.42%       R11
-partition, pin to a clock buffer               0.6%       0.42%       R11
-both levels at a partition cell, at 1.25x      3.0%       1.62%       R11, R12
-both levels at a clock buffer, at 1.25x        2.0%       1.62%       R11, R12
+top, bump to any top cell                      1.0%       0.92% VDD   R15
+partition, pin to any cell                     1.4%       0.34% VDD   R14
+partition, pin to a clock buffer               0.6%       0.31% VDD   R14
+both levels at a partition cell, at 1.25x      3.0%       1.45% VSS   R14, R15
+both levels at a clock buffer, at 1.25x        2.0%       1.45% VSS   R14, R15
 ============================================== ========== =========== ========
 
-VSS is the worse rail at every step. The first three rows are at the virus
-power. ``make ir-check`` sums the last two, adding the top's drop at each
+VDD is the worse rail at the top's own cells, at the port buffers of the
+pass-through inputs on the north edge, and inside the partition, at the FIFO
+input registers of its pin edge; VSS is the worse in the sums. The first
+three rows are at the virus power. ``make ir-check`` sums the last two, adding the top's drop at each
 partition's supply pins to the partition's own drop at every cell, and
 ``make ir-maps`` draws each level's drop and the sums. The figures take the
 bumps as ideal supplies, so the drop in the package and in the chip above
@@ -257,8 +262,8 @@ Estimates and limits
   corner, carried with a 10% derate, and its power is the stated 1.5 mW.
 * The SRAM cell is empty in the GDS, so DRC and LVS treat it as a black
   box.
-* DRC ran on 36 of the partition's 117 windows (R11) and 227 of the top's
-  1,134 (R12). LVS traced the metal to the cells' and macros' pins, and no
+* DRC ran on 36 of the partition's 117 windows (R14) and 227 of the top's
+  1,134 (R15). LVS traced the metal to the cells' and macros' pins, and no
   device was extracted.
 * The activity comes from a simulation without cell delays, so glitch power
   is left out.
@@ -269,8 +274,8 @@ Estimates and limits
 Sources of the figures
 ----------------------
 
-The sign-off reports are ``build/signoff/partition/report.json`` (R11) and
-``build/signoff/resolver/report.json`` (R12). The other figures come from the
+The sign-off reports are ``build/signoff/partition/report.json`` (R14) and
+``build/signoff/resolver/report.json`` (R15). The other figures come from the
 project's checks on those runs' outputs, or from ``make handoff`` on their
 layouts.
 

@@ -130,19 +130,32 @@ Drain round trip and output buffer depth
 
 Size
   The planned size is 26,000 cells per partition and about 17,000 in the
-  top. Synthesis gives 24,942 cells for the partition with four lanes and
-  21,267 with two, so ``LANES`` is 4, which is also what the throughput
-  needs. The top was first estimated at 15,000 cells, but its output buffer
-  alone holds 2,560 flops (ten drain words) and the spine's return merge a
-  256-bit register and selector in each of three columns, so it synthesizes
-  to about 17,000 cells, of which 7,798 are registers. The run record of the
-  first synthesis has the details.
+  top. The first synthesis (run R01, on the RTL of commit ``ef407d6``) gave
+  24,942 cells for the partition with four lanes and 21,267 with two, so
+  ``LANES`` is 4, which is also what the throughput needs. The released RTL
+  (commit ``877c760``), with the bank's forward register and other later
+  changes, synthesizes to 26,126 cells (R11 and R14), the count from which
+  the placed sizes below start. The top was first estimated at 15,000 cells,
+  but its output buffer alone holds 2,560 flops (ten drain words) and the
+  spine's return merge a 256-bit register and selector in each of three
+  columns, so it synthesizes to 17,057 cells, of which 7,798 are registers.
+  The run record of the first synthesis has the details.
 
-  As placed, taps and fill aside, one partition has 33,328 cells and the top
-  25,480, so the whole block holds 292,104 cells and 32 SRAMs (runs R11 and
-  R12), against the specification's first estimate of about 223,000. Scan
-  flops, hold pads at the partition and top inputs, and the buffers of the
-  long spine wires make the difference.
+  As placed, taps and fill aside, one partition has 29,535 cells and the
+  top 25,102, so the whole block holds 261,382 cells and 32 SRAMs
+  (release 1.1, runs R14 and R15), against the specification's first
+  estimate of about 223,000. Release 1.0 placed 33,328, 25,480 and 292,104
+  (R11, R12). In the partition the difference from synthesis is, by the
+  trace of R13: 1,776 setup buffers (1,108 of them from timing-driven
+  placement), 559 hold cells (451 at the input ports, whose budgets count
+  from the mean clock arrival with no minimum delay outside), 873 cells of
+  logic rebuilt for setup in place of 742 synthesized ones, 340 clock
+  buffers, 305 input port buffers, 256 tie cells for the SRAMs' write masks
+  and 42 slew buffers. Release 1.0's partition held 4,209 hold cells, 2,719
+  of them on scan chain hops stitched before the clock tree; its chains are
+  now restitched by clock leaf and arrival. The top's own growth is mostly
+  setup buffers on the long spine wires and hold cells at the pass-through
+  and record inputs (R10, R15).
 
 Partition port budgets
   Every partition port is registered inside the partition, and the budgets

@@ -107,10 +107,10 @@ Partition, R14
 The partition's worst own drop is 0.335% on VDD, at the FIFO input registers
 of the south pin edge (P4, the place of R11's P3), and 0.299% on VSS, at the
 clock buffer of bank 3's SRAM (P6, P20), against its 1.4%; against R11's
-0.414% and 0.420%, because the layout has 4,000 fewer hold cells and 5.9%
+0.414% and 0.420%, because the layout has 3,650 fewer hold cells and 5.9%
 less cell area. The SRAM clock buffers keep 0.17% to 0.30%, against 0.6%.
 Summed with the top's drop of R15 at 1.25 times, the worst cell and clock
-buffer reach 1.456% on VSS in ``u_partition4``. The level's worst setup path
+buffer reach 1.454% on VSS in ``u_partition4``. The level's worst setup path
 at SS, +5.5 ps, starts at ``rec_prim[2]`` in P4 and is set by the port
 budget, as in R11. No spot needs a fix.
 
@@ -260,31 +260,28 @@ Top, R15
 
 .. include:: hotspots-resolver.inc
 
-The top's worst own drop is 0.892% on VDD, at the hold buffer ``hold7881``
-on the north edge (T6, R12's T8), and 0.918% on VSS, at the repair buffer
-``rebuffer1138`` on the south edge of the spine (T38, R12's T46), against its
-1.0%; R12 read 0.873% and 0.876%. The north edge is as in R12: port buffers
-and hold cells of the pass-through inputs, 41 to 45 um from the nearest VDD
-bump, whose paths start at the ports and only pass through. The south spine
-edge holds the repair buffers in front of ``l2_south_data``, 18 to 21 um from
-a VSS bump, at 16 times the level's mean density; their paths keep +125 to
-+197 ps of setup at SS and +16 to +19 ps of hold at FF. Summed at 1.25
-times, the worst partition cell and clock buffer reach 1.456% in
-``u_partition4`` (T42), and every top clock buffer stays within 0.77% against
-2%. No spot needs a fix. The top keeps 0.08% of its own share; the north
-edge is the first place where the drop would reach the limit if the port
-buffers of the pass-through grew again.
+The top's worst own drop is 0.916% on VDD, at the port buffer
+``port_buffer6178`` of an ``l2_north_data`` input on the north edge (T13,
+R12's T19), and 0.864% on VSS, at the row of ``u_partition4`` (T39), against
+its 1.0%; R12 read 0.873% and 0.876%. The north edge is as in R12: port
+buffers and hold cells of the pass-through inputs, 41 to 45 um from the
+nearest VDD bump, whose paths start at the ports and only pass through them
+(+130.7 ps of setup at SS). Summed at 1.25 times, the worst partition cell
+and clock buffer reach 1.454% in ``u_partition4``, and every top clock buffer
+stays within 2%. No spot needs a fix. The top keeps 0.08% of its own VDD
+share; the north edge is where the drop would first reach the limit if the
+pass-through's port buffers and hold cells grew again.
 
 The spots of R12, measured again at the same places in R15:
 
 .. include:: hotspots-resolver-r12-r15.inc
 
-The north-edge spots moved by up to 0.04 points (T8 from 0.851% to 0.892%
-on VDD). The south spine edge rose most (T46 from 0.742% to 0.918% on VSS,
-T30 from 0.739% to 0.903%), where repair buffers now stand in front of the
-south pass-through outputs at 16 times the mean density; their setup rose
-by 34 to 56 ps. The broadcast spine areas gained 28 to 44 ps of setup at
-SS.
+The north-edge spots moved by -0.10 to +0.12 points, as the hold cells of
+the pass-through inputs were placed anew (T36 and T37 rose to 0.80% and
+0.86% on VDD, T8 fell to 0.75%). The south spine edge, R12's second group,
+dropped less (T2 0.714%, T46 0.678% on VSS) but for T30 (0.803%). The
+broadcast spine areas gained 12 to 43 ps of setup at SS, and their hold at
+FF moved by -4.7 to +1.7 ps.
 
 Top, R12
 --------

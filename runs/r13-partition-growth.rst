@@ -204,4 +204,7 @@ Not checked
 The trials were judged at global route, where hold and the cell counts of
 the routed ECO are not yet known; only the last configuration was routed
 and signed off. The power of each trial was not measured. Each trial's cell
-count holds for its single build at four threads.
+count holds for its single build at four threads. The ECO's delay cell in
+front of an end that hold repair leaves short (``mend_hold``) found no such
+end in R14, and in the trial E10 only ends whose setup had too little room;
+it has not yet put a cell in a layout.

@@ -24,12 +24,18 @@ R09   resolver  sign-off        +31.0    0        +1.7     0         0     85,36
 R10   resolver  global route    0.0      0        +0.4     0         n/a   85,053     `r10-resolver-closure.rst`_
 R11   partition sign-off        +4.3     0        +8.0     0         0     6,355      `r11-partition-signoff.rst`_
 R12   resolver  sign-off        +47.0    0        +4.7     0         0     85,062     `r12-resolver-signoff.rst`_
+R13   partition global route    0.0      0        -0.4     0         n/a   6,028      `r13-partition-growth.rst`_
+R14   partition sign-off        +5.5     0        +5.1     0         0     6,050      `r14-partition-signoff.rst`_
+R15   resolver  sign-off        +67.1    0        +5.2     0         0     85,050    `r15-resolver-signoff.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
 partitions. R04's hold is that of
 global routing before its repair, where the tree is priced worse than
 extraction later shows.
+
+R13's row is the last trial at global route (E10), before the routed ECO;
+its area is that of the cells at global route and the four SRAMs.
 
 The hot spots of the static drop at both levels, the two grid fixes that
 came before R08 and R09, and the fall of the top's setup slack from R07 to
@@ -48,3 +54,6 @@ R09 are recorded in `hotspots.rst`_.
 .. _r10-resolver-closure.rst: r10-resolver-closure.rst
 .. _r11-partition-signoff.rst: r11-partition-signoff.rst
 .. _r12-resolver-signoff.rst: r12-resolver-signoff.rst
+.. _r13-partition-growth.rst: r13-partition-growth.rst
+.. _r14-partition-signoff.rst: r14-partition-signoff.rst
+.. _r15-resolver-signoff.rst: r15-resolver-signoff.rst
