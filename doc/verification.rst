@@ -161,6 +161,11 @@ Check (``make``)                           What it shows                        
                                            supply
 ``hotspots``                               every placed cell has a voltage on both rails      a cell without a
                                                                                               voltage
+``cell-groups``                            the stage list reads every DEF's components, and   a DEF without
+                                           every counted cell has its stage                   components, an empty
+                                                                                              stage list
+``resolver-pins`` (``resolver-pins-bad``)  the released pin map names every west and east     a map without one port
+                                           port and no other
 ========================================== ================================================== ========================
 
 The run records in ``runs/`` say which of these ran on which layout.
