@@ -164,8 +164,8 @@ Check (``make``)                           What it shows                        
 ``cell-groups``                            the stage list reads every DEF's components, and   a DEF without
                                            every counted cell has its stage                   components, an empty
                                                                                               stage list
-``resolver-pins`` (``resolver-pins-bad``)  the released pin map names every west and east     a map without one port
-                                           port and no other
+``resolver-floorplan``                     the released pin map names every west and east     a map without one port
+(``resolver-pins-bad``)                    port and no other
 ========================================== ================================================== ========================
 
 The run records in ``runs/`` say which of these ran on which layout.
