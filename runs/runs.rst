@@ -26,7 +26,7 @@ R11   partition sign-off        +4.3     0        +8.0     0         0     6,355
 R12   resolver  sign-off        +47.0    0        +4.7     0         0     85,062     `r12-resolver-signoff.rst`_
 R13   partition global route    0.0      0        -0.4     0         n/a   6,028      `r13-partition-growth.rst`_
 R14   partition sign-off        +5.5     0        +5.1     0         0     6,050      `r14-partition-signoff.rst`_
-R15   resolver  sign-off        +67.1    0        +5.2     0         0     85,050    `r15-resolver-signoff.rst`_
+R15   resolver  sign-off        +67.1    0        +5.2     0         0     85,050     `r15-resolver-signoff.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
