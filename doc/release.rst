@@ -9,9 +9,9 @@ views with ``make handoff``.
 Release 1.1
 -----------
 
-Release 1.1 is the visibility resolver as of the commit that adds this section. Its layouts and
-figures come from commit ``504889d`` (runs R14 and R15), and no later commit of
-the release changes a flow input. It recovers the partition's growth during
+Release 1.1 is the visibility resolver as of commit ``ab25731``, which added this
+section. Its layouts and figures come from commit ``504889d`` (runs R14 and
+R15), and no later commit of the release changes a flow input. It recovers the partition's growth during
 layout, which release 1.0 left untraced, and rebuilds the top and every
 hand-off view on the new partition.
 
