@@ -86,3 +86,47 @@ P-4    The top's input budgets count from the mean clock  medium   The top's ECO
        budgets from an earlier clock, and 38 inputs
        missed hold by up to 10.6 ps.
 ====== ================================================== ======== ======================================================== ============================
+
+Release 1.2
+-----------
+
+The section of the plan on release 1.2, the bank minimum as an ECO on
+release 1.1's layouts, was reviewed once in the same way, by reading and
+calculation only. Each finding came with a failing case, and the plan was
+changed as stated. The last column names the sign-off configuration, run
+record or check that covers the finding.
+
+====== ================================================== ======== ======================================================== ============================
+ID     Failing case                                       Severity Fix                                                      Covered by
+====== ================================================== ======== ======================================================== ============================
+ECO-1  At SS the gate that joins the new compares drives  high     The gate is budgeted from the kit's SS Liberty, and the  partition ECO run record:
+       the select's fanout and takes 30 ps or more in              loop budget is 664 ps before OCV. Each bank's loop slack each bank's loop slack
+       LVT, where 10 to 15 ps was first planned. With the          is read before the patch is built (R14, +90.4 ps or more before and after at SS and
+       +25.8 ps first assumed for banks 0 and 1, those             at SS), which replaces the estimate. The equality uses   FF; Vt share on the ECO
+       loops fall below zero. A 32-bit equality built              gates of two to four inputs. The ECO stage alone may     netlist (``make eco-vt-share``)
+       from five-input gates needs three levels of 71 to           swap loop cells to SLVT, with its reason in the script
+       160 ps each, slower than the depth compare. The             and the share checked. Structure is the fallback where
+       loop budget of 700 ps left out OCV and the SRAM             Vt is not enough.
+       derate, and the frozen flow settings give repair
+       no SLVT.
+ECO-2  Upsizing a placed cell (AO21x1 at 0.324 um to      medium   Setup is recovered by threshold-voltage swaps, which     ``partition_eco`` sign-off:
+       AO21x2 at 0.378 um) beside a locked neighbour               keep each footprint. Drive is added as new cells. Every  frozen check, goals on added
+       makes legalization shift it, and sweeping the old           old compare cell stays and drives only its joining gate. and moved cells
+       compare's dead gates removes start cells. Either            A cell that must change anyway gets an ``except`` entry
+       fails the frozen placement check, which allows no           with its reason.
+       start cell to move or go.
+ECO-3  The top's frozen table kept its netlist and clock  medium   The top keeps logic, placement, pins, pin order and      ``resolver_eco`` sign-off;
+       tree. Flat hold at FF is +2.7 ps (R15) on a top             outline, against release 1.1's top database kept as a    flat timing at SS and FF on
+       input path whose budget counts from the mean                separate file. The ECO partition's clock latency at SS   the ECO views; latency check
+       arrival over all sinks, about 95% of them in the            and FF stays within 1 ps of R14's, checked before the    against R14
+       partitions. A 3 ps fall of the partition's latency          top is signed off.                                       (``make eco-latency``)
+       at FF takes that path to about -0.2 ps, and its
+       only fix, a hold buffer in the top, fails the
+       netlist keep. A start file that is the final
+       layout itself checks nothing.
+ECO-4  The ECO removes and refills the fill beside        medium   No exception for fill. An ``except`` entry only for a    ``partition_eco`` sign-off:
+       bank 0. The placement check compares only cells             cell that really changes.                                frozen check, with no fill
+       with signal pins, so an ``except`` entry for the                                                                     exception
+       fill matches no change, and an entry that matches
+       nothing fails the check on every run.
+====== ================================================== ======== ======================================================== ============================

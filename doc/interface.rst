@@ -143,12 +143,34 @@ Bank update
 ~~~~~~~~~~~
 
 Each sample of each pixel holds a stored ``{depth, prim}`` pair of 32 bits
-each. A covered sample whose depth is strictly smaller (unsigned) than the
-stored depth replaces the pair with its own depth and the record's ``prim``.
-Otherwise the stored pair stays. Records act in the order in which they were
-accepted. So at the end of a tile each sample holds the smallest depth among
-its covering records, with the ``prim`` of the earliest accepted record that
-has that depth, or the clear values if no record's depth was smaller.
+each. A covered sample brings the pair of its own depth and the record's
+``prim``, and the bank compares the two pairs as 64-bit unsigned values with
+the depth in the upper half:
+
+================================ ======================
+New pair against the stored pair Stored pair afterwards
+================================ ======================
+depth smaller                    the new pair
+depth equal, ``prim`` smaller    the new pair
+depth equal, ``prim`` equal      unchanged
+depth equal, ``prim`` larger     unchanged
+depth larger                     unchanged
+================================ ======================
+
+Both compares are unsigned. At the end of a tile each sample therefore holds
+the smallest ``{depth, prim}`` among the pairs of its covering records and
+the clear pair (``CLEAR_DEPTH``, ``CLEAR_ID``), whatever the order in which
+the tile's records were accepted, provided the record with ``last`` stays
+at the end. The clear pair takes part like any other pair, so a record at
+depth ``CLEAR_DEPTH`` with a ``prim`` below ``CLEAR_ID`` replaces a cleared
+sample.
+
+This is the rule of release 1.2. Releases 1.0 and 1.1 replace the stored pair
+only when the new depth is smaller, so at equal depths they keep the pair of
+the earlier accepted record, and a tile's result can depend on the order of
+its records where coplanar primitives cover one sample. Release 1.2 changes
+nothing else. Hits on one sample in consecutive cycles, the drain, the
+registers and all ports behave as in release 1.1.
 
 Output word
 -----------
@@ -287,8 +309,13 @@ Where requests meet
 =========================================== ====================================================
 Case                                        Outcome
 =========================================== ====================================================
-same sample hit by records 1 to 4 apart     each acts in acceptance order, as in `Bank update`_
-equal depths on one sample                  the earlier accepted record keeps the sample
+same sample hit by records 1 to 4 apart     the same result as if the records acted one at a
+                                            time in acceptance order
+equal depths on one sample                  the smaller ``prim`` keeps the sample, in either
+                                            order
+equal ``{depth, prim}`` on one sample       no change
+depth ``CLEAR_DEPTH`` on a cleared sample   the record wins if its ``prim`` is below
+                                            ``CLEAR_ID``, and otherwise nothing changes
 sample exactly on an edge                   covered only on a top-left edge
 two edges of one triangle through a sample  covered only if both are top-left or ``e > 0``
 update against a tile's ``last`` record     the update applies from the next tile either way

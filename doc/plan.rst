@@ -77,14 +77,15 @@ the logic between them flows north.
 4. Each lane evaluates the three edges at its sample with the fill rule and
    interpolates the depth.
 5. Each bank reads its SRAM at the pixel address, compares the new depth with
-   the stored one and keeps the winner in a forward register, from which it
-   is written to the SRAM in the next cycle. The compare-and-select loop
-   closes in one cycle beside the SRAM, from the read data or a forward
-   register back to the forward register. The two updates just ahead of a
-   sample are not yet in the SRAM when it is read, so a hit on the same
-   address one or two cycles apart takes the forwarded word, the nearer one
-   first. Hits three or more cycles apart read the SRAM after the earlier
-   write.
+   the stored one (from release 1.2 the whole ``{depth, prim}`` pair, see
+   `Release 1.2: bank minimum`_) and keeps the winner in a forward register,
+   from which it is written to the SRAM in the next cycle. The
+   compare-and-select loop closes in one cycle beside the SRAM, from the read
+   data or a forward register back to the forward register. The two updates
+   just ahead of a sample are not yet in the SRAM when it is read, so a hit
+   on the same address one or two cycles apart takes the forwarded word, the
+   nearer one first. Hits three or more cycles apart read the SRAM after the
+   earlier write.
 
 The SRAM model returns the old word inverted when a read and a write of one
 address share an edge. The design never depends on that case, and the
@@ -308,8 +309,258 @@ core period                      1,000 ps at SS 0.63 V 100 C, uncertainty 30 ps 
 triangle input                   1,000 - 400 - 30 = 570 ps to the first register
 visibility output                1,000 - 450 - 30 = 520 ps from the last register
 pass-through segment             1,000 - 550 - 30 = 420 ps for about 80 um of M7
-bank loop                        1,000 - 30 - 240 - 30 = 700 ps for forward select,
-                                 compare and select, from the SRAM's read delay to
-                                 the forward register's setup
+bank loop                        1,000 - 30 - 276 - 30 = 664 ps before OCV for
+                                 forward select, compare and select, from the SRAM's
+                                 read delay (240 ps typical, 276 ps with the 5% OCV
+                                 and the 10% more on the SRAMs) to the forward
+                                 register's setup
 APB                              2,500 ps each way
 ================================ =====================================================
+
+Release 1.2: bank minimum
+-------------------------
+
+Release 1.2 changes the compare of the four banks and nothing else. Each bank
+keeps the smaller ``{depth, prim}`` pair as a 64-bit unsigned value, so that
+equal depths resolve to the lower primitive ID whatever the order of the
+records (interface document, section Bank update). In the bank's RTL,
+``wins`` becomes ``less(depth) or (equal(depth) and less(prim))``.
+
+The partition is placed eight times and the chip floorplan holds its pins
+and outline, so the change is made as an ECO on the signed-off layouts of
+release 1.1 rather than by a new build.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+Release 1.1's ``rtl/``, ``tb/``, constraints, flow scripts and settings stay
+as they are, and ``make`` still rebuilds release 1.1's databases from them.
+The changes of release 1.2 are two patches in ``eco/``:
+
+=================== =========================================================
+Patch               Change
+=================== =========================================================
+``eco/rtl.patch``   the bank's compare
+``eco/tb.patch``    the reference model's rule and the new tests, which share
+                    one run because the testbench allows twelve runs and
+                    release 1.1 has eleven
+=================== =========================================================
+
+``make eco-sources`` copies the sources to ``build/eco/src`` and applies both
+patches to the copy. It fails unless each patch applies exactly as written,
+with no offset or fuzz. The ECO itself is a scripted stage in
+``flow/bank_minimum/`` that starts from release 1.1's routed partition
+database. Release 1.2 has two sign-off configurations of its own. Both
+include the same locked limits as release 1.1, and each adds a ``[frozen]``
+table and goals for the ECO.
+
+============================== ==========================================================
+Configuration                  Design
+============================== ==========================================================
+``signoff/partition_eco.toml`` the partition after the ECO stage, with synthesis of the
+                               patched RTL as its reference
+``signoff/resolver_eco.toml``  release 1.1's top with the ECO partition's views and GDS
+============================== ==========================================================
+
+``make signoff`` builds release 1.1, then the ECO, and runs all four
+configurations. Release 1.2 takes the checks of release 1.1 on the new
+design: the patched testbench on the patched RTL and on both ECO netlists,
+mutants and coverage of the patched partition, equivalence of the ECO
+netlist to the patched RTL, scan shift through every chain, the four-state
+reset run, flat timing at SS and FF, both drop limits summed, skew and
+insertion across the hierarchy, and the Vt share.
+
+Compare outputs
+~~~~~~~~~~~~~~~
+
+In release 1.1's routed netlist, synthesis has merged the depth compare into
+the forward select, so no single ``wins`` net exists to patch.
+``scripts/bank_compare.py`` (``make eco-locate``) therefore finds, for each
+bank, the nets at which the depth compare is first complete, called compare
+outputs here. It reads the routed netlist and the cell functions of the
+kit's slow Liberty, and simulates each bank's cone on 4,096 random samples,
+about a third of them with equal depths. A compare output is a net whose
+value is a function of the depth compare and the two forward selects, and
+which changes with the compare. Each one is either set or cleared when the
+pair wins on ``prim`` at equal depths. The script first checks that the
+netlist follows release 1.1's rule. It then checks, by the same simulation,
+that the compare outputs carry the new rule to all 64 result bits when they
+take their new values. On release 1.1's routed netlist it finds these
+compare outputs, where ``prim_wins`` marks a win on ``prim`` at equal depths
+(see `Patch`_):
+
+==== =============== ==================== ========================
+Bank Compare outputs Set by ``prim_wins`` Cleared by ``prim_wins``
+==== =============== ==================== ========================
+0    5               1                    4
+1    4               1                    3
+2    1               0                    1
+3    2               0                    2
+==== =============== ==================== ========================
+
+Patch
+~~~~~
+
+The patch of a bank selects the stored ``prim`` from the two forward
+registers and the SRAM's read data in the same way as the bank, tests depth
+equality on the stored-depth nets that the old compare already reads, and
+compares ``prim``. It joins the two as
+``prim_wins = depth equal and prim less``. Each compare output keeps its
+driver, which now drives one new gate only, and that gate drives the old
+loads. Where the compare output selects the record, the new gate is an OR
+with ``prim_wins``. Where it selects the stored pair, the new gate is an AND
+with the complement of ``prim_wins``.
+
+``flow/bank_minimum/measure.tcl`` (``make eco-measure``) takes each patch's
+budget from the routed layout: the arrival time of every net that the patch
+reads, and the time by which the loads of each compare output need it, with
+their wire and pin load. Synthesis maps each bank's patch against that
+budget to gates of two to four inputs in LVT and RVT at SS
+(``make eco-patch``). The patches of banks 0 to 3 map to 171, 171, 172 and
+174 cells, 688 in all.
+
+ECO stage
+~~~~~~~~~
+
+``flow/bank_minimum/apply.tcl`` builds the ECO partition from release 1.1's
+routed database in these steps:
+
+1. Remove the fill and lock every cell of release 1.1.
+2. Insert the patches. Each new cell starts at the drivers of the routed
+   nets that it reads and the centre of the new nets that it joins, and
+   timing-driven global placement then places only the new cells, which are
+   legalized in free sites.
+3. Give the patch its drive on placement estimates by sizing and buffering
+   its own cells. The old cells and nets are kept from repair.
+4. Route again only the nets whose pins changed, and extract.
+5. Pad the ends whose hold the new wires took under the flow's margin of
+   6.5 ps, with new delay cells, and route those nets.
+6. Swap to SLVT the cells of a path that misses 5 ps of setup, latest path
+   first. A swap keeps the cell's footprint, pins and wires. Delay cells and
+   cells within 10 ps of the hold margin keep their threshold.
+7. Fill the rows again and write the database.
+
+The timing views are then written one corner in each session, and the GDS is
+merged. This stage is the only step of the flow that may use SLVT cells,
+because a threshold-voltage swap recovers setup without moving a placed
+cell. The project's Vt check (``make vt-share``) holds SLVT to the
+specification's 32% of cells.
+
+Loop budget
+~~~~~~~~~~~
+
+The bank loop runs from the forward registers and the SRAM's read data
+through the forward select, the depth compare and the 64-bit select back to
+the forward register, within the 664 ps before OCV of `Timing budgets`_.
+Release 1.2 adds the joining gate between a compare output and the select's
+fanout. The gate drives the loads that the compare output drove, 1.2 to
+41.4 fF of wire and pins on release 1.1's routed layout (at most 38.7 fF in
+bank 0 and 41.4 fF in bank 1).
+
+The delays below come from the kit's SS Liberty tables (LVT and SLVT, 0.63 V,
+100 C). Each figure is interpolated linearly in the cell's delay tables at
+the given input slew and load, and is the worst of rise and fall over both
+inputs, in ps before OCV.
+
+=========== ===== ===== ===== ===== ===== =====
+\           20 ps input slew  40 ps input slew
+----------- ----------------- -----------------
+Gate        16 fF 26 fF 39 fF 16 fF 26 fF 39 fF
+=========== ===== ===== ===== ===== ===== =====
+OR2x2 LVT   63.6  89.1  122.2 68.5  94.1  127.2
+OR2x2 SLVT  53.4  74.9  102.9 56.9  78.5  106.5
+OR2x4 LVT   57.8  68.9  82.3  63.1  74.1  87.4
+OR2x4 SLVT  47.3  56.8  68.3  52.0  61.5  72.9
+OR2x6 LVT   44.4  52.0  61.1  49.6  57.3  66.3
+OR2x6 SLVT  36.4  42.9  50.7  40.9  47.4  55.2
+AND2x2 LVT  64.1  89.7  122.8 68.2  93.8  126.9
+AND2x2 SLVT 53.3  75.0  103.0 55.9  77.5  105.5
+AND2x4 LVT  42.6  55.5  72.2  47.1  59.5  76.1
+AND2x4 SLVT 35.2  46.2  60.3  39.5  48.7  62.7
+AND2x6 LVT  40.9  49.3  60.6  47.1  54.3  65.3
+AND2x6 SLVT 34.1  41.0  50.5  39.5  45.7  53.7
+=========== ===== ===== ===== ===== ===== =====
+
+With the 5% OCV, an x6 gate takes at most 69.7 ps in LVT and 58.0 ps in
+SLVT at 39 fF and 40 ps slew. The x2 gates take over 100 ps at that load, so
+the heavily loaded compare outputs need an x4 or x6 gate.
+
+The slack of each bank's loop in release 1.1 comes from the flow's timing of
+R14's routed partition with extracted parasitics, as the worst path to the
+forward register's inputs (``flow/bank_minimum/measure.tcl``):
+
+==== =========== =========== ==========
+Bank Setup at SS Setup at FF Hold at FF
+==== =========== =========== ==========
+0    +96.1 ps    +379.2 ps   +24.1 ps
+1    +98.8 ps    +386.1 ps   +36.1 ps
+2    +90.4 ps    +368.1 ps   +33.4 ps
+3    +101.1 ps   +387.2 ps   +30.7 ps
+==== =========== =========== ==========
+
+The tightest compare output of each bank is below, with an estimate of the
+slack that it keeps behind an x6 joining gate in LVT at 40 ps slew with OCV.
+Its load and slack are those of R14's routed partition.
+
+==== ======== ============= =============== ==========
+Bank Load     Slack in R14  Joining gate    Left
+==== ======== ============= =============== ==========
+0    38.65 fF +96.1 ps      OR2x6, 69.4 ps  +26.7 ps
+1    41.37 fF +98.8 ps      OR2x6, 71.4 ps  +27.4 ps
+2    7.76 fF  +90.4 ps      AND2x6, 42.5 ps +47.9 ps
+3    33.43 fF +114.8 ps     AND2x6, 63.5 ps +51.3 ps
+==== ======== ============= =============== ==========
+
+The first estimate for release 1.2 assumed about +25.8 ps at SS in banks 0
+and 1, with which the new gate would have taken those loops below zero in
+LVT. The measurement replaces that estimate. With it the joining gate fits
+in LVT, with about 27 ps left in the tightest loops, before counting the
+time that each old driver gains from its lighter load. The SLVT swaps stay
+in the ECO stage as its recovery step.
+
+Frozen layouts
+~~~~~~~~~~~~~~
+
+Each level's ``[frozen]`` table compares the ECO layout with a start
+database of release 1.1:
+
+========== ============================================== ========================
+Level      Start                                          Kept
+========== ============================================== ========================
+partition  release 1.1's routed partition                 ports, pins, pin order,
+                                                          outline, placement,
+                                                          clock tree
+top        release 1.1's top database, kept as a separate logic, placement, pins,
+           file (``build/eco/resolver/start.def``)        pin order, outline
+========== ============================================== ========================
+
+The partition's table has no exception for fill. Its placement check
+compares only cells with signal pins, so an exception for the fill that the
+stage removes and refills would match no change, and an entry that matches
+nothing fails the check. An ``except`` entry is written only for a cell that
+really changes, with its reason.
+
+The top is changed only if a report shows that the new partition views need
+it, and then by a separate scripted timing ECO with hold buffers and sizes,
+which keep its logic. The ECO partition's clock latency at SS and at FF must
+stay within 1 ps of R14's. The project's script checks it
+(``make eco-latency``) before the top is signed off, because flat hold at FF
+keeps only +2.7 ps (R15) on a top input path whose budget counts from the
+mean clock arrival, and about 95% of the sinks are in the partitions.
+
+ECO goals
+~~~~~~~~~
+
+The goals of the ECO partition were fixed before the ECO first ran:
+
+================ =========== ==================================================
+Figure           Goal        Derivation
+================ =========== ==================================================
+cells added      860 at most 688 patch cells x 1.25, never raised above 1,000
+setup at SS      +4.25 ps    release 1.1's goal
+hold at FF       +5 ps       release 1.1's goal
+virus power      21.35 mW    2% above R14's 20.94 mW
+================ =========== ==================================================
+
+Figures measured on the ECO layouts belong in the ECO's run records in
+``runs/``.
