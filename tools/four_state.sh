@@ -3,6 +3,7 @@
 set -eu
 rtl=$1
 work=$2
+bench_dir=${3:-tb}
 mkdir -p "$work"
 
 # List the RTL, the testbench and the monitor that wraps it
@@ -11,10 +12,10 @@ files=$work/four_state.f
   echo "$rtl/resolver_pkg.sv"
   ls "$rtl"/*.sv | grep -v '/resolver_pkg.sv$'
   ls "$rtl"/macros/*.sv
-  ls tb/cells/*.sv
-  echo tb/resolver_model.sv
-  echo tb/resolver_stimulus.sv
-  echo tb/resolver_tb.sv
+  ls "$bench_dir"/cells/*.sv
+  echo "$bench_dir/resolver_model.sv"
+  echo "$bench_dir/resolver_stimulus.sv"
+  echo "$bench_dir/resolver_tb.sv"
   echo scripts/four_state_monitor.sv
 } > "$files"
 
