@@ -99,6 +99,7 @@ include checks.mk
 include power.mk
 include handoff.mk
 include hotspots.mk
+include eco.mk
 
 # Testbench on the simulator
 .PHONY: bench
@@ -109,9 +110,10 @@ bench:
 .PHONY: ci ci-function ci-flow ci-early
 ci: ci-function ci-flow ci-early
 
-ci-function: srams
+ci-function: srams eco-sources
 	signoff run signoff/resolver.toml --only lock,design,bench,coverage,mutants --out build/ci/resolver-function
 	signoff run signoff/partition.toml --only lock,design,bench,coverage,mutants --out build/ci/partition-function
+	signoff run signoff/partition_eco.toml --only lock,design,bench,mutants --out build/ci/partition-eco-function
 
 ci-flow: synth-partition synth-resolver
 	$(MAKE) partition-place partition-check partition-check-bad
@@ -122,16 +124,21 @@ ci-early: ci-flow
 	signoff run signoff/partition.toml --early build/partition/9_placed.def --out build/ci/partition-early
 	signoff run signoff/resolver.toml --early build/resolver/synth.v --out build/ci/resolver-early
 
-# Every level from the RTL to GDS, then sign-off and the project's own checks
-# The partition is built in a make of its own, so that the top reads its
-# final views rather than the early ones.
+# Every level from the RTL to GDS, then the ECO of release 1.2, then sign-off of all four
+# configurations and the project's own checks on each. The partition is built in a make of its
+# own, so that the top reads its final views rather than the early ones.
 .PHONY: signoff signoff-checks
 signoff:
 	$(MAKE) synth-partition partition-final partition-gds partition-views
 	$(MAKE) synth-resolver resolver-final resolver-gds resolver-sources
+	$(MAKE) eco
 	signoff run signoff/partition.toml
 	signoff run signoff/resolver.toml
 	$(MAKE) signoff-checks
+	signoff run signoff/partition_eco.toml
+	$(MAKE) eco-latency
+	signoff run signoff/resolver_eco.toml
+	$(MAKE) eco-signoff-checks
 
 signoff-checks:
 	$(MAKE) scan-partition scan-resolver vt-share CHECK_STAGE=final

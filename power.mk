@@ -55,18 +55,26 @@ flat_libs = $(foreach vt,LVT RVT SLVT,$(foreach group_date,$(FLAT_DATES),\
   $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(word 1,$(subst _, ,$(group_date)))_$(vt)_$(1)_nldm_$(word 2,$(subst _, ,$(group_date))).lib*))) \
   $(SRAM_LIB)
 
+# Folders holding each level's layout/final.v and parasitics/CORNER.spef, and the logs
+FLAT_PARTITION = $(PARTITION_SIGNOFF)
+FLAT_RESOLVER = $(RESOLVER_SIGNOFF)
+FLAT_LOGS = $(POWER_CHECKS)
+
 # Time one corner; $(1) corner, $(2) log, $(3) extra constraints
 flat_corner = { echo "flat timing: $(1), log in $(2)"; \
-  CORNER=$(1) PARTITION_OUT=$(PARTITION_SIGNOFF) RESOLVER_OUT=$(RESOLVER_SIGNOFF) \
+  CORNER=$(1) PARTITION_OUT=$(FLAT_PARTITION) RESOLVER_OUT=$(FLAT_RESOLVER) \
   LIBS='$(call flat_libs,$(1))' SDC=$(RESOLVER_SDC) EXTRA_SDC='$(3)' PARTITION_COPIES=8 SRAM=$(MACROS) \
   INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
   $(PNR) scripts/flat_timing.tcl > $(2) 2>&1; result=$$?; \
   grep "^flat timing" $(2); test $$result = 0; }
 
+# Time every corner, going on past a failing one
+flat_timing = @mkdir -p $(FLAT_LOGS); status=0; \
+  $(foreach corner,$(FLAT_CORNERS),$(call flat_corner,$(corner),$(FLAT_LOGS)/flat_timing_$(corner).log) || status=1;) \
+  exit $$status
+
 flat-timing: $(SRAM_LIB)
-	@mkdir -p $(POWER_CHECKS); status=0; \
-	$(foreach corner,$(FLAT_CORNERS),$(call flat_corner,$(corner),$(POWER_CHECKS)/flat_timing_$(corner).log) || status=1;) \
-	exit $$status
+	$(flat_timing)
 
 # Show that it fails with the first clock buffer of one partition slowed to 200 ps
 flat-timing-bad: $(SRAM_LIB)
