@@ -166,6 +166,55 @@ Check (``make``)                           What it shows                        
                                                                                               stage list
 ``resolver-floorplan``                     the released pin map names every west and east     a map without one port
 (``resolver-pins-bad``)                    port and no other
+``eco-sources``                            both patches of release 1.2 apply to release       a patch whose context
+                                           1.1's sources exactly, with no offset or fuzz      line was changed
+``eco-locate``                             the routed partition follows release 1.1's rule,   the ECO partition, which
+                                           and the compare outputs found carry the new rule   follows the new rule
+                                           to every result bit
+``eco-latency``                            the ECO partition's mean clock latency at SS and   a view 2.1 ps later at
+                                           FF is within 1 ps of release 1.1's                 FF
+``eco-top-kept``                           release 1.2's top layout is release 1.1's, file    a layout with one cell
+                                           for file                                           moved by one site
 ========================================== ================================================== ========================
 
 The run records in ``runs/`` say which of these ran on which layout.
+
+Release 1.2
+-----------
+
+Release 1.2 is verified on the patched copy of the sources that
+``make eco-sources`` writes. The testbench patch changes the model's bank
+rule to the 64-bit compare of ``{depth, prim}`` and adds a twelfth run:
+
+===================================== ============================================================
+Run (``+test=``)                      What it covers
+===================================== ============================================================
+``equal_depths``                      in every bank of every partition, equal depths against a
+                                      lower, a higher and an equal ``prim`` at distances 1 and 2
+                                      (both forward registers) and 3 and 4 (the SRAM), records at
+                                      ``CLEAR_DEPTH`` with ``prim`` below, equal to and above
+                                      ``CLEAR_ID``, one tile's records in three orders with the
+                                      drains compared word for word, and the reset clear values
+===================================== ============================================================
+
+The ``workload`` run also fails now unless every covered sample wins; it
+reports 24,000 of 24,000. All twelve runs pass on the patched RTL in both
+simulators. On release 1.1's RTL the patched testbench fails seven runs,
+``equal_depths`` among them, which shows that the new tests see the old rule.
+The sign-off command's run of the ECO partition (R16) passes the bench in 15
+of 15 items, covers 100% of the partition's lines and branches, and catches
+29 of 30 mutants (96.7%) and 19 of 20 control mutants (95%). The mutant in
+the new compare that it drew (the depth equality inverted) is caught. The
+two survivors are the FIFO entry written on every input and
+``cfg_clear_done`` reset by the first reset stage, both explained above.
+
+The project's checks run on the ECO layouts with ``make eco-signoff-checks``:
+scan shift through every chain of the ECO partition and of the top with the
+ECO partition behind each instance, the four-state reset run on the patched
+RTL, the Vt share, equivalence of the ECO partition's netlist with the
+patched RTL, flat timing at SS and FF, the summed drop and the drop maps.
+They reuse the checks of release 1.1 and their bad inputs. The sign-off
+command's equiv check proves the ECO partition against synthesis of the
+patched RTL. Its rtl check rests on random cycles for 749 of 19,651 compare
+points, the forward registers' inputs among them.
+

@@ -27,6 +27,8 @@ R12   resolver  sign-off        +47.0    0        +4.7     0         0     85,06
 R13   partition global route    0.0      0        -0.4     0         n/a   6,028      `r13-partition-growth.rst`_
 R14   partition sign-off        +5.5     0        +5.1     0         0     6,050      `r14-partition-signoff.rst`_
 R15   resolver  sign-off        +67.1    0        +5.2     0         0     85,050     `r15-resolver-signoff.rst`_
+R16   partition ECO sign-off    +6.5     0        +6.4     0         0     6,136      `r16-partition-eco.rst`_
+R17   resolver  ECO sign-off    +67.1    0        +5.2     0         0     85,050     `r17-resolver-eco.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -36,6 +38,10 @@ extraction later shows.
 
 R13's row is the last trial at global route (E10), before the routed ECO;
 its area is that of the cells at global route and the four SRAMs.
+
+R16 and R17 are release 1.2, the bank minimum patched into the layouts of
+R14 and R15. R17's verdict is SIGNOFF OPEN, with the frozen check open for
+a reason of the sign-off command, and its layout is R15's.
 
 The hot spots of the static drop at both levels, the two grid fixes that
 came before R08 and R09, and the fall of the top's setup slack from R07 to
@@ -57,3 +63,5 @@ R09 are recorded in `hotspots.rst`_.
 .. _r13-partition-growth.rst: r13-partition-growth.rst
 .. _r14-partition-signoff.rst: r14-partition-signoff.rst
 .. _r15-resolver-signoff.rst: r15-resolver-signoff.rst
+.. _r16-partition-eco.rst: r16-partition-eco.rst
+.. _r17-resolver-eco.rst: r17-resolver-eco.rst

@@ -16,6 +16,23 @@ partition,setup_slack_ns,0.005453
 partition,synth_cells,26126
 partition,timed_endpoints,26318
 partition,wire_length_um,223814
+partition_eco,bench_cycles,4477
+partition_eco,bench_drain_cycles,1024
+partition_eco,bench_records_per_cycle,1
+partition_eco,bench_virus_end_ns,3281.5
+partition_eco,bench_virus_start_ns,282.5
+partition_eco,cell_area_um2,4968.25
+partition_eco,core_area_um2,9832.75
+partition_eco,die_area_um2,10052.5
+partition_eco,excepted_endpoints,0
+partition_eco,exceptions,2
+partition_eco,hold_slack_ns,0.006388
+partition_eco,period_ns,1
+partition_eco,power_mw,21.2647
+partition_eco,setup_slack_ns,0.006532
+partition_eco,synth_cells,26450
+partition_eco,timed_endpoints,26318
+partition_eco,wire_length_um,229090
 resolver,bench_cycles,4477
 resolver,bench_drain_cycles,1024
 resolver,bench_records_per_cycle,1
@@ -34,3 +51,21 @@ resolver,setup_slack_ns,0.067121
 resolver,synth_cells,17057
 resolver,timed_endpoints,38461
 resolver,wire_length_um,748420
+resolver_eco,bench_cycles,4477
+resolver_eco,bench_drain_cycles,1024
+resolver_eco,bench_records_per_cycle,1
+resolver_eco,bench_virus_end_ns,3281.5
+resolver_eco,bench_virus_start_ns,282.5
+resolver_eco,cell_area_um2,4392.57
+resolver_eco,core_area_um2,110442
+resolver_eco,die_area_um2,111240
+resolver_eco,excepted_endpoints,676
+resolver_eco,exceptions,9
+resolver_eco,hold_slack_ns,0.005177
+resolver_eco,max_delays_ns,38
+resolver_eco,period_ns,1
+resolver_eco,power_mw,190.155
+resolver_eco,setup_slack_ns,0.067121
+resolver_eco,synth_cells,17057
+resolver_eco,timed_endpoints,38461
+resolver_eco,wire_length_um,748420
