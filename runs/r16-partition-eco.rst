@@ -6,8 +6,10 @@ scripted ECO stage (``make eco-partition``), on the layout that make rebuilds
 from release 1.1's sources. The whole run of ``signoff/partition_eco.toml``
 with ``--record`` ends in SIGNOFF PASS with its five goals passing, and its
 frozen check finds no change of ports, pins, pin order, outline, placement or
-clock tree against R14's routed partition. The verdict lines are in
-``r16-partition-eco-signoff.txt``.
+clock tree against R14's routed partition. The run with ``--release`` ends
+in SIGNOFF PASS too, with the 19 recorded figures within 2% of the record.
+The verdict lines are in ``r16-partition-eco-signoff.txt`` and
+``r16-partition-eco-release.txt``.
 
 What the stage did
 ------------------
@@ -79,7 +81,10 @@ verdict                      PASS             PASS, five goals
                                               passed
 ============================ ================ ================ ==========
 
-Power rose by 1.5%, within the 2% that the goal allows. Setup and hold both
+63 cells are SLVT, 0.2% of the partition (``make eco-vt-share``): 60 of the
+patch's own, which its repair took in SLVT, and the three swaps (two input
+port buffers and one hold buffer of the FIFO's input paths). Power rose by
+1.5%, within the 2% that the goal allows. Setup and hold both
 improved because the stage's own hold pads and its three swaps sit on the
 FIFO input paths that bound R14, on the flow's margins of 5 ps setup and
 6.5 ps hold.
