@@ -20,13 +20,22 @@ the new rule to all 64 result bits. The four patches mapped to 171, 171, 172
 and 174 cells, 688 in all, so the goal on added cells was set at 860 before
 the stage ran. The stage then added 704 cells: the 688 of the patch, 14 that
 its repair added for drive, and 2 delay cells. Three cells were swapped to
-SLVT, none moved and none removed. The stage rerouted the 1,504 nets whose
-pins changed, and the router changed the wires of others while it cleared
-conflicts, so the frozen check counts 2,423 nets rerouted. 48 of the 377
-clock nets are among them. No clock cell or sink changed, and the mean
+SLVT, none moved and none removed. The stage routed the 704 new nets and
+rerouted the 790 old nets whose pins changed, and the router changed the
+wires of 931 other nets while it cleared conflicts, 48 of the 377 clock
+nets among them (a comparison of the two DEFs). The frozen check counts
+2,423 nets rerouted. No clock cell or sink changed, and the mean
 clock latency that the views state moved by +0.4 ps at SS (198.2 to
 198.6 ps) and +0.2 ps at FF (120.5 to 120.7 ps), within the 1 ps of
 ``make eco-latency``.
+
+The frozen check of the sign-off report (``-v`` items and figures)::
+
+    PASS  frozen       6 of 6 items passed
+          ports 0 changes, pins 0 changes, pin_order 0 changes,
+          outline 0 changes, placement 0 changes, clock_tree 0 changes
+          cells_added 704, cells_removed 0, cells_resized 3,
+          cells_moved 0, nets_rerouted 2423
 
 Each bank's loop slack, worst over the 64 forward register inputs, from the
 sign-off command's timing before and after:
@@ -133,5 +142,5 @@ synthesis of the patched RTL proves them, and ``make eco-equiv-partition``
 proves the ECO netlist against the patched RTL. As in R14, DRC runs on the
 share of windows that the sign-off command draws, LVS traces metal to the
 pins without device extraction, and the SRAM's views are typical only. The
-router's changes to nets beyond the 1,504 with changed pins, clock nets
+router's changes to the wires of nets whose pins did not change, clock nets
 among them, are not limited by any setting of the stage.

@@ -11,7 +11,13 @@ The views' mean clock latency is within 1 ps of R14's at SS and FF
 budgets count on.
 
 The whole run of ``signoff/resolver_eco.toml`` with ``--record`` ends in
-SIGNOFF OPEN: 29 checks pass, and the frozen check stands open in
+SIGNOFF OPEN::
+
+    ERROR frozen       0 of 1 items passed
+            error run: frozen.start is the final layout itself
+    SIGNOFF OPEN resolver_eco (not signed off): 29 passed; open: frozen
+
+29 checks pass, and the frozen check stands open in
 ``signoff/pending`` with a reason starting 'tool:'. It stops with
 "frozen.start is the final layout itself", because the top's DEF equals
 the kept start byte for byte. The check compares files, so an unchanged
@@ -45,6 +51,12 @@ whole block, placed          261,382          267,014
 verdict                      PASS             OPEN (frozen,
                                               tool)
 ============================ ================ ================ ==========
+
+The paths that bind are the top's own, as in R15: setup at SS from
+``vis_ready`` to the enable of an output buffer entry's clock gate
+(+67.1 ps), and hold at FF from ``u_issue.issue_payload[183]`` to the spine
+register ``u_spine.gen_column[0].shared_register[183]`` (+5.2 ps). No path
+into or out of a partition binds at this level.
 
 The top's own drops come from the sign-off command, the summed drops from
 ``make eco-ir-check`` (``make ir-check`` for R15, on R14 and R15's sign-off
