@@ -1,6 +1,7 @@
 # Hand-off views and virus activity
 
 .PHONY: handoff handoff-views handoff-bad activity activity-bad resolver-abstract pin-table pin-table-bad
+.PHONY: handoff-eco handoff-eco-bad
 
 HANDOFF := build/handoff
 ACTIVITY := build/activity
@@ -17,6 +18,20 @@ HANDOFF_RUN_PARTITION ?= $(HANDOFF_RUN)
 HANDOFF_RUN_RESOLVER ?= $(HANDOFF_RUN)
 HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),-modified)
 
+# Layouts whose views are handed off, and the sign-off configurations of their runs. Release 1.1's
+# unless handoff-eco names release 1.2's.
+HANDOFF_PARTITION ?= $(PARTITION)
+HANDOFF_RESOLVER ?= $(RESOLVER)
+HANDOFF_CONFIG_PARTITION ?= partition
+HANDOFF_CONFIG_RESOLVER ?= resolver
+HANDOFF_PARTITION_VIEWS := $(addprefix $(HANDOFF_PARTITION)/,partition.lef partition_ss.lib partition_tt.lib partition_ff.lib)
+
+# Manifest wording
+HANDOFF_TARGET ?= make handoff
+HANDOFF_TITLE ?= Hand-off views
+HANDOFF_STAGE ?= final
+HANDOFF_NOTES ?=
+
 # Every level from the RTL to its views. The partition is built in a make of its own, as for
 # sign-off, so that the top reads its final views.
 handoff:
@@ -28,10 +43,10 @@ handoff:
 write_final_netlist = @mkdir -p $(HANDOFF)/logs && DB=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl \
   > $(HANDOFF)/logs/$(1)_netlist.log 2>&1 || { tail -5 $(HANDOFF)/logs/$(1)_netlist.log; exit 1; }
 
-$(HANDOFF)/partition_physical.v: $(PARTITION)/final.odb scripts/write_netlist.tcl
+$(HANDOFF)/partition_physical.v: $(HANDOFF_PARTITION)/final.odb scripts/write_netlist.tcl
 	$(call write_final_netlist,partition)
 
-$(HANDOFF)/resolver_physical.v: $(RESOLVER)/final.odb scripts/write_netlist.tcl
+$(HANDOFF)/resolver_physical.v: $(HANDOFF_RESOLVER)/final.odb scripts/write_netlist.tcl
 	$(call write_final_netlist,resolver)
 
 $(HANDOFF)/partition.v $(HANDOFF)/resolver.v: $(HANDOFF)/%.v: $(HANDOFF)/%_physical.v scripts/strip_netlist.py
@@ -41,22 +56,31 @@ $(HANDOFF)/partition.v $(HANDOFF)/resolver.v: $(HANDOFF)/%.v: $(HANDOFF)/%_physi
 # take it from one simulation of the final netlists, the partition from the instance that its
 # own sign-off measures.
 power_setting = $(shell sed -n 's/^$(1) = "\(.*\)"/\1/p' signoff/$(2).toml)
-VIRUS_WORKLOAD := $(call power_setting,workload,resolver)
-VIRUS_FROM := $(call power_setting,from_ns,resolver)
-VIRUS_TO := $(call power_setting,to_ns,resolver)
-ifneq ($(VIRUS_WORKLOAD) $(VIRUS_FROM) $(VIRUS_TO),$(foreach key,workload from_ns to_ns,$(call power_setting,$(key),partition)))
+VIRUS_WORKLOAD := $(call power_setting,workload,$(HANDOFF_CONFIG_RESOLVER))
+VIRUS_FROM := $(call power_setting,from_ns,$(HANDOFF_CONFIG_RESOLVER))
+VIRUS_TO := $(call power_setting,to_ns,$(HANDOFF_CONFIG_RESOLVER))
+ifneq ($(VIRUS_WORKLOAD) $(VIRUS_FROM) $(VIRUS_TO),$(strip $(foreach key,workload from_ns to_ns,\
+  $(call power_setting,$(key),$(HANDOFF_CONFIG_PARTITION)))))
 $(error the two levels' sign-off configurations name different power runs)
 endif
 VIRUS_PLUSARGS := $(addprefix +,$(subst $(comma), ,$(VIRUS_WORKLOAD)))
 bench_figure = $(shell sed -n 's/^FIGURE $(1) //p' $(ACTIVITY)/bench.log)
-PARTITION_INSTANCE := $(shell sed -n 's/.*"instance": "\([^"]*\)".*/\1/p' designs/partition.json)
+VIRUS_RUN ?= the run
+PARTITION_INSTANCE := $(shell sed -n 's/.*"instance": "\([^"]*\)".*/\1/p' designs/$(HANDOFF_CONFIG_PARTITION).json)
 PARTITION_SCOPE := resolver_tb/$(subst .,/,$(PARTITION_INSTANCE))
 RESOLVER_SCOPE := resolver_tb/dut
 
+# The simulation reads the bench from tb/ and the SRAM model from rtl/ of the folder it runs in,
+# which ACTIVITY_SOURCES names where that is not this one.
+ACTIVITY_SOURCES ?=
+activity_path = $(if $(ACTIVITY_SOURCES),$(abspath $(1)),$(1))
+
 $(ACTIVITY)/virus_nets.saif: $(HANDOFF)/partition.v $(HANDOFF)/resolver.v tools/activity_sim.sh \
-  signoff/resolver.toml $(wildcard tb/*.sv) rtl/macros/fakeregfile_128x64.sv
-	KIT_DIR=$(KIT_DIR) tools/activity_sim.sh $(ACTIVITY) '$(VIRUS_PLUSARGS)' $(VIRUS_FROM) $(VIRUS_TO) \
-	  $(HANDOFF)/partition.v $(HANDOFF)/resolver.v
+  signoff/$(HANDOFF_CONFIG_RESOLVER).toml $(wildcard $(ACTIVITY_SOURCES:%=%/)tb/*.sv) \
+  $(ACTIVITY_SOURCES:%=%/)rtl/macros/fakeregfile_128x64.sv
+	$(if $(ACTIVITY_SOURCES),cd $(ACTIVITY_SOURCES) && )KIT_DIR=$(KIT_DIR) $(call activity_path,tools/activity_sim.sh) \
+	  $(call activity_path,$(ACTIVITY)) '$(VIRUS_PLUSARGS)' $(VIRUS_FROM) $(VIRUS_TO) \
+	  $(call activity_path,$(HANDOFF)/partition.v) $(call activity_path,$(HANDOFF)/resolver.v)
 
 # Give each cell pin of a level the activity of its net, which the simulator counts once a net
 $(ACTIVITY)/partition.saif: $(ACTIVITY)/virus_nets.saif scripts/saif_pins.py
@@ -72,14 +96,16 @@ read_activity = LIBS='$(2)' DB=$(3)/final.odb SDC='$(4)' SPEF=$(3)/final.spef SC
   MIN_PERCENT=$(ACTIVITY_PERCENT) $(PNR) scripts/read_activity.tcl > $(7) 2>&1; result=$$?; \
   grep "^activity:" $(7); test $$result = 0
 
-$(ACTIVITY)/partition_read.log: $(ACTIVITY)/partition.saif scripts/read_activity.tcl $(PARTITION)/final.odb $(SRAM_LIB)
-	@$(call read_activity,partition,$(call flat_libs,TT),$(PARTITION),$(PARTITION_SDC),$(PARTITION_SCOPE),$<,$@.tmp)
+$(ACTIVITY)/partition_read.log: $(ACTIVITY)/partition.saif scripts/read_activity.tcl $(HANDOFF_PARTITION)/final.odb \
+  $(SRAM_LIB)
+	@$(call read_activity,partition,$(call flat_libs,TT),$(HANDOFF_PARTITION),$(PARTITION_SDC),$(PARTITION_SCOPE),\
+	  $<,$@.tmp)
 	@mv $@.tmp $@
 
-$(ACTIVITY)/resolver_read.log: $(ACTIVITY)/resolver.saif scripts/read_activity.tcl $(RESOLVER)/final.odb \
-  $(PARTITION)/partition_tt.lib
-	@$(call read_activity,resolver,$(call flat_libs,TT) $(PARTITION)/partition_tt.lib,$(RESOLVER),$(RESOLVER_SDC),\
-	  $(RESOLVER_SCOPE),$<,$@.tmp)
+$(ACTIVITY)/resolver_read.log: $(ACTIVITY)/resolver.saif scripts/read_activity.tcl $(HANDOFF_RESOLVER)/final.odb \
+  $(HANDOFF_PARTITION)/partition_tt.lib
+	@$(call read_activity,resolver,$(call flat_libs,TT) $(HANDOFF_PARTITION)/partition_tt.lib,$(HANDOFF_RESOLVER),\
+	  $(RESOLVER_SDC),$(RESOLVER_SCOPE),$<,$@.tmp)
 	@mv $@.tmp $@
 
 activity: $(ACTIVITY)/partition_read.log $(ACTIVITY)/resolver_read.log
@@ -93,27 +119,40 @@ activity-bad: $(ACTIVITY)/virus_nets.saif $(SRAM_LIB)
 
 # Top abstract and timing views, each corner in a session of its own, against the partition's
 # final view of the same corner
-RESOLVER_TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(RESOLVER)/resolver_$(corner).lib)
+RESOLVER_TIMING_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RESOLVER)/resolver_$(corner).lib)
 
-$(RESOLVER_TIMING_VIEWS): export MACRO_LEFS := $(PARTITION)/partition.lef
-$(RESOLVER_TIMING_VIEWS): export MACRO_LIBS_SS := $(PARTITION)/partition_ss.lib
-$(RESOLVER_TIMING_VIEWS): export MACRO_LIBS_TT := $(PARTITION)/partition_tt.lib
-$(RESOLVER_TIMING_VIEWS): export MACRO_LIBS_FF := $(PARTITION)/partition_ff.lib
-$(RESOLVER_TIMING_VIEWS): export VIEW_DIR := $(RESOLVER)
-$(RESOLVER)/resolver_ss.lib: export VIEW_CORNER := ss
-$(RESOLVER)/resolver_tt.lib: export VIEW_CORNER := tt
-$(RESOLVER)/resolver_ff.lib: export VIEW_CORNER := ff
+$(RESOLVER_TIMING_VIEWS): export MACRO_LEFS := $(HANDOFF_PARTITION)/partition.lef
+$(RESOLVER_TIMING_VIEWS): export MACRO_LIBS_SS := $(HANDOFF_PARTITION)/partition_ss.lib
+$(RESOLVER_TIMING_VIEWS): export MACRO_LIBS_TT := $(HANDOFF_PARTITION)/partition_tt.lib
+$(RESOLVER_TIMING_VIEWS): export MACRO_LIBS_FF := $(HANDOFF_PARTITION)/partition_ff.lib
+$(RESOLVER_TIMING_VIEWS): export VIEW_DIR := $(HANDOFF_RESOLVER)
+$(HANDOFF_RESOLVER)/resolver_ss.lib: export VIEW_CORNER := ss
+$(HANDOFF_RESOLVER)/resolver_tt.lib: export VIEW_CORNER := tt
+$(HANDOFF_RESOLVER)/resolver_ff.lib: export VIEW_CORNER := ff
 
-$(RESOLVER)/resolver_%.lib: $(RESOLVER)/final.odb flow/resolver/views.tcl flow/resolver/backend.tcl flow/backend.tcl \
-  $(RESOLVER_SDC) $(PARTITION_FINAL_VIEWS)
-	$(call run_stage,flow/resolver/views.tcl,$(RESOLVER)/logs/views_$*.log)
+# Another top layout, such as release 1.2's, lies outside the top's build folder, so it takes
+# the settings that the top's stages give every file there
+ifneq ($(HANDOFF_RESOLVER),$(RESOLVER))
+$(RESOLVER_TIMING_VIEWS): export KIT_DIR := $(KIT_DIR)
+$(RESOLVER_TIMING_VIEWS): export LEVEL := resolver
+$(RESOLVER_TIMING_VIEWS): export BUILD_DIR := $(HANDOFF_RESOLVER)
+$(RESOLVER_TIMING_VIEWS): export SDC := $(RESOLVER_SDC)
+$(RESOLVER_TIMING_VIEWS): export MACRO_LIBS := $(HANDOFF_PARTITION)/partition_ss.lib
+$(RESOLVER_TIMING_VIEWS): export SETTINGS := flow/resolver/settings.tcl
+$(RESOLVER_TIMING_VIEWS): export PNR_HOOKS := $(PNR_HOOKS)
+$(RESOLVER_TIMING_VIEWS): export STAGE_THREADS := $(PNR_THREADS)
+endif
 
-$(RESOLVER)/resolver.lef: $(RESOLVER)/resolver_ss.lib
+$(HANDOFF_RESOLVER)/resolver_%.lib: $(HANDOFF_RESOLVER)/final.odb flow/resolver/views.tcl flow/resolver/backend.tcl \
+  flow/backend.tcl $(RESOLVER_SDC) $(HANDOFF_PARTITION_VIEWS)
+	$(call run_stage,flow/resolver/views.tcl,$(HANDOFF_RESOLVER)/logs/views_$*.log)
 
-resolver-abstract: $(RESOLVER)/resolver.lef $(RESOLVER_TIMING_VIEWS)
+$(HANDOFF_RESOLVER)/resolver.lef: $(HANDOFF_RESOLVER)/resolver_ss.lib
 
-$(PARTITION)/final.spef: $(PARTITION)/final.odb
-$(RESOLVER)/final.spef: $(RESOLVER)/final.odb
+resolver-abstract: $(HANDOFF_RESOLVER)/resolver.lef $(RESOLVER_TIMING_VIEWS)
+
+$(HANDOFF_PARTITION)/final.spef: $(HANDOFF_PARTITION)/final.odb
+$(HANDOFF_RESOLVER)/final.spef: $(HANDOFF_RESOLVER)/final.odb
 
 # Check the timing views of both levels at every corner
 LIBERTY_CHECK_PARTITION := --cell partition --clocks clk --inputs rec_valid,cfg_clear,drain_req \
@@ -137,55 +176,56 @@ resolver_func_sdc := $(RESOLVER_SDC)
 resolver_shift_sdc := constraints/resolver_shift.sdc
 
 $(HANDOFF)/partition_%.sdc: export KIT_DIR := $(KIT_DIR)
-$(HANDOFF)/partition_%.sdc: export BUILD_DIR := $(PARTITION)
+$(HANDOFF)/partition_%.sdc: export BUILD_DIR := $(HANDOFF_PARTITION)
 $(HANDOFF)/partition_%.sdc: export SETTINGS := flow/partition/settings.tcl
 $(HANDOFF)/partition_%.sdc: export BACKEND := flow/backend.tcl
 $(HANDOFF)/partition_%.sdc: export MACRO_LIBS := $(SRAM_LIB)
 $(HANDOFF)/partition_%.sdc: export SDC = $(partition_$*_sdc)
 $(HANDOFF)/partition_%.sdc: export SDC_OUT = $@
 
-$(HANDOFF)/partition_%.sdc: $(PARTITION)/final.odb $(PARTITION)/final.spef flow/mode_sdc.tcl $(wildcard constraints/partition*.sdc)
+$(HANDOFF)/partition_%.sdc: $(HANDOFF_PARTITION)/final.odb $(HANDOFF_PARTITION)/final.spef flow/mode_sdc.tcl \
+  $(wildcard constraints/partition*.sdc)
 	$(call run_stage,flow/mode_sdc.tcl,$(HANDOFF)/logs/partition_$*_sdc.log)
 
 $(HANDOFF)/resolver_%.sdc: export KIT_DIR := $(KIT_DIR)
-$(HANDOFF)/resolver_%.sdc: export BUILD_DIR := $(RESOLVER)
+$(HANDOFF)/resolver_%.sdc: export BUILD_DIR := $(HANDOFF_RESOLVER)
 $(HANDOFF)/resolver_%.sdc: export SETTINGS := flow/resolver/settings.tcl
 $(HANDOFF)/resolver_%.sdc: export BACKEND := flow/resolver/backend.tcl
-$(HANDOFF)/resolver_%.sdc: export MACRO_LIBS_SS := $(PARTITION)/partition_ss.lib
-$(HANDOFF)/resolver_%.sdc: export MACRO_LIBS_FF := $(PARTITION)/partition_ff.lib
+$(HANDOFF)/resolver_%.sdc: export MACRO_LIBS_SS := $(HANDOFF_PARTITION)/partition_ss.lib
+$(HANDOFF)/resolver_%.sdc: export MACRO_LIBS_FF := $(HANDOFF_PARTITION)/partition_ff.lib
 $(HANDOFF)/resolver_%.sdc: export SDC = $(resolver_$*_sdc)
 $(HANDOFF)/resolver_%.sdc: export SDC_OUT = $@
 
-$(HANDOFF)/resolver_%.sdc: $(RESOLVER)/final.odb $(RESOLVER)/final.spef flow/mode_sdc.tcl \
-  $(wildcard constraints/resolver*.sdc) $(PARTITION_FINAL_VIEWS)
+$(HANDOFF)/resolver_%.sdc: $(HANDOFF_RESOLVER)/final.odb $(HANDOFF_RESOLVER)/final.spef flow/mode_sdc.tcl \
+  $(wildcard constraints/resolver*.sdc) $(HANDOFF_PARTITION_VIEWS)
 	$(call run_stage,flow/mode_sdc.tcl,$(HANDOFF)/logs/resolver_$*_sdc.log)
 
 # Views copied from each level's build: GDS, abstract, timing views and parasitics. The kit
 # has one set of extraction rules, so every corner's SPEF is the same extraction.
 copy_view = @mkdir -p $(HANDOFF) && cp $< $@ && echo "handoff: $@ from $<"
 
-$(HANDOFF)/partition.gds: $(PARTITION)/final.gds
+$(HANDOFF)/partition.gds: $(HANDOFF_PARTITION)/final.gds
 	$(copy_view)
 
-$(HANDOFF)/resolver.gds: $(RESOLVER)/final.gds
+$(HANDOFF)/resolver.gds: $(HANDOFF_RESOLVER)/final.gds
 	$(copy_view)
 
-$(HANDOFF)/partition.lef: $(PARTITION)/partition.lef
+$(HANDOFF)/partition.lef: $(HANDOFF_PARTITION)/partition.lef
 	$(copy_view)
 
-$(HANDOFF)/resolver.lef: $(RESOLVER)/resolver.lef
+$(HANDOFF)/resolver.lef: $(HANDOFF_RESOLVER)/resolver.lef
 	$(copy_view)
 
-$(HANDOFF)/partition_%.lib: $(PARTITION)/partition_%.lib
+$(HANDOFF)/partition_%.lib: $(HANDOFF_PARTITION)/partition_%.lib
 	$(copy_view)
 
-$(HANDOFF)/resolver_%.lib: $(RESOLVER)/resolver_%.lib
+$(HANDOFF)/resolver_%.lib: $(HANDOFF_RESOLVER)/resolver_%.lib
 	$(copy_view)
 
-$(HANDOFF)/partition_%.spef: $(PARTITION)/final.spef
+$(HANDOFF)/partition_%.spef: $(HANDOFF_PARTITION)/final.spef
 	$(copy_view)
 
-$(HANDOFF)/resolver_%.spef: $(RESOLVER)/final.spef
+$(HANDOFF)/resolver_%.spef: $(HANDOFF_RESOLVER)/final.spef
 	$(copy_view)
 
 $(HANDOFF)/partition_virus.saif: $(ACTIVITY)/partition.saif $(ACTIVITY)/partition_read.log
@@ -204,7 +244,9 @@ handoff-views: $(HANDOFF_FILES) $(HANDOFF)/liberty_check.txt
 	  --level partition=$(HANDOFF_RUN_PARTITION) --level resolver=$(HANDOFF_RUN_RESOLVER) \
 	  --corners $(subst $(space),$(comma),$(HANDOFF_CORNERS)) --modes $(subst $(space),$(comma),$(HANDOFF_MODES)) \
 	  --scope partition=$(PARTITION_SCOPE) --scope resolver=$(RESOLVER_SCOPE) \
-	  --workload "the run $(VIRUS_WORKLOAD) from $(call bench_figure,$(VIRUS_FROM)) to $(call bench_figure,$(VIRUS_TO)) ns"
+	  --workload "$(VIRUS_RUN) $(VIRUS_WORKLOAD) from $(call bench_figure,$(VIRUS_FROM)) to $(call bench_figure,$(VIRUS_TO)) ns" \
+	  --target '$(HANDOFF_TARGET)' --title '$(HANDOFF_TITLE)' --stage '$(HANDOFF_STAGE)' \
+	  $(foreach note,$(HANDOFF_NOTES),--note '$($(note))')
 
 # Show that the manifest stops on an empty view, and the Liberty check on swapped corners
 handoff-bad: $(HANDOFF_FILES)
@@ -222,6 +264,26 @@ handoff-bad: $(HANDOFF_FILES)
 	@grep FAIL $(HANDOFF)_bad/liberty.log
 	grep -q "liberty: FAIL, clk max: .* not in order" $(HANDOFF)_bad/liberty.log
 	@echo "handoff-bad: the manifest failed the empty view and the Liberty check the swapped corners, as they must"
+
+# Release 1.2: the views of the ECO partition and of the top around it, from the ECO's layouts,
+# into a folder of their own. The ECO reads release 1.1's databases and partition views but
+# not its GDS, so only those are brought up to date first. The virus run takes the patched bench.
+HANDOFF_ECO := build/handoff_eco
+HANDOFF_ECO_NOTE := ``resolver.gds`` holds the top layout of release 1.1 unchanged, with the GDS of the ECO partition merged in.
+handoff_eco = HANDOFF=$(HANDOFF_ECO) ACTIVITY=build/activity_eco HANDOFF_PARTITION=$(ECO_PARTITION) \
+  HANDOFF_RESOLVER=$(ECO_RESOLVER) HANDOFF_CONFIG_PARTITION=partition_eco HANDOFF_CONFIG_RESOLVER=resolver_eco \
+  ACTIVITY_SOURCES=$(ECO_SRC) VIRUS_RUN="the patched bench's run" HANDOFF_TARGET="make handoff-eco" \
+  HANDOFF_TITLE="Hand-off views of release 1.2" HANDOFF_STAGE="bank minimum ECO" HANDOFF_NOTES=HANDOFF_ECO_NOTE
+
+handoff-eco:
+	$(MAKE) synth-partition $(PARTITION)/final.odb partition-views
+	$(MAKE) synth-resolver $(RESOLVER)/final.odb
+	$(MAKE) eco
+	$(MAKE) handoff-views $(handoff_eco)
+
+# Show the same failures on release 1.2's views
+handoff-eco-bad:
+	$(MAKE) handoff-bad $(handoff_eco)
 
 # Pin and bump tables of the integration notes, from the top's final layout of run HANDOFF_RUN_RESOLVER
 pin-table: $(RESOLVER)/final.def
