@@ -1,6 +1,6 @@
 # Static drop hot spots
 
-.PHONY: hotspots hotspots-partition hotspots-resolver hotspots-compare hotspots-bad
+.PHONY: hotspots hotspots-partition hotspots-resolver hotspots-compare hotspots-bad hotspots-eco
 
 HOTSPOT_OUT ?= build/hotspots
 HOTSPOT_TABLES ?= runs
@@ -60,6 +60,27 @@ hotspots-resolver: $(SRAM_LIB)
 	$(CHECK_PYTHON) scripts/hotspots.py table --regions $(HOTSPOT_OUT)/resolver/regions.json \
 	  $(foreach corner,$(HOTSPOT_CORNERS),--timing $(corner)=$(HOTSPOT_OUT)/resolver/timing_$(corner).tsv) \
 	  --run $(HOTSPOT_RESOLVER_RUN) --out $(HOTSPOT_TABLES)/hotspots-resolver.inc
+
+# Release 1.2: the bank loops of the partition before the ECO and after it, each found and timed
+# as hotspots-partition does on its own sign-off run, and summed with the top run beside it
+HOTSPOT_ECO_OUT ?= build/hotspots_eco
+HOTSPOT_ECO_BEFORE_RUN ?= R14
+HOTSPOT_ECO_BEFORE_TOP ?= R15
+HOTSPOT_ECO_AFTER_RUN ?= R16
+HOTSPOT_ECO_AFTER_TOP ?= R17
+
+hotspots-eco:
+	$(MAKE) hotspots-partition HOTSPOT_OUT=$(HOTSPOT_ECO_OUT)/before HOTSPOT_TABLES=$(HOTSPOT_ECO_OUT)/before \
+	  HOTSPOT_PARTITION_SIGNOFF=$(PARTITION_SIGNOFF) HOTSPOT_RESOLVER_SIGNOFF=$(RESOLVER_SIGNOFF) \
+	  HOTSPOT_PARTITION_RUN=$(HOTSPOT_ECO_BEFORE_RUN)
+	$(MAKE) hotspots-partition HOTSPOT_OUT=$(HOTSPOT_ECO_OUT)/after HOTSPOT_TABLES=$(HOTSPOT_ECO_OUT)/after \
+	  HOTSPOT_PARTITION_SIGNOFF=$(ECO_PARTITION_SIGNOFF) HOTSPOT_RESOLVER_SIGNOFF=$(ECO_RESOLVER_SIGNOFF) \
+	  HOTSPOT_PARTITION_RUN=$(HOTSPOT_ECO_AFTER_RUN)
+	$(CHECK_PYTHON) scripts/hotspots.py areas --title 'bank loop \d+' \
+	  --before $(HOTSPOT_ECO_OUT)/before/partition --before-run $(HOTSPOT_ECO_BEFORE_RUN) \
+	  --before-top $(HOTSPOT_ECO_BEFORE_TOP) --after $(HOTSPOT_ECO_OUT)/after/partition \
+	  --after-run $(HOTSPOT_ECO_AFTER_RUN) --after-top $(HOTSPOT_ECO_AFTER_TOP) \
+	  --out $(HOTSPOT_TABLES)/hotspots-bank-loops-eco.inc
 
 # Compare a run's regions with the same boxes in a later run that was found with HOTSPOT_EARLIER
 hotspots-compare:

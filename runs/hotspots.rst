@@ -14,10 +14,12 @@ release 1.1. The records of R11 and R12, and of R08 and R09 before the
 closure work of R10, are kept below. The record also measures
 the two grid fixes that were made before those runs in rebuilds of the
 earlier grids, and explains the fall of the top's setup slack between R07
-and R09.
+and R09. For release 1.2 it sets each bank loop of the partition before the
+bank minimum ECO (R14) beside the same loop after it (R16).
 
-Every figure below names its run. R06 to R15 are the records in this
-folder. The rebuilds are listed under `Rebuilds`_.
+Every figure below names its run. R06 to R16 are the records in this
+folder, and R17 is the top's sign-off run of release 1.2. The rebuilds are
+listed under `Rebuilds`_.
 
 Making the records
 ------------------
@@ -39,6 +41,9 @@ Command                           What it does
                                   another run
 ``make hotspots-bad``             the region finder on a drop file that leaves
                                   out a cell, which it must fail
+``make hotspots-eco``             the bank loops before and after the ECO of
+                                  release 1.2, ``hotspots-bank-loops-eco.inc``
+                                  in ``runs/``
 ================================= ==============================================
 
 After a new sign-off run, give the run names and, where the outputs lie
@@ -98,6 +103,42 @@ that. The table shows both. Paths to output ports read up to 47 ps apart
 from sign-off's output checks, lower at the top and on hold, higher on the
 partition's output setup, so a region's slack on such a path is the
 session's and not sign-off's.
+
+Bank loops through the ECO, R14 and R16
+---------------------------------------
+
+Release 1.2 patches the bank minimum into each bank's compare-and-select
+loop of R14's routed partition, and R16 signs the result off. The ECO puts
+its cells in free sites beside each loop and moves no existing cell, so each
+bank loop area (P5 to P8 of R11, P9 to P12 of R14) has the same box in R14
+and R16. ``make hotspots-eco`` finds and times the areas in both runs as
+``make hotspots-partition`` does, and stops if a box has moved. The summed
+drop adds the top's drop of R15 to R14 and that of R17 to R16.
+
+.. include:: hotspots-bank-loops-eco.inc
+
+The ECO added 172 to 291 cells to each box (the boxes of banks 0 and 1
+overlap), and the current in bank 0's box rose from 1.375 to 1.525 mA.
+Banks 0 and 1 share their worst cell, the leaf clock buffer
+``clkbuf_leaf_6__06546_`` (BUFx16f) between the two loops, whose own VSS
+drop rose from 0.293% to 0.347%. That is R16's worst own VSS drop, against
+the 0.6% that a clock buffer may take, and summed with R17's top at 1.25
+times it reaches 1.531% in ``u_partition4`` against 2%. The buffer and its
+supply path are as in R14, between M5 straps 2.4 um west and 3.0 um east, so
+the rise comes from the patch cells around it. The drop of banks 2 and 3
+rose by 0.01 to 0.02 points.
+
+The worst path through the areas of banks 0, 1 and 3 is still a path of the
+configuration or of the setup stage that the areas take in, and its slack
+moved by at most 1 ps. In bank 2
+the loop itself is now the worst path, from ``update_forward_second`` to
+``forward_word[21]`` at +26.3 ps, where a lane path read +32.2 ps in R14.
+The R16 record gives each loop's own slack before and after. Hold at FF
+moved by +0.1 to +1.3 ps. No spot needs a fix.
+
+R17's sign-off ends OPEN, because its frozen check stops on a start layout
+that equals the final one. Its drop check passed, and the sums read its
+drop files.
 
 Partition, R14
 --------------
@@ -545,3 +586,6 @@ Not measured
   estimates.
 * The top's row for each partition is where the voltage file reports it, not
   the worst of its 170 joins.
+* The bank loop areas of R16 are timed as areas, over every path through
+  their cells. The loops' own paths, with the patch between their registers,
+  were not timed apart from the others here.
