@@ -255,6 +255,55 @@ partition's is that of ``u_partition0``, the copy that the partition's own
 power is measured on. ``make activity`` reads each file on its final layout
 and fails unless 95% of the pins take their activity from it.
 
+Release 1.2
+-----------
+
+Release 1.2 changes only what a bank keeps when records reach one sample at
+the same depth. Each bank now keeps the smallest pair of depth and primitive
+ID, as the interface document gives it. The change was made as an ECO on
+release 1.1's layouts, so you place and connect the block exactly as
+before.
+
+The partition's pins and outline are unchanged. The sign-off of the ECO
+partition (R16) compares it with release 1.1's routed partition (R14) and
+finds 0 changes of ports, pins, pin order, outline, placement and clock
+tree. The top's layout is release 1.1's, and its DEF in release 1.2 equals
+release 1.1's byte for byte. That is also why the frozen check of the top's
+sign-off (R17) stops and leaves that run OPEN, and ``make eco-top-kept``
+compares the two files in its place. The outline, pins, bumps, scan chains
+and port budgets above therefore hold for release 1.2 as they stand.
+
+What is new is the partition's layout and the timing views. The partition's
+GDS, netlists and parasitics come from the patched layout, and the top's GDS
+merges that partition. The timing views of both levels are written again,
+the top's against the new partition views, and the virus activity comes from
+release 1.2's testbench. The partition's abstract keeps its pins and
+blockages and now also blocks the SLVT implant layers over the whole
+partition, because the ECO swapped three cells to SLVT (R16).
+
+=============================================== =========== =========== ========
+Figure                                          Release 1.1 Release 1.2 Runs
+=============================================== =========== =========== ========
+mean clock latency of the partition's view, SS  198.2 ps    198.6 ps    R14, R16
+mean clock latency of the partition's view, FF  120.5 ps    120.7 ps    R14, R16
+virus power of one partition                    20.94 mW    21.26 mW    R14, R16
+virus power of the whole block                  187.5 mW    190.2 mW    R15, R17
+top's worst setup at SS                         +67.1 ps    +67.1 ps    R15, R17
+top's worst hold at FF                          +5.2 ps     +5.2 ps     R15, R17
+top's own drop, worse rail                      0.92% VDD   0.92% VDD   R15, R17
+=============================================== =========== =========== ========
+
+The latency moved by +0.4 ps at SS and +0.2 ps at FF, within the 1 ps that
+``make eco-latency`` allows (R16), and the mean arrival at the top's
+registers stays 471 ps at SS and 294 ps at FF (R17), so balance the cluster
+clock as above.
+
+``make handoff-eco HANDOFF_RUN_PARTITION=R16 HANDOFF_RUN_RESOLVER=R17``
+writes release 1.2's views into ``build/handoff_eco``, with the same file
+names as release 1.1's and a manifest of its own, and ``make handoff-eco-bad``
+shows its checks failing on broken views. ``make handoff`` still writes
+release 1.1's views into ``build/handoff``.
+
 Estimates and limits
 --------------------
 
@@ -275,9 +324,11 @@ Sources of the figures
 ----------------------
 
 The sign-off reports are ``build/signoff/partition/report.json`` (R14) and
-``build/signoff/resolver/report.json`` (R15). The other figures come from the
-project's checks on those runs' outputs, or from ``make handoff`` on their
-layouts.
+``build/signoff/resolver/report.json`` (R15), and those of release 1.2 are
+``build/signoff/partition_eco/report.json`` (R16) and
+``build/signoff/resolver_eco/report.json`` (R17). The other figures come from
+the project's checks on those runs' outputs, or from ``make handoff`` and
+``make handoff-eco`` on their layouts.
 
 ====================================== ==================================================================
 Figure                                 Report and field
@@ -305,4 +356,7 @@ own drop                               each level's report, ``checks.ir`` item `
 summed drop                            ``make ir-check``, lines ``VSS partition cells, top and own x 1.25``
                                        and ``VSS partition clock buffers, top and own x 1.25``
 DRC windows                            each level's report, ``checks.drc`` notes
+release 1.2 kept layouts               R16's report, ``checks.frozen`` items; R17's report,
+                                       ``checks.frozen`` item ``run`` and its pending note
+release 1.2 view latency               the R16 record, from each partition's ``partition_CORNER.latency``
 ====================================== ==================================================================
