@@ -6,6 +6,139 @@ the repository carries no tags. Every result of a release can be rebuilt
 with ``make signoff`` from a clean clone of that commit, and its hand-off
 views with ``make handoff``.
 
+Release 1.2
+-----------
+
+Release 1.2 is the visibility resolver as of the commit that added this
+section. It makes each bank keep the smaller ``{depth, prim}`` pair, so
+that equal depths go to the lower primitive ID whatever the order of a
+tile's records (interface document, section Bank update). It is an ECO on
+release 1.1's layouts, whose sources stay as they were: ``eco/`` holds the
+RTL and testbench patches, which make applies to a copy, and a scripted
+stage patches release 1.1's routed partition. Its layouts and figures come
+from commit ``0d772db`` (runs R16 and R17).
+
+What changed
+~~~~~~~~~~~~
+
+- Each bank's compare takes the whole ``{depth, prim}`` pair. The
+  testbench's model follows, and its twelfth run (``equal_depths``) tests
+  equal depths at every forwarding distance, the clear pair, and one tile
+  in three orders. The virus run now fails unless every covered sample
+  wins.
+- The ECO finds each bank's compare outputs in the routed netlist (5, 4, 1
+  and 2 nets), inserts 688 cells of two to four inputs, places them alone by
+  timing with every old cell locked, and reroutes the nets whose pins
+  changed. It added 704 cells, swapped three to SLVT, and moved or removed
+  none.
+- The top's layout is release 1.1's. Timed against the ECO partition's
+  views it needed no change.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================== ================ ================
+Figure                               Release 1.1      Release 1.2
+==================================== ================ ================
+bank loop setup at SS, banks 0 to 3  +100.0, +111.0,  +45.2, +48.0,
+                                     +91.8, +104.1 ps +26.3, +55.6 ps
+bank loop hold at FF, banks 0 to 3   +22.9, +35.9,    +27.7, +40.7,
+                                     +33.1, +31.3 ps  +38.3, +38.6 ps
+partition cells, placed              29,535 (R14)     30,239 (R16)
+cells added by the ECO               n/a              704 (goal 860)
+partition cell area                  4,882.6 um2      4,968.3 um2
+partition power, virus run           20.94 mW         21.26 mW
+partition setup at SS / hold at FF   +5.5 / +5.1 ps   +6.5 / +6.4 ps
+partition own drop, VDD / VSS        0.34% / 0.30%    0.34% / 0.35%
+partition clock latency, SS / FF     198.2 / 120.5 ps 198.6 / 120.7 ps
+top setup at SS / hold at FF         +67.1 / +5.2 ps  +67.1 / +5.2 ps
+whole block cells, placed            261,382          267,014
+whole block power, virus run         187.5 mW         190.2 mW
+flat setup SS / FF                   +24.1 / +235.5   +24.2 / +236.0
+                                     ps               ps
+flat hold SS / FF                    +10.2 / +2.7 ps  +10.2 / +3.2 ps
+flat insertion SS / FF               525.8 / 330.0 ps 525.8 / 330.0 ps
+flat skew SS / FF                    46.1 / 31.2 ps   45.4 / 30.8 ps
+top own drop, VDD / VSS              0.92% / 0.86%    0.92% / 0.88%
+summed drop at 1.25x, cell, VDD /    1.39% / 1.45%    1.40% / 1.53%
+VSS
+summed drop at 1.25x, clock buffer,  1.36% / 1.45%    1.38% / 1.53%
+VDD / VSS
+SLVT share, whole block              0.0%             0.2%
+==================================== ================ ================
+
+The loop figures are the sign-off command's, worst over each bank's 64
+forward register inputs. The latency is the mean that the partition's views
+state. The own drops per rail are the ``ir`` items of each sign-off report,
+and the summed drops come from ``make ir-check`` and ``make eco-ir-check``
+on each release's sign-off outputs.
+
+What is closed
+~~~~~~~~~~~~~~
+
+========================================= ===================================
+Item                                      Result
+========================================= ===================================
+ECO partition sign-off (R16)              SIGNOFF PASS, the five goals passed,
+                                          frozen: no change of ports, pins,
+                                          pin order, outline, placement or
+                                          clock tree
+ECO partition release bars                SIGNOFF PASS, 19 of 19 recorded
+                                          figures within 2%
+top sign-off with the ECO partition (R17) SIGNOFF OPEN, 29 checks passed,
+                                          the frozen check open (see below)
+release 1.1's configurations              unchanged, rebuilt by ``make``
+project checks                            ``make eco-signoff-checks`` passes:
+                                          scan through all 6 + 58 chains,
+                                          four-state on the patched RTL, Vt
+                                          share, equivalence with the patched
+                                          RTL, latency within 1 ps, the top
+                                          kept, flat timing, summed drop,
+                                          SRAM power, drop maps
+bad inputs                                the new checks fail on theirs: a
+                                          stale patch, the finder on the
+                                          patched partition, a late view, a
+                                          moved cell, release 1.1's
+                                          partition against the patched RTL
+CI (``.ci/run``, fresh clone)             commit ``8b6da20``, passed in 561 s,
+                                          the ECO partition's lock, design,
+                                          bench and mutants among its checks
+clean clone, ``make signoff``             commit ``d292e33``, 72 minutes: the
+                                          four runs ended as recorded (PASS,
+                                          PASS, PASS, OPEN on the frozen check
+                                          alone), the 70 figures of
+                                          ``runs/signoff.csv`` and the bank
+                                          loops' slack came out equal, and
+                                          both sets of project checks passed
+hand-off                                  ``make handoff-eco`` writes the 26
+                                          views of release 1.2 with their
+                                          manifest, and ``make handoff-eco-bad``
+                                          fails them on an empty view and on
+                                          swapped corners
+========================================= ===================================
+
+What is open or unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top is not signed off. Its frozen check stops with "frozen.start is
+  the final layout itself", since the ECO left the top's layout as release
+  1.1's and the check compares files. The item stands in
+  ``signoff/pending`` as the sign-off command's, ``make eco-top-kept``
+  compares the two layouts in its place, and the top's run with
+  ``--release`` was not made, since an open item fails it.
+- The router changed the wires of 931 nets whose pins did not change, 48
+  clock nets among them. No clock cell or sink changed, and the
+  latency moved by 0.4 ps at most, but no setting of the stage holds those
+  wires.
+- The sign-off command's rtl check rests on random cycles for 749 of 19,651
+  compare points, the forward registers' inputs among them. Its equiv check
+  and ``make eco-equiv-partition`` prove them.
+- Each loop lost 36 to 65 ps at SS, more than the one joining gate that the
+  plan budgeted, because the patch's stored ``prim`` select and compare
+  lengthen the nets that the old compare reads. The tightest loop (bank 2)
+  keeps +26.3 ps.
+- Release 1.1's open items and the limits of release 1.0 still hold.
+
 Release 1.1
 -----------
 
