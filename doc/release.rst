@@ -9,8 +9,8 @@ views with ``make handoff``.
 Release 1.2
 -----------
 
-Release 1.2 is the visibility resolver as of the commit that added this
-section. It makes each bank keep the smaller ``{depth, prim}`` pair, so
+Release 1.2 is the visibility resolver as of commit ``992a3a8``, which
+added this section. It makes each bank keep the smaller ``{depth, prim}`` pair, so
 that equal depths go to the lower primitive ID whatever the order of a
 tile's records (interface document, section Bank update). It is an ECO on
 release 1.1's layouts, whose sources stay as they were: ``eco/`` holds the
