@@ -100,7 +100,7 @@ bad inputs                                the new checks fail on theirs: a
                                           patched partition, a late view, a
                                           moved cell, release 1.1's
                                           partition against the patched RTL
-CI (``.ci/run``, fresh clone)             commit ``8b6da20``, passed in 561 s,
+CI (``.ci/run``, fresh clone)             commit ``228ba6c``, passed in 466 s,
                                           the ECO partition's lock, design,
                                           bench and mutants among its checks
 clean clone, ``make signoff``             commit ``d292e33``, 72 minutes: the
