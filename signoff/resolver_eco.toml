@@ -8,8 +8,11 @@ synth = "build/resolver/synth.v"
 def = "build/eco/resolver/final.def"
 gds = "build/eco/resolver/final.gds"
 
+# The start is release 1.1's own top database, a file of its own of the same layout: the ECO
+# partition's views needed no change of the top, so a DEF written from it would equal the final
+# DEF byte for byte, and the check would have nothing to compare
 [frozen]
-start = "build/eco/resolver/start.def"
+start = "build/resolver/final.odb"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
 reason = "the top keeps release 1.1's layout and takes the ECO partition's views and layout, so only a scripted timing ECO of hold buffers and sizes may change it"
 
