@@ -213,6 +213,17 @@ $(ECO_RESOLVER)/start.def: $(RESOLVER)/final.odb
 	@mkdir -p $(ECO_RESOLVER)
 	cp $(RESOLVER)/final.def $@
 
+# The start of the sign-off command's frozen check: release 1.1's top database, written from its
+# final DEF by OpenROAD in the schema that the check reads, which the layout tool's database is not
+DB_TOOL ?= openroad -exit -no_init -threads 1
+$(ECO_RESOLVER)/start.odb: export KIT_DIR := $(KIT_DIR)
+$(ECO_RESOLVER)/start.odb: export MACRO_LEFS := $(PARTITION)/partition.lef
+$(ECO_RESOLVER)/start.odb: $(RESOLVER)/final.odb flow/bank_minimum/start_db.tcl
+	@mkdir -p $(ECO_RESOLVER)/logs
+	DEF=$(RESOLVER)/final.def DB=$@ $(DB_TOOL) flow/bank_minimum/start_db.tcl > $(ECO_RESOLVER)/logs/start_db.log 2>&1 \
+	  || { tail -5 $(ECO_RESOLVER)/logs/start_db.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_RESOLVER)/logs/start_db.log
+
 eco_top_inputs := flow/bank_minimum/top.tcl $(resolver_backend) \
   $(addprefix $(ECO_PARTITION)/,partition.lef partition_ss.lib partition_ff.lib partition_ff.latency)
 
@@ -253,7 +264,7 @@ eco-resolver-gds: $(ECO_RESOLVER)/final.gds $(ECO_RESOLVER)/final.png
 # The whole ECO of release 1.2 on release 1.1's layouts
 eco: eco-sources eco-synth
 	$(MAKE) eco-partition eco-partition-views eco-partition-gds
-	$(MAKE) eco-resolver eco-resolver-gds
+	$(MAKE) eco-resolver eco-resolver-gds $(ECO_RESOLVER)/start.odb
 
 include eco_checks.mk
 .SECONDARY: $(foreach bank,$(ECO_BANKS),$(ECO_PATCH)/bank$(bank)/inputs.stamp $(ECO_PATCH)/cells_bank$(bank).tcl)

@@ -8,11 +8,13 @@ synth = "build/resolver/synth.v"
 def = "build/eco/resolver/final.def"
 gds = "build/eco/resolver/final.gds"
 
-# The start is release 1.1's own top database, a file of its own of the same layout: the ECO
+# The start is release 1.1's own top database, a file of its own of the same layout. The ECO
 # partition's views needed no change of the top, so a DEF written from it would equal the final
-# DEF byte for byte, and the check would have nothing to compare
+# DEF byte for byte, which the check refuses; and the check's OpenROAD can't open the layout
+# tool's database schema. make writes the database in the schema that the check reads, from
+# release 1.1's final DEF (build/eco/resolver/start.odb).
 [frozen]
-start = "build/resolver/final.odb"
+start = "build/eco/resolver/start.odb"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
 reason = "the top keeps release 1.1's layout and takes the ECO partition's views and layout, so only a scripted timing ECO of hold buffers and sizes may change it"
 
