@@ -8,7 +8,14 @@ RESOLVER_SDC ?= constraints/resolver_func.sdc
 PICTURE_TOOL ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PNR_HOOKS ?= tools/hooks
+# Hook files that the level's hooks read beside their own folder's, stamped with each stage
+PNR_HOOKS_READ ?=
 PARTITION_VIEW_SDC ?= constraints/partition_func.sdc
+# Settings of each level; a grade of the design gives its own, which read these first
+PARTITION_SETTINGS ?= flow/partition/settings.tcl
+RESOLVER_SETTINGS ?= flow/resolver/settings.tcl
+partition_settings_files = $(sort flow/partition/settings.tcl $(PARTITION_SETTINGS))
+resolver_settings_files = $(sort flow/resolver/settings.tcl $(RESOLVER_SETTINGS))
 
 PARTITION ?= build/partition
 RESOLVER ?= build/resolver
@@ -30,8 +37,8 @@ $(1)/$(2).odb: $(1)/$(2).stamp $(if $(4),$(1)/$(4).odb) $(5)
 endef
 
 # Partition
-partition_inputs := flow/partition/settings.tcl $(PARTITION_SDC) $(SRAM_LIB) $(wildcard $(PNR_HOOKS)/*.tcl) \
-  $(wildcard $(PNR_HOOKS)/partition/*.tcl)
+partition_inputs := $(partition_settings_files) $(PARTITION_SDC) $(SRAM_LIB) $(wildcard $(PNR_HOOKS)/*.tcl) \
+  $(wildcard $(PNR_HOOKS)/partition/*.tcl) $(PNR_HOOKS_READ)
 
 $(PARTITION)/%: export KIT_DIR := $(KIT_DIR)
 $(PARTITION)/%: export LEVEL := partition
@@ -40,7 +47,7 @@ $(PARTITION)/%: export NETLIST := $(PARTITION_NETLIST)
 $(PARTITION)/%: export SDC := $(PARTITION_SDC)
 $(PARTITION)/%: export MACRO_LEFS := $(SRAM_LEF)
 $(PARTITION)/%: export MACRO_LIBS := $(SRAM_LIB)
-$(PARTITION)/%: export SETTINGS := flow/partition/settings.tcl
+$(PARTITION)/%: export SETTINGS := $(PARTITION_SETTINGS)
 $(PARTITION)/6_scan_swap.odb: export STAGE_IN := 5_grid
 $(PARTITION)/6_scan_swap.odb: export STAGE_OUT := 6_scan_swap
 $(PARTITION)/7_global_place.odb: export STAGE_IN := 6_scan_swap
@@ -51,13 +58,13 @@ $(PARTITION)/9_placed.odb: export STAGE_IN := 8_scan_stitch
 $(PARTITION)/9_placed.odb: export STAGE_OUT := 9_placed
 
 $(eval $(call stage,$(PARTITION),1_floorplan,flow/partition/floorplan.tcl,,$(partition_inputs) $(PARTITION_NETLIST)))
-$(eval $(call stage,$(PARTITION),2_macros,flow/partition/macros.tcl,1_floorplan,flow/partition/settings.tcl))
-$(eval $(call stage,$(PARTITION),3_pins,flow/partition/pins.tcl,2_macros,flow/partition/settings.tcl))
-$(eval $(call stage,$(PARTITION),4_taps,flow/partition/taps.tcl,3_pins,flow/partition/settings.tcl))
-$(eval $(call stage,$(PARTITION),5_grid,flow/partition/grid.tcl,4_taps,flow/partition/settings.tcl))
-$(eval $(call stage,$(PARTITION),6_scan_swap,flow/scan_swap.tcl,5_grid,flow/partition/settings.tcl))
+$(eval $(call stage,$(PARTITION),2_macros,flow/partition/macros.tcl,1_floorplan,$(partition_settings_files)))
+$(eval $(call stage,$(PARTITION),3_pins,flow/partition/pins.tcl,2_macros,$(partition_settings_files)))
+$(eval $(call stage,$(PARTITION),4_taps,flow/partition/taps.tcl,3_pins,$(partition_settings_files)))
+$(eval $(call stage,$(PARTITION),5_grid,flow/partition/grid.tcl,4_taps,$(partition_settings_files)))
+$(eval $(call stage,$(PARTITION),6_scan_swap,flow/scan_swap.tcl,5_grid,$(partition_settings_files)))
 $(eval $(call stage,$(PARTITION),7_global_place,flow/global_place.tcl,6_scan_swap,$(partition_inputs)))
-$(eval $(call stage,$(PARTITION),8_scan_stitch,flow/scan_stitch.tcl,7_global_place,flow/partition/settings.tcl))
+$(eval $(call stage,$(PARTITION),8_scan_stitch,flow/scan_stitch.tcl,7_global_place,$(partition_settings_files)))
 $(eval $(call stage,$(PARTITION),9_placed,flow/place.tcl,8_scan_stitch,$(partition_inputs)))
 
 # Clock tree to final layout
@@ -103,7 +110,13 @@ $(PARTITION)/final.png: $(PARTITION)/final.odb flow/picture.tcl
 
 # Hand-off views of the routed partition, each timing view in a session of its own corner.
 # The slow-corner session also writes the abstract.
-view_inputs := $(PARTITION)/final.odb flow/partition/views.tcl flow/backend.tcl $(PARTITION_VIEW_SDC)
+# A grade's views take the sign-off run's extraction of each corner, from the folder that
+# PARTITION_VIEW_SPEF_DIR names; else the flow's own
+PARTITION_VIEW_SPEF_DIR ?=
+view_inputs := $(PARTITION)/final.odb flow/partition/views.tcl flow/backend.tcl $(PARTITION_VIEW_SDC) \
+  $(if $(PARTITION_VIEW_SPEF_DIR),$(addprefix $(PARTITION_VIEW_SPEF_DIR)/,SS.spef TT.spef FF.spef))
+
+$(PARTITION)/partition_%.lib: export VIEW_SPEF_DIR := $(PARTITION_VIEW_SPEF_DIR)
 
 $(PARTITION)/partition_ss.lib: export VIEW_CORNER := ss
 $(PARTITION)/partition_tt.lib: export VIEW_CORNER := tt
@@ -187,8 +200,8 @@ $(RESOLVER)/views/partition_ff.lib: $(RESOLVER)/views/inputs.stamp
 resolver_views := $(sort $(RESOLVER_PARTITION_LEF) $(RESOLVER_PARTITION_SS) $(RESOLVER_PARTITION_FF) \
   $(RESOLVER_PARTITION_LATENCY))
 resolver_view_files := $(filter $(RESOLVER)/%,$(resolver_views))
-resolver_inputs := flow/resolver/settings.tcl $(RESOLVER_SDC) $(wildcard $(PNR_HOOKS)/*.tcl) \
-  $(wildcard $(PNR_HOOKS)/resolver/*.tcl)
+resolver_inputs := $(resolver_settings_files) $(RESOLVER_SDC) $(wildcard $(PNR_HOOKS)/*.tcl) \
+  $(wildcard $(PNR_HOOKS)/resolver/*.tcl) $(PNR_HOOKS_READ)
 
 # Stage rule of the top: $(1) stage, $(2) script, $(3) stage before, $(4) other inputs
 define resolver_stage
@@ -209,7 +222,7 @@ $(RESOLVER)/%: export MACRO_LIBS := $(RESOLVER_PARTITION_SS)
 $(RESOLVER)/%: export MACRO_LIBS_SS := $(RESOLVER_PARTITION_SS)
 $(RESOLVER)/%: export MACRO_LIBS_FF := $(RESOLVER_PARTITION_FF)
 $(RESOLVER)/%: export PARTITION_LATENCY_FF := $(RESOLVER_PARTITION_LATENCY)
-$(RESOLVER)/%: export SETTINGS := flow/resolver/settings.tcl
+$(RESOLVER)/%: export SETTINGS := $(RESOLVER_SETTINGS)
 $(RESOLVER)/%: export PNR_HOOKS := $(PNR_HOOKS)
 $(RESOLVER)/%: export STAGE_THREADS := $(PNR_THREADS)
 $(RESOLVER)/6_scan_swap.odb: export STAGE_IN := 5_grid
@@ -232,13 +245,13 @@ $(RESOLVER)/final.odb: export STAGE_IN := 13_eco
 $(RESOLVER)/final.odb: export STAGE_OUT := final
 
 $(eval $(call resolver_stage,1_floorplan,flow/resolver/floorplan.tcl,,$(resolver_inputs) $(RESOLVER_NETLIST)))
-$(eval $(call resolver_stage,2_macros,flow/resolver/macros.tcl,1_floorplan,flow/resolver/settings.tcl))
-$(eval $(call resolver_stage,3_pins,flow/resolver/pins.tcl,2_macros,flow/resolver/settings.tcl flow/resolver/straps.tcl \
+$(eval $(call resolver_stage,2_macros,flow/resolver/macros.tcl,1_floorplan,$(resolver_settings_files)))
+$(eval $(call resolver_stage,3_pins,flow/resolver/pins.tcl,2_macros,$(resolver_settings_files) flow/resolver/straps.tcl \
   flow/resolver/side_pins.tcl))
-$(eval $(call resolver_stage,5_grid,flow/resolver/grid.tcl,3_pins,flow/resolver/settings.tcl flow/resolver/straps.tcl))
-$(eval $(call resolver_stage,6_scan_swap,flow/scan_swap.tcl,5_grid,flow/resolver/settings.tcl))
+$(eval $(call resolver_stage,5_grid,flow/resolver/grid.tcl,3_pins,$(resolver_settings_files) flow/resolver/straps.tcl))
+$(eval $(call resolver_stage,6_scan_swap,flow/scan_swap.tcl,5_grid,$(resolver_settings_files)))
 $(eval $(call resolver_stage,7_global_place,flow/global_place.tcl,6_scan_swap,$(resolver_inputs)))
-$(eval $(call resolver_stage,8_scan_stitch,flow/scan_stitch.tcl,7_global_place,flow/resolver/settings.tcl))
+$(eval $(call resolver_stage,8_scan_stitch,flow/scan_stitch.tcl,7_global_place,$(resolver_settings_files)))
 $(eval $(call resolver_stage,9_placed,flow/place.tcl,8_scan_stitch,$(resolver_inputs)))
 
 # Clock tree to final layout

@@ -63,9 +63,11 @@ if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
   read_sdc [require_file $::env(EXTRA_SDC)]
   puts "flat timing $corner: added $::env(EXTRA_SDC)"
 }
+# The constraints take a grade's period from CORE_PERIOD_PS, else 1000 ps
+set expected [expr {[info exists ::env(CORE_PERIOD_PS)] ? double($::env(CORE_PERIOD_PS)) : 1000.0}]
 set period [get_property [get_clocks clk] period]
-if {abs($period - 1000.0) > 0.01} {
-  puts "flat timing $corner: FAIL, clk period reads $period, 1000 ps expected"
+if {abs($period - $expected) > 0.01} {
+  puts "flat timing $corner: FAIL, clk period reads $period, $expected ps expected"
   exit 1
 }
 

@@ -2,7 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common.tcl
-source $flow_dir/settings.tcl
+# The stage's settings, which for a grade of the design read the released ones first
+source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$flow_dir/settings.tcl"}]
 
 # Read the netlist and its constraints
 read_kit_lefs
@@ -28,17 +29,26 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2" $cell_area $sram_area]
 
-# Size the core for the starting utilization
+# Size the core for the starting utilization, or take a released core size where the settings
+# give one ({width height} in um), so that a grade keeps the outline that the chip places
 set site [find_site $site_name]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set site_width [ord::dbu_to_microns [$site getWidth]]
-set core_area [expr {($cell_area + $sram_area) / $core_utilization}]
-set rows [expr {2 * round(sqrt($core_area / $aspect_ratio) / $row_height / 2)}]
-set core_height [expr {$rows * $row_height}]
-
-# Keep the width on a whole number of sites and M5 tracks, so that rows and pins line up
 set width_step [site_track_step $site M5]
-set core_width [expr {$width_step * round($core_area / $core_height / $width_step)}]
+if {[info exists core_size] && [llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+  if {abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6
+      || abs($core_width / $width_step - round($core_width / $width_step)) > 1e-6} {
+    stop "core_size $core_size is not on whole rows and steps of $width_step um"
+  }
+} else {
+  set core_area [expr {($cell_area + $sram_area) / $core_utilization}]
+  set rows [expr {2 * round(sqrt($core_area / $aspect_ratio) / $row_height / 2)}]
+  set core_height [expr {$rows * $row_height}]
+
+  # Keep the width on a whole number of sites and M5 tracks, so that rows and pins line up
+  set core_width [expr {$width_step * round($core_area / $core_height / $width_step)}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]

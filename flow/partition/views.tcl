@@ -19,7 +19,13 @@ if {$corner eq "ss"} {
 set ::clock_tree_built 1
 read_sdc $partition_view_sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+# The flow's extraction, or the sign-off run's of this corner where the build names its folder
+if {[info exists ::env(VIEW_SPEF_DIR)] && $::env(VIEW_SPEF_DIR) ne ""} {
+  read_spef $::env(VIEW_SPEF_DIR)/[string toupper $corner].spef
+  puts "views: read the extraction $::env(VIEW_SPEF_DIR)/[string toupper $corner].spef"
+} else {
+  read_spef $build_dir/final.spef
+}
 set mean [report_clock_arrivals $corner]
 
 # Note the mean latency and sink count, from which the top sizes its input hold
