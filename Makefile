@@ -2,6 +2,11 @@
 
 include tools/tools.mk
 
+# The core period of a grade in ps, which the constraints read; the released builds leave it unset
+ifdef CORE_PERIOD_PS
+export CORE_PERIOD_PS
+endif
+
 .DEFAULT_GOAL := synth
 .PHONY: synth synth-partition synth-resolver equiv-partition equiv-resolver srams FORCE
 
@@ -100,6 +105,7 @@ include power.mk
 include handoff.mk
 include hotspots.mk
 include eco.mk
+include grade.mk
 
 # Testbench on the simulator
 .PHONY: bench
@@ -107,8 +113,8 @@ bench:
 	SIM_COMMAND='$(SIM)' tb/run.sh
 
 # Continuous integration
-.PHONY: ci ci-function ci-flow ci-early
-ci: ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early ci-grade
+ci: ci-function ci-flow ci-early ci-grade
 
 ci-function: srams eco-sources
 	signoff run signoff/resolver.toml --only lock,design,bench,coverage,mutants --out build/ci/resolver-function
@@ -123,6 +129,16 @@ ci-flow: synth-partition synth-resolver
 ci-early: ci-flow
 	signoff run signoff/partition.toml --early build/partition/9_placed.def --out build/ci/partition-early
 	signoff run signoff/resolver.toml --early build/resolver/synth.v --out build/ci/resolver-early
+
+# The 1.1 GHz grade: synthesis of both levels, the partition through placement with its floorplan
+# and scan chain check, and the early sign-off of the placed partition and the top's netlist
+ci-grade: eco-sources
+	$(MAKE) grade-synth
+	$(MAKE) grade-partition-check
+	signoff run signoff/partition_1100mhz.toml --early build/grade/partition/9_placed.def \
+	  --out build/ci/partition-1100mhz-early
+	signoff run signoff/resolver_1100mhz.toml --early build/grade/resolver/synth.v \
+	  --out build/ci/resolver-1100mhz-early
 
 # Every level from the RTL to GDS, then the ECO of release 1.2, then sign-off of all four
 # configurations and the project's own checks on each. The partition is built in a make of its

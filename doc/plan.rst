@@ -309,11 +309,13 @@ core period                      1,000 ps at SS 0.63 V 100 C, uncertainty 30 ps 
 triangle input                   1,000 - 400 - 30 = 570 ps to the first register
 visibility output                1,000 - 450 - 30 = 520 ps from the last register
 pass-through segment             1,000 - 550 - 30 = 420 ps for about 80 um of M7
-bank loop                        1,000 - 30 - 276 - 30 = 664 ps before OCV for
+bank loop                        1,000 - 30 - 240 - 30 = 700 ps before OCV for
                                  forward select, compare and select, from the SRAM's
-                                 read delay (240 ps typical, 276 ps with the 5% OCV
-                                 and the 10% more on the SRAMs) to the forward
-                                 register's setup
+                                 read delay (218 ps in its typical view, 240 ps with
+                                 the constraints' 10% late derate, which replaces
+                                 the 5% OCV on the SRAMs) to the forward register's
+                                 setup; an earlier figure of 276 ps counted the
+                                 typical delay as 240 ps and both derates
 APB                              2,500 ps each way
 ================================ =====================================================
 
@@ -451,7 +453,7 @@ Loop budget
 
 The bank loop runs from the forward registers and the SRAM's read data
 through the forward select, the depth compare and the 64-bit select back to
-the forward register, within the 664 ps before OCV of `Timing budgets`_.
+the forward register, within the 700 ps before OCV of `Timing budgets`_.
 Release 1.2 adds the joining gate between a compare output and the select's
 fanout. The gate drives the loads that the compare output drove, 1.2 to
 41.4 fF of wire and pins on release 1.1's routed layout (at most 38.7 fF in
@@ -564,3 +566,147 @@ virus power      21.35 mW    2% above R14's 20.94 mW
 
 Figures measured on the ECO layouts belong in the ECO's run records in
 ``runs/``.
+
+Release 1.3: the 1.1 GHz grade
+------------------------------
+
+Release 1.3 is a faster grade of release 1.2's design, for a cluster clocked
+at 1.1 GHz. It keeps release 1.1's outlines, the partition's pin map and
+SRAM places, and the top's partition places, channels, pins and bumps, so
+that it drops into the same chip floorplan. Both levels are built again from
+synthesis of the patched sources (``rtl/`` with ``eco/rtl.patch``) at a core
+period of 909 ps, in ``build/grade/``, beside the released builds, which
+keep their settings and figures. ``grade.mk`` holds the build; the sign-off
+configurations are ``signoff/partition_1100mhz.toml`` and
+``signoff/resolver_1100mhz.toml``, which include the locked limits of those
+names.
+
+Sources and settings
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints take the core period from ``CORE_PERIOD_PS``, a mode
+variable of the grade's configurations that the build also exports to every
+step of the grade, and 1,000 ps without it, so the released builds read the
+same constraints as before. Each level's grade settings
+(``flow/partition/settings_1100mhz.tcl``, ``flow/resolver/settings_1100mhz.tcl``)
+read the released ones and change only what the grade needs: the period,
+which they check against the build's, release 1.1's partition core
+(121.392 x 81.000 um, so the floorplan does not size the core from the
+grade's netlist), and SLVT for repair. Synthesis of the grade may take SLVT
+cell by cell, beside LVT and RVT. Every setting added to a shared script
+keeps its released value by default.
+
+Period and ports
+~~~~~~~~~~~~~~~~
+
+================================ =====================================================
+Item                             Figure at 909 ps
+================================ =====================================================
+core period                      909 ps at SS 0.63 V 100 C, uncertainty 30 ps setup
+                                 and 10 ps hold, 5% OCV, 10% on the SRAMs' typical
+                                 view; hold also at FF. ``pclk`` 5 ns, shift 10 ns
+triangle input                   909 - 400 - 30 = 479 ps to the first register
+visibility output                909 - 450 - 30 = 429 ps from the last register
+pass-through segment             909 - 550 - 30 = 329 ps for about 80 um of M7
+core reset and scan ports        half the period, 454.5 ps each way
+APB                              2,500 ps each way, as before
+port registers' clock arrival    the sign-off bar on its distance from the mean, the
+                                 larger of 5% of the period and 30 ps: 45.5 ps
+clock insertion and skew         590 ps and 100 ps across both levels, as before
+================================ =====================================================
+
+The partition's ports are split with the top's spine. At 1,000 ps the
+partition kept 200 ps from pin to register and 250 ps from register to pin
+after the 30 ps of uncertainty, and the spine took the rest (770 and
+720 ps). The partition's own port paths bind: its worst setup path in R16 is
+a FIFO input at +6.5 ps, and the same inputs carry the hold cells that hold
+at FF needs, so its windows can't shrink. The spine has room: in R15 the
+top's worst path into a partition pin keeps +249.3 ps at SS (``rst_n``; the
+data pins more) and its worst path out of one +177.5 ps, both on the
+partition views of R14. The grade therefore keeps the partition's windows
+and gives the spine the whole 91 ps: input delays of 679 ps and output
+delays of 629 ps at the partition's pins, which leave the spine about
++158 ps and +86 ps on R15's paths.
+
+Bank loop
+~~~~~~~~~
+
+The loop has 909 - 30 - 240 - 30 = 609 ps before OCV, 91 ps less than at
+1,000 ps. R16's loop slacks at SS (+45.2, +48.0, +26.3 and +55.6 ps in banks
+0 to 3) less 91 ps are -45.8, -43.0, -64.7 and -35.4 ps, so up to about
+70 ps must be recovered to keep the goal of +4.5 ps. SLVT is about 17%
+faster than LVT at SS in the kit's tables, while wires do not speed up, so
+the plan rests on the split of each loop between cells and wires, read on
+the grade's placement before any detailed route (``make grade-loops``). A
+fresh synthesis of the 64-bit compare at 909 ps should also do better than
+the ECO's patch. The one RTL change allowed is a restructure of the bank's
+compare, proved equivalent to release 1.2's RTL, applied as a patch of its
+own after the ECO patch, and only if the loop report shows that SLVT is not
+enough.
+
+Top paths to read first
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's worst path in R17 runs from ``vis_ready`` to the enable of an
+output buffer entry's clock gate at +67.1 ps, which becomes about -23.9 ps at
+909 ps; the output gate's enable (+84.6 ps) becomes about -6.4 ps, the input
+entry registers (+89.1 ps) -1.9 ps, and ``l2_north_data`` to the
+pass-through stage (+96.2 ps) +5.2 ps. The gate's early clock and the cells
+of the enable are read before any change. The grade top is a new build, so
+these paths are synthesized and placed again at 909 ps with SLVT allowed.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+SLVT is allowed in the grade's synthesis and repair wherever a path needs
+it, at most 32% of the cells of each level and of the whole block, checked
+by the project's script. The grade's first synthesis took SLVT for 4,721 of
+26,123 partition cells (18%) and 632 of 17,093 top cells (3.7%), so the
+estimate of the whole block is about 16%, within the limit. Leakage and the
+virus power are reported beside release 1.2's.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Each SRAM counts 1.65 mW, because the specification's 1.5 mW is a read and
+a write every cycle at 1.0 GHz and the energy of an access is fixed.
+Leakage at the typical corner is negligible (R16: 0.02 of 21.26 mW), so the
+virus power and the static drop scale by 1,000/909 = 1.10. The top's own
+drop of 0.92% (R17) would become about 1.01%, over the released 1.0% top
+share, while the partition's 0.35% becomes about 0.38%. The grade's locked
+limits therefore split the same totals differently:
+
+================================ ========= ==================================
+Path                             Share     Reason
+================================ ========= ==================================
+bump to partition pin (top)      1.1%      every top cell, clock buffers too
+partition pin to cell            1.3%      2.4% less the top's share
+partition pin to clock buffer    0.5%      1.6% less the top's share
+================================ ========= ==================================
+
+Summed at 1.25 times the virus power, R17's 1.53% at a cell and at a clock
+buffer become about 1.7%, against 3% and 2%. The top's grid may be
+strengthened where its drop map shows the need, at the ``l2_north`` port
+buffers first.
+
+Correlation
+~~~~~~~~~~~
+
+The flow's timing and the sign-off command's differ in both directions
+(R16: the command read the partition's setup 3.2 ps better and its hold
+0.5 ps worse; R17: the top's both worse). On the grade's first routed
+partition the two are compared on the worst 100 endpoints, setup and hold
+apart, at SS and FF, and margin is carried only where the flow reads
+optimistic.
+
+Goals
+~~~~~
+
+Each level's configuration has goals of setup at SS of at least +4.5 ps and
+hold at FF of at least +5 ps. The project's checks on both levels together:
+flat setup and hold at SS and FF of at least 0, insertion within 590 ps and
+skew within 100 ps at SS and FF, the summed drop at 1.25 times the virus
+power within 3% at every cell and 2% at every clock buffer, SLVT within 32%
+at each level and in the whole block, scan shift through every chain, the
+four-state reset run, equivalence of each grade netlist to the patched RTL,
+and the virus activity.

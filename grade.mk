@@ -1,0 +1,170 @@
+# Release 1.3: the 1.1 GHz grade of release 1.2's design
+#
+# Both levels again from synthesis of the patched sources at a 909 ps core period, in folders of
+# their own, with release 1.1's floorplans. The flow's stage rules run in a make of their own with
+# the grade's folders, netlists and settings, so the released builds are never touched.
+
+GRADE := build/grade
+GRADE_PERIOD_PS := 909
+GRADE_PARTITION := $(GRADE)/partition
+GRADE_RESOLVER := $(GRADE)/resolver
+GRADE_CHECKS := $(GRADE)/checks
+GRADE_PARTITION_SETTINGS := flow/partition/settings_1100mhz.tcl
+GRADE_RESOLVER_SETTINGS := flow/resolver/settings_1100mhz.tcl
+GRADE_PARTITION_SIGNOFF ?= build/signoff/partition_1100mhz
+GRADE_RESOLVER_SIGNOFF ?= build/signoff/resolver_1100mhz
+
+# Synthesis may take SLVT as well as LVT and RVT, cell by cell where a path needs it
+GRADE_SLOW_LIBS := $(SLOW_LIBS) $(foreach lib,$(SLOW_LIBS),$(if $(findstring _LVT_,$(lib)),$(subst _LVT_,_SLVT_,$(lib))))
+
+# The grade's hooks read those of both levels and add its own
+GRADE_HOOKS := tools/hooks/grade
+GRADE_HOOKS_READ := $(wildcard tools/hooks/*.tcl)
+
+# What the flow's stage rules take for the grade
+grade_partition_vars := CORE_PERIOD_PS=$(GRADE_PERIOD_PS) PARTITION=$(GRADE_PARTITION) \
+  PARTITION_NETLIST=$(GRADE_PARTITION)/synth.v PARTITION_SETTINGS=$(GRADE_PARTITION_SETTINGS) \
+  PNR_HOOKS=$(GRADE_HOOKS) PNR_HOOKS_READ='$(GRADE_HOOKS_READ)'
+grade_view_vars := PARTITION_VIEW_SPEF_DIR=$(GRADE_PARTITION)/signoff_spef
+grade_resolver_vars := $(grade_partition_vars) $(grade_view_vars) PARTITION_VIEWS=final \
+  RESOLVER=$(GRADE_RESOLVER) RESOLVER_NETLIST=$(GRADE_RESOLVER)/synth.v RESOLVER_SETTINGS=$(GRADE_RESOLVER_SETTINGS)
+
+.PHONY: grade grade-sources grade-synth grade-partition grade-partition-place grade-partition-views \
+  grade-resolver grade-resolver-place grade-equiv-resolver grade-partition-check
+
+grade-sources: eco-sources
+
+# Synthesis of each level at the grade's period. The settings file holds the period too and stops
+# a stage that runs with another, so it is stamped with the synthesis inputs.
+grade-synth: $(GRADE_PARTITION)/synth.v $(GRADE_RESOLVER)/synth.v
+
+$(GRADE_PARTITION)/inputs.stamp: $(SRAM_LIB) $(ECO_SRC)/applied.stamp FORCE
+	@mkdir -p $(GRADE_PARTITION)
+	@scripts/stamp.sh $@ $(ECO_PARTITION_RTL) constraints/partition.sdc $(PARTITION_SDC) \
+	  tools/synth.tcl $(SRAM_LIB) $(GRADE_PARTITION_SETTINGS)
+
+$(GRADE_PARTITION)/synth.v: private export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+$(GRADE_PARTITION)/synth.v: private SYNTH_TOP := partition
+$(GRADE_PARTITION)/synth.v: private SYNTH_OUT := $(GRADE_PARTITION)
+$(GRADE_PARTITION)/synth.v: private SYNTH_RTL = $(ECO_PARTITION_RTL)
+$(GRADE_PARTITION)/synth.v: private SYNTH_SDC := $(PARTITION_SDC)
+$(GRADE_PARTITION)/synth.v: private SYNTH_LIBS = $(GRADE_SLOW_LIBS) $(SRAM_LIB)
+$(GRADE_PARTITION)/synth.v: $(GRADE_PARTITION)/inputs.stamp
+	$(synthesize)
+
+$(GRADE_RESOLVER)/inputs.stamp: $(SRAM_LIB) $(ECO_SRC)/applied.stamp FORCE
+	@mkdir -p $(GRADE_RESOLVER)
+	@scripts/stamp.sh $@ $(ECO_RESOLVER_RTL) constraints/resolver.sdc $(RESOLVER_SDC) \
+	  tools/synth.tcl $(GRADE_RESOLVER_SETTINGS)
+
+$(GRADE_RESOLVER)/synth.v: private export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+$(GRADE_RESOLVER)/synth.v: private SYNTH_TOP := resolver
+$(GRADE_RESOLVER)/synth.v: private SYNTH_OUT := $(GRADE_RESOLVER)
+$(GRADE_RESOLVER)/synth.v: private SYNTH_RTL = $(ECO_RESOLVER_RTL)
+$(GRADE_RESOLVER)/synth.v: private SYNTH_SDC := $(RESOLVER_SDC)
+$(GRADE_RESOLVER)/synth.v: private SYNTH_BLACKBOX := partition
+$(GRADE_RESOLVER)/synth.v: private SYNTH_LIBS = $(GRADE_SLOW_LIBS) $(SRAM_LIB)
+$(GRADE_RESOLVER)/synth.v: $(GRADE_RESOLVER)/inputs.stamp
+	$(synthesize)
+
+# Equivalence of the top's grade netlist with the patched RTL
+grade-equiv-resolver: private SYNTH_TOP := resolver
+grade-equiv-resolver: private SYNTH_OUT := $(GRADE_RESOLVER)
+grade-equiv-resolver: private SYNTH_RTL = $(ECO_RESOLVER_RTL)
+grade-equiv-resolver: private SYNTH_BLACKBOX := partition
+grade-equiv-resolver: private SYNTH_LIBS = $(GRADE_SLOW_LIBS) $(SRAM_LIB)
+grade-equiv-resolver: private EQUIV_CLOCKS := clk pclk
+grade-equiv-resolver: $(GRADE_RESOLVER)/synth.v
+	$(prove_equal)
+
+# The grade partition through placement, and to its final layout and GDS
+grade-partition-place: $(GRADE_PARTITION)/synth.v
+	$(MAKE) $(grade_partition_vars) partition-place
+
+grade-partition: $(GRADE_PARTITION)/synth.v
+	$(MAKE) $(grade_partition_vars) partition-final partition-gds
+
+grade-partition-check: grade-partition-place
+	$(MAKE) $(grade_partition_vars) partition-check
+
+# The partition's views are timed on the sign-off run's extraction of each corner, copied here
+# so that a later run, which empties its folder, leaves them be. A copy is rewritten only when
+# its content changes.
+$(GRADE_PARTITION)/signoff_spef/%.spef: FORCE
+	@test -f $(GRADE_PARTITION_SIGNOFF)/parasitics/$*.spef \
+	  || { echo "grade: no sign-off extraction $(GRADE_PARTITION_SIGNOFF)/parasitics/$*.spef; run signoff/partition_1100mhz.toml first"; exit 1; }
+	@mkdir -p $(dir $@)
+	@cmp -s $(GRADE_PARTITION_SIGNOFF)/parasitics/$*.spef $@ || cp $(GRADE_PARTITION_SIGNOFF)/parasitics/$*.spef $@
+
+grade-partition-views:
+	$(MAKE) $(grade_partition_vars) $(grade_view_vars) partition-views
+
+# The grade top, on the grade partition's views
+grade-resolver-place: $(GRADE_RESOLVER)/synth.v
+	$(MAKE) $(grade_resolver_vars) resolver-place
+
+grade-resolver: $(GRADE_RESOLVER)/synth.v
+	$(MAKE) $(grade_resolver_vars) resolver-final resolver-gds resolver-bumps
+
+# The whole grade. The top reads views made from the partition's sign-off extraction, so the
+# partition is signed off in between.
+grade: grade-sources grade-synth
+	$(MAKE) grade-partition
+	signoff run signoff/partition_1100mhz.toml
+	$(MAKE) grade-partition-views
+	$(MAKE) grade-resolver
+
+# Cell and wire split of each bank's worst loop path on a stage of the grade partition
+# (LOOP_STAGE, 9_placed by default)
+LOOP_STAGE ?= 9_placed
+.PHONY: grade-loops
+grade-loops: export KIT_DIR := $(KIT_DIR)
+grade-loops: export LEVEL := partition
+grade-loops: export BUILD_DIR := $(GRADE_PARTITION)
+grade-loops: export STAGE_IN := $(LOOP_STAGE)
+grade-loops: export LOOP_REPORT := $(GRADE_PARTITION)/loops_$(LOOP_STAGE).rpt
+grade-loops: export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+grade-loops: export SDC := $(PARTITION_SDC)
+grade-loops: export MACRO_LEFS := $(SRAM_LEF)
+grade-loops: export MACRO_LIBS := $(SRAM_LIB)
+grade-loops: export SETTINGS := $(GRADE_PARTITION_SETTINGS)
+grade-loops: export PNR_HOOKS := $(GRADE_HOOKS)
+grade-loops: export STAGE_THREADS := $(PNR_THREADS)
+grade-loops:
+	@test -f $(GRADE_PARTITION)/$(LOOP_STAGE).odb || { echo "grade-loops: no $(GRADE_PARTITION)/$(LOOP_STAGE).odb"; exit 1; }
+	$(call run_stage,flow/grade/loops.tcl,$(GRADE_PARTITION)/logs/loops_$(LOOP_STAGE).log)
+
+# Correlation of the flow's timing with the sign-off run's on the grade partition: every
+# endpoint's slack as the flow reads it on its own extraction, then the worst 100 endpoints of
+# each check and corner by sign-off's slack, compared
+.PHONY: grade-endpoints grade-correlation grade-correlation-bad
+grade-endpoints: export KIT_DIR := $(KIT_DIR)
+grade-endpoints: export LEVEL := partition
+grade-endpoints: export BUILD_DIR := $(GRADE_PARTITION)
+grade-endpoints: export ENDPOINT_REPORT := $(GRADE_PARTITION)/endpoints.txt
+grade-endpoints: export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+grade-endpoints: export SDC := $(PARTITION_SDC)
+grade-endpoints: export MACRO_LEFS := $(SRAM_LEF)
+grade-endpoints: export MACRO_LIBS := $(SRAM_LIB)
+grade-endpoints: export SETTINGS := $(GRADE_PARTITION_SETTINGS)
+grade-endpoints: export PNR_HOOKS := $(GRADE_HOOKS)
+grade-endpoints: export STAGE_THREADS := $(PNR_THREADS)
+grade-endpoints:
+	@test -f $(GRADE_PARTITION)/final.odb || { echo "grade-endpoints: no $(GRADE_PARTITION)/final.odb"; exit 1; }
+	$(call run_stage,flow/grade/endpoints.tcl,$(GRADE_PARTITION)/logs/endpoints.log)
+
+GRADE_CORRELATION_SIGNOFF ?= $(GRADE_PARTITION_SIGNOFF)
+grade-correlation: grade-endpoints
+	scripts/correlation.py --flow $(GRADE_PARTITION)/endpoints.txt --signoff $(GRADE_CORRELATION_SIGNOFF) \
+	  --count 100 --label partition_1100mhz | tee $(GRADE_PARTITION)/correlation.txt
+
+# Show that the comparison stops where sign-off names an endpoint that the flow's file lacks
+grade-correlation-bad:
+	@mkdir -p $(GRADE)/correlation_bad
+	@test -f $(GRADE_PARTITION)/endpoints.txt || { echo "grade-correlation-bad: run grade-correlation first"; exit 1; }
+	grep -v 'u_fifo.input_word\[0\]' $(GRADE_PARTITION)/endpoints.txt > $(GRADE)/correlation_bad/endpoints.txt
+	! scripts/correlation.py --flow $(GRADE)/correlation_bad/endpoints.txt --signoff $(GRADE_CORRELATION_SIGNOFF) \
+	  --count 100000 --label bad > $(GRADE)/correlation_bad/correlation.log
+	@cat $(GRADE)/correlation_bad/correlation.log
+	grep -q "correlation: FAIL, .* have no flow slack" $(GRADE)/correlation_bad/correlation.log
+	@echo "grade-correlation-bad: the comparison stopped on the missing endpoint as it must"
