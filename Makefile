@@ -6,6 +6,10 @@ include tools/tools.mk
 ifdef CORE_PERIOD_PS
 export CORE_PERIOD_PS
 endif
+# The partition's input window in ps, which a grade may set beside its period
+ifdef PARTITION_INPUT_PS
+export PARTITION_INPUT_PS
+endif
 
 .DEFAULT_GOAL := synth
 .PHONY: synth synth-partition synth-resolver equiv-partition equiv-resolver srams FORCE

@@ -6,6 +6,8 @@
 
 GRADE := build/grade
 GRADE_PERIOD_PS := 909
+# The partition's window from input pin to register: 220 ps at 909 ps, against 200 ps released
+GRADE_INPUT_PS := 220
 GRADE_PARTITION := $(GRADE)/partition
 GRADE_RESOLVER := $(GRADE)/resolver
 GRADE_CHECKS := $(GRADE)/checks
@@ -22,9 +24,9 @@ GRADE_HOOKS := tools/hooks/grade
 GRADE_HOOKS_READ := $(wildcard tools/hooks/*.tcl)
 
 # What the flow's stage rules take for the grade
-grade_partition_vars := CORE_PERIOD_PS=$(GRADE_PERIOD_PS) PARTITION=$(GRADE_PARTITION) \
+grade_partition_vars := CORE_PERIOD_PS=$(GRADE_PERIOD_PS) PARTITION_INPUT_PS=$(GRADE_INPUT_PS) PARTITION=$(GRADE_PARTITION) \
   PARTITION_NETLIST=$(GRADE_PARTITION)/synth.v PARTITION_SETTINGS=$(GRADE_PARTITION_SETTINGS) \
-  PNR_HOOKS=$(GRADE_HOOKS) PNR_HOOKS_READ='$(GRADE_HOOKS_READ)'
+  PNR_HOOKS=$(GRADE_HOOKS) PNR_HOOKS_READ='$(GRADE_HOOKS_READ)' PARTITION_PIN_MAP=flow/partition/pin_map.tcl
 grade_view_vars := PARTITION_VIEW_SPEF_DIR=$(GRADE_PARTITION)/signoff_spef
 grade_resolver_vars := $(grade_partition_vars) $(grade_view_vars) PARTITION_VIEWS=final \
   RESOLVER=$(GRADE_RESOLVER) RESOLVER_NETLIST=$(GRADE_RESOLVER)/synth.v RESOLVER_SETTINGS=$(GRADE_RESOLVER_SETTINGS)
@@ -44,6 +46,7 @@ $(GRADE_PARTITION)/inputs.stamp: $(SRAM_LIB) $(ECO_SRC)/applied.stamp FORCE
 	  tools/synth.tcl $(SRAM_LIB) $(GRADE_PARTITION_SETTINGS)
 
 $(GRADE_PARTITION)/synth.v: private export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+$(GRADE_PARTITION)/synth.v: private export PARTITION_INPUT_PS := $(GRADE_INPUT_PS)
 $(GRADE_PARTITION)/synth.v: private SYNTH_TOP := partition
 $(GRADE_PARTITION)/synth.v: private SYNTH_OUT := $(GRADE_PARTITION)
 $(GRADE_PARTITION)/synth.v: private SYNTH_RTL = $(ECO_PARTITION_RTL)
@@ -124,6 +127,7 @@ grade-loops: export BUILD_DIR := $(GRADE_PARTITION)
 grade-loops: export STAGE_IN := $(LOOP_STAGE)
 grade-loops: export LOOP_REPORT := $(GRADE_PARTITION)/loops_$(LOOP_STAGE).rpt
 grade-loops: export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+grade-loops: export PARTITION_INPUT_PS := $(GRADE_INPUT_PS)
 grade-loops: export SDC := $(PARTITION_SDC)
 grade-loops: export MACRO_LEFS := $(SRAM_LEF)
 grade-loops: export MACRO_LIBS := $(SRAM_LIB)
@@ -143,6 +147,7 @@ grade-endpoints: export LEVEL := partition
 grade-endpoints: export BUILD_DIR := $(GRADE_PARTITION)
 grade-endpoints: export ENDPOINT_REPORT := $(GRADE_PARTITION)/endpoints.txt
 grade-endpoints: export CORE_PERIOD_PS := $(GRADE_PERIOD_PS)
+grade-endpoints: export PARTITION_INPUT_PS := $(GRADE_INPUT_PS)
 grade-endpoints: export SDC := $(PARTITION_SDC)
 grade-endpoints: export MACRO_LEFS := $(SRAM_LEF)
 grade-endpoints: export MACRO_LIBS := $(SRAM_LIB)

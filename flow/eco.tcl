@@ -142,6 +142,85 @@ if {$round == 0} {
   puts "eco: nothing to repair"
 }
 
+# Register clock pins whose slew at SS is over a limit
+proc slow_clock_sinks {limit} {
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match *u_sram/* [get_full_name $pin]]} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $limit} {
+      lappend slow [list $pin $slew]
+    }
+  }
+  return $slow
+}
+
+# Put each register whose clock pin sees more slew than the limit on the nearest other leaf of
+# the same branch (the same parent net, so the same clock gate), and return the nets touched
+proc move_slow_sinks {limit} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach entry [slow_clock_sinks $limit] {
+    lassign $entry pin slew
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set leaf [[$net getFirstOutput] getInst]
+    set parent [[$leaf findITerm A] getNet]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach sink [$parent getITerms] {
+      set sibling [$sink getInst]
+      if {$sibling eq $leaf || ![$sink isInputSignal] || ![string match BUF* [[$sibling getMaster] getName]]} {
+        continue
+      }
+      lassign [[$sibling findITerm Y] getAvgXY] found sibling_x sibling_y
+      set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [[$sibling findITerm Y] getNet]
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock: %s at %.1f ps slew has no other leaf on its branch" [get_full_name $pin] $slew]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "clock: %s at %.1f ps slew moved from %s to %s, %.1f um away" [get_full_name $pin] $slew \
+      [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    lappend touched [$net getName] [$best getName]
+  }
+  return [lsort -unique $touched]
+}
+
+# Where the settings bound the slew at register clock pins, mend the pins over it on the routed
+# layout: a register that repair moved far from its leaf goes onto a nearer leaf of its branch
+if {[info exists clock_sink_slew_limit]} {
+  set touched [move_slow_sinks $clock_sink_slew_limit]
+  if {[llength $touched] > 0} {
+    global_route -start_incremental
+    foreach name $touched {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
+      -top_routing_layer [lindex [split $route_signal_layers -] 1] -verbose 1
+    detailed_route -check_only -output_drc $build_dir/eco_drc.rpt
+    set count [count_markers $build_dir/eco_drc.rpt]
+    puts "eco: $count markers left after the clock pins were moved"
+    extract_routed
+    report_figures eco_clock_slew
+  }
+  set left [slow_clock_sinks $clock_sink_slew_limit]
+  puts "eco: [llength $left] register clock pins over $clock_sink_slew_limit ps of slew at SS"
+}
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/eco_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build_dir/eco_timing.rpt
 report_clock_arrivals ss

@@ -15,6 +15,8 @@ PARTITION_VIEW_SDC ?= constraints/partition_func.sdc
 PARTITION_SETTINGS ?= flow/partition/settings.tcl
 RESOLVER_SETTINGS ?= flow/resolver/settings.tcl
 partition_settings_files = $(sort flow/partition/settings.tcl $(PARTITION_SETTINGS))
+# A released pin map that a grade's partition keeps, stamped with its pin stage
+PARTITION_PIN_MAP ?=
 resolver_settings_files = $(sort flow/resolver/settings.tcl $(RESOLVER_SETTINGS))
 
 PARTITION ?= build/partition
@@ -59,7 +61,7 @@ $(PARTITION)/9_placed.odb: export STAGE_OUT := 9_placed
 
 $(eval $(call stage,$(PARTITION),1_floorplan,flow/partition/floorplan.tcl,,$(partition_inputs) $(PARTITION_NETLIST)))
 $(eval $(call stage,$(PARTITION),2_macros,flow/partition/macros.tcl,1_floorplan,$(partition_settings_files)))
-$(eval $(call stage,$(PARTITION),3_pins,flow/partition/pins.tcl,2_macros,$(partition_settings_files)))
+$(eval $(call stage,$(PARTITION),3_pins,flow/partition/pins.tcl,2_macros,$(partition_settings_files) $(PARTITION_PIN_MAP)))
 $(eval $(call stage,$(PARTITION),4_taps,flow/partition/taps.tcl,3_pins,$(partition_settings_files)))
 $(eval $(call stage,$(PARTITION),5_grid,flow/partition/grid.tcl,4_taps,$(partition_settings_files)))
 $(eval $(call stage,$(PARTITION),6_scan_swap,flow/scan_swap.tcl,5_grid,$(partition_settings_files)))

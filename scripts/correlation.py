@@ -50,13 +50,11 @@ def read_signoff(folder, corner, mode):
             fields = line.rstrip("\n").split("\t")
             if fields[0] != "slack":
                 continue
-            # slack, max|min, [output,] setup|hold, flag, slack_ns, endpoint, startpoint
-            if len(fields) == 7 and fields[1] in ("max", "min"):
-                check, value, endpoint = fields[2], fields[4], fields[5]
-            elif len(fields) == 8 and fields[2] == "output":
-                check, value, endpoint = fields[3], fields[5], fields[6]
-            else:
+            # slack, max|min, "setup"|"hold"|"output setup"|"output hold", flag, slack_ns, endpoint,
+            # startpoint
+            if len(fields) != 7 or fields[1] not in ("max", "min"):
                 fail(f"{path}:{number}: can't read a slack line of {len(fields)} fields")
+            check, value, endpoint = fields[2].split()[-1], fields[4], fields[5]
             if check not in slacks:
                 fail(f"{path}:{number}: unknown check '{check}'")
             try:

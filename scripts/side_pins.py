@@ -2,11 +2,13 @@
 """Write the place of every pin on the west and east die edges of a layout, as a Tcl list.
 
 The top's pin stage reads the list and places those pins where they were, so that the pin map
-of a released block stays as released. Each entry gives the pin, its layer, the centre of its
-shape in microns and the shape's width and height. Stops on a DEF without a PINS section or a
-die area, and on a pin line that it can't read.
+of a released block stays as released. With --all it writes every signal pin of the layout, for
+a block whose pins all keep their released places (the partition of a grade), under the list
+name that --variable gives. Each entry gives the pin, its layer, the centre of its shape in
+microns and the shape's width and height. Stops on a DEF without a PINS section or a die area,
+and on a pin line that it can't read.
 
-usage: side_pins.py --def FINAL.def --label TEXT --out FILE
+usage: side_pins.py --def FINAL.def --label TEXT --out FILE [--all --variable NAME]
 """
 
 import argparse
@@ -29,6 +31,8 @@ def read_pins(path):
     pins = {}
     for block in text[start:end].split("\n    - ")[1:]:
         block = "    - " + block
+        if "+ SPECIAL" in block.splitlines()[0]:
+            continue  # supply pins, which the grid places
         name = PIN.match(block)
         if not name:
             sys.exit(f"side_pins: can't read the pin entry {block.splitlines()[0]!r}")
@@ -48,21 +52,31 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--label", required=True, help="the release and run that the layout is, for the header")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--all", action="store_true", help="every signal pin, not only the west and east ones")
+    parser.add_argument("--variable", default="side_pin_places", help="name of the Tcl list")
     args = parser.parse_args()
     units, die_x0, die_x1, pins = read_pins(args.def_file)
-    side = {name: pin for name, pin in pins.items()
-            if pin[1] - pin[3] / 2 <= die_x0 or pin[1] + pin[3] / 2 >= die_x1}
+    if args.all:
+        side = dict(pins)
+        where = "All signal pins"
+    else:
+        side = {name: pin for name, pin in pins.items()
+                if pin[1] - pin[3] / 2 <= die_x0 or pin[1] + pin[3] / 2 >= die_x1}
+        where = "Pins on the west and east die edges"
     if not side:
         sys.exit(f"side_pins: no pin of {args.def_file} lies on the west or east edge")
     with open(args.out, "w") as out:
-        out.write(f"# Pins on the west and east die edges of {args.label}, written by scripts/side_pins.py\n")
+        out.write(f"# {where} of {args.label}, written by scripts/side_pins.py\n")
         out.write("# from that layout's DEF. Do not edit: write it again from a released layout.\n")
         out.write("# Each entry: pin, layer, centre x and y, width and height, in microns.\n")
-        out.write("set side_pin_places {\n")
+        out.write(f"set {args.variable} {{\n")
         for name in sorted(side):
             layer, x, y, width, height = side[name]
             out.write(f"  {{{{{name}}} {layer} {x / units:.3f} {y / units:.3f} {width / units:.3f} {height / units:.3f}}}\n")
         out.write("}\n")
+    if args.all:
+        print(f"side_pins: {len(side)} pins written to {args.out}")
+        return
     west = sum(1 for pin in side.values() if pin[1] - pin[3] / 2 <= die_x0)
     print(f"side_pins: {west} west and {len(side) - west} east pins written to {args.out}")
 

@@ -19,7 +19,7 @@ reason = "the grade is placed eight times in release 1.1's chip floorplan, which
 [[mode]]
 name = "func"
 sdc = ["constraints/partition_func.sdc", "constraints/partition_drivers.sdc"]
-vars = { CORE_PERIOD_PS = "909" }
+vars = { CORE_PERIOD_PS = "909", PARTITION_INPUT_PS = "220" }
 
 [[mode]]
 name = "shift"
@@ -32,12 +32,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "build/srams/fakeregfile_128x64.lib"
 model = ["build/eco/src/rtl/macros/fakeregfile_128x64.sv"]
 
-# Partition port budgets, split with the top's spine at 909 ps: the partition keeps 200 ps in and
-# 250 ps out as at 1.0 GHz, and the spine gives up the 91 ps (the plan's section on the grade)
+# Partition port budgets, split with the top's spine at 909 ps: the partition keeps 220 ps in and
+# 250 ps out, and the spine gives up the rest (the plan's section on the grade)
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.679]
+input_ns = [0.0, 0.659]
 output_ns = [0.0, 0.629]
 
 [[timing.port]]

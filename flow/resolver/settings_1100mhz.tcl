@@ -16,3 +16,8 @@ set dont_use [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
 # Repair may size the scan flops too, as in the partition's grade settings, where a setup register
 # with its scan flop barred from sizing drove its far loads through an x1 output at 217 ps.
 set dont_use [lsearch -all -inline -not -exact $dont_use SDF*]
+
+# Hold kept at the routed ECO. Sign-off read the top's hold 1.1 ps worse than the flow in R17
+# (+5.2 against +6.3 ps), so the ECO keeps the goal of +5 ps and 1.5 ps more; the grade top's own
+# correlation is read on its first sign-off run.
+set eco_hold_margin 6.5
