@@ -144,21 +144,27 @@ ci-grade: eco-sources
 	signoff run signoff/resolver_1100mhz.toml --early build/grade/resolver/synth.v \
 	  --out build/ci/resolver-1100mhz-early
 
-# Every level from the RTL to GDS, then the ECO of release 1.2, then sign-off of all four
-# configurations and the project's own checks on each. The partition is built in a make of its
-# own, so that the top reads its final views rather than the early ones.
+# Every level from the RTL to GDS, then the ECO of release 1.2 and the 1.1 GHz grade, then
+# sign-off of all six configurations and the project's own checks on each. The partition is built
+# in a make of its own, so that the top reads its final views; the grade's top reads views made
+# from its partition's sign-off extraction, so that partition is signed off inside make grade.
+# SIGNOFF_OPTIONS passes options to every sign-off run, such as --release.
+SIGNOFF_OPTIONS ?=
 .PHONY: signoff signoff-checks
 signoff:
 	$(MAKE) synth-partition partition-final partition-gds partition-views
 	$(MAKE) synth-resolver resolver-final resolver-gds resolver-sources
 	$(MAKE) eco
-	signoff run signoff/partition.toml
-	signoff run signoff/resolver.toml
+	$(MAKE) grade
+	signoff run signoff/partition.toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/resolver.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) signoff-checks
-	signoff run signoff/partition_eco.toml
+	signoff run signoff/partition_eco.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) eco-latency
-	signoff run signoff/resolver_eco.toml
+	signoff run signoff/resolver_eco.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) eco-signoff-checks
+	signoff run signoff/resolver_1100mhz.toml $(SIGNOFF_OPTIONS)
+	$(MAKE) grade-signoff-checks
 
 signoff-checks:
 	$(MAKE) scan-partition scan-resolver vt-share CHECK_STAGE=final

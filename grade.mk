@@ -113,7 +113,7 @@ grade-resolver: $(GRADE_RESOLVER)/synth.v
 # partition is signed off in between.
 grade: grade-sources grade-synth
 	$(MAKE) grade-partition
-	signoff run signoff/partition_1100mhz.toml
+	signoff run signoff/partition_1100mhz.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) grade-partition-views
 	$(MAKE) grade-resolver
 
@@ -173,3 +173,34 @@ grade-correlation-bad:
 	@cat $(GRADE)/correlation_bad/correlation.log
 	grep -q "correlation: FAIL, .* have no flow slack" $(GRADE)/correlation_bad/correlation.log
 	@echo "grade-correlation-bad: the comparison stopped on the missing endpoint as it must"
+
+# The project's checks on both grade levels: scan shift through every chain, SLVT share of each
+# level and of the whole block, equivalence of each grade netlist to the patched RTL, flat timing
+# at SS and FF with skew and insertion, the summed drop at the grade's shares, SRAM power at
+# 1.65 mW, drop maps and the four-state reset run on the patched RTL. The release's targets run
+# in a make of their own with the grade's folders and settings, so that no stage is remade.
+GRADE_IR_LIMITS := $(IR_SUM_LIMITS) --partition-clock-limit 0.5 --resolver-limit 1.1 --partition-limit 1.3
+grade_check_vars := $(grade_resolver_vars) CHECKS=$(GRADE_CHECKS) CHECK_STAGE=final \
+  PARTITION_SIGNOFF=$(GRADE_PARTITION_SIGNOFF) RESOLVER_SIGNOFF=$(GRADE_RESOLVER_SIGNOFF) SRAM_MW=1.65 \
+  IR_LIMITS='$(GRADE_IR_LIMITS)' PARTITION_RTL='$(ECO_PARTITION_RTL)'
+
+.PHONY: grade-signoff-checks grade-scan grade-vt-share grade-equiv grade-flat-timing grade-ir-check \
+  grade-sram-power-check grade-ir-maps
+grade-scan:
+	$(MAKE) $(grade_check_vars) scan-partition scan-resolver
+grade-vt-share:
+	$(MAKE) $(grade_check_vars) vt-share
+grade-equiv: grade-equiv-resolver
+	$(MAKE) $(grade_check_vars) equiv-partition-placed
+grade-flat-timing:
+	$(MAKE) $(grade_check_vars) flat-timing
+grade-ir-check:
+	$(MAKE) $(grade_check_vars) ir-check
+grade-sram-power-check:
+	$(MAKE) $(grade_check_vars) sram-power-check
+grade-ir-maps:
+	$(MAKE) $(grade_check_vars) ir-maps
+
+grade-signoff-checks:
+	$(MAKE) grade-scan grade-vt-share grade-equiv eco-four-state
+	$(MAKE) grade-flat-timing grade-ir-check grade-sram-power-check grade-ir-maps

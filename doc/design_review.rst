@@ -130,3 +130,52 @@ ECO-4  The ECO removes and refills the fill beside        medium   No exception 
        fill matches no change, and an entry that matches
        nothing fails the check on every run.
 ====== ================================================== ======== ======================================================== ============================
+
+Found by the run rather than the review: the plan's top table for release
+1.2 took as its start a DEF written from release 1.1's top database. The ECO
+partition's views needed no change of the top, so that start equalled the
+final DEF byte for byte and the frozen check refused it (R17).
+
+====== ================================================== ======== ======================================================== ============================
+ID     Failing case                                       Severity Fix                                                      Covered by
+====== ================================================== ======== ======================================================== ============================
+ECO-5  The top takes no ECO, so its start DEF and final   medium   The start is release 1.1's own top database, a file of   ``resolver_eco`` sign-off
+       DEF are the same bytes, and the frozen check                its own of the same layout. The layout tool's database   (R18): frozen, 5 of 5 items,
+       stops with "frozen.start is the final layout                can't serve, because the check's OpenROAD stops on its   0 changes
+       itself". The top then ends in SIGNOFF OPEN on a             newer schema (R18's first attempt), so make writes that
+       check that had a real comparison to make.                   layout from release 1.1's final DEF as a database the
+                                                                   check reads (``build/eco/resolver/start.odb``).
+====== ================================================== ======== ======================================================== ============================
+
+Release 1.3
+-----------
+
+The plan's section on the 1.1 GHz grade was reviewed once, by reading and
+calculation against the released run records, looking for faults against
+the budgets. Each finding came with a failing case, and the plan was changed
+as stated.
+
+====== ================================================== ======== ======================================================== ============================
+ID     Failing case                                       Severity Fix                                                      Covered by
+====== ================================================== ======== ======================================================== ============================
+G-1    The top's own drop is 0.916% on VDD at an          high     The grade's limits split the same totals as top 1.1%     ``resolver_1100mhz`` and
+       ``l2_north`` port buffer (R15). Leakage at the              and partition 1.3% (partition clock buffers 0.5%); the   ``partition_1100mhz``
+       typical corner is negligible, so every current              sums stay 2.4% and 1.6% at the virus power. The top's    sign-off, ir (R20, R21);
+       scales by 1,000/909 = 1.10 and the drop becomes             grid may be strengthened at its hot spots.               ``make grade-ir-check``
+       1.008%, over the released 1.0% top share.
+G-2    The loop budget took the SRAM as 276 ps, but the   medium   Budget from R16's measured slack; read the cell and      ``make grade-loops`` at
+       constraints' 10% late derate replaces the 5% OCV            wire split of each loop first; allow one restructure of  placement, global route and
+       (218 ps typical, 240 ps derated), so the loop has           the bank compare, proved equivalent, only if SLVT is     the final layout (R19, R20);
+       609 ps, not 573. R16's loop slack less 91 ps is             not enough.                                              equivalence of the grade
+       -35 to -65 ps, and SLVT alone recovers it only if                                                                    netlist to the patched RTL
+       about three quarters of the loop is in cells.
+G-3    R16 shows the command reading the partition's      medium   Compare flow and command on the worst endpoints per     R19's correlation
+       setup better than the flow and its hold worse; the          level, setup and hold apart, at SS and FF, and carry     (``make grade-correlation``)
+       top reads worse in both. Margin carried on setup            margin only where the flow reads optimistic.
+       everywhere would over-repair the partition.
+G-4    The top's worst path in R17 runs from              medium   Read that path's cells and the gate's early clock       ``resolver_1100mhz``
+       ``vis_ready`` to the enable of an output buffer             before any change; listed among the paths to read        sign-off, slack and clocks
+       entry's clock gate at +67.1 ps; at 909 ps it is             first.                                                   (R21)
+       about -24 ps. The bar on port registers' clock
+       arrival also tightens from 50 to 45.5 ps.
+====== ================================================== ======== ======================================================== ============================

@@ -532,9 +532,19 @@ Level      Start                                          Kept
 partition  release 1.1's routed partition                 ports, pins, pin order,
                                                           outline, placement,
                                                           clock tree
-top        release 1.1's top database, kept as a separate logic, placement, pins,
-           file (``build/eco/resolver/start.def``)        pin order, outline
+top        release 1.1's top database, written by make    logic, placement, pins,
+           from its final DEF in the database schema that pin order, outline
+           the check's OpenROAD reads
+           (``build/eco/resolver/start.odb``)
 ========== ============================================== ========================
+
+Release 1.2 first took for the top a DEF copied from release 1.1's top.
+The ECO partition's views needed no change of the top, so that start equalled
+the final DEF byte for byte, and the check refuses a start that is the final
+layout itself (R17, review row ECO-5). Release 1.2.1 gives it a database of
+release 1.1's top instead. The layout tool's own database
+(``build/resolver/final.odb``) was tried first and can't serve: the check
+opens it with its own OpenROAD, which stops on the newer schema (R18).
 
 The partition's table has no exception for fill. Its placement check
 compares only cells with signal pins, so an exception for the fill that the
@@ -623,10 +633,15 @@ a FIFO input at +6.5 ps, and the same inputs carry the hold cells that hold
 at FF needs, so its windows can't shrink. The spine has room: in R15 the
 top's worst path into a partition pin keeps +249.3 ps at SS (``rst_n``; the
 data pins more) and its worst path out of one +177.5 ps, both on the
-partition views of R14. The grade therefore keeps the partition's windows
-and gives the spine the whole 91 ps: input delays of 679 ps and output
-delays of 629 ps at the partition's pins, which leave the spine about
-+158 ps and +86 ps on R15's paths.
+partition views of R14. The grade first kept the partition's windows and
+gave the spine the whole 91 ps (input delays of 679 ps). In R19 the FIFO's
+input registers then bound both setup at SS (+3.5 ps) and hold at FF
+(+2.4 ps): their clock arrives 27 ps before the budgets' reference register
+at SS and 27 ps after it at FF, and no margin or delay cell opened that
+window (R19's trials). The grade partition therefore keeps 220 ps from input
+pin to register (``PARTITION_INPUT_PS``, input delays of 659 ps) and 250 ps
+from register to pin (output delays of 629 ps), which leave the spine about
++138 ps and +86 ps on R15's paths.
 
 Bank loop
 ~~~~~~~~~
