@@ -29,6 +29,7 @@ R14   partition sign-off        +5.5     0        +5.1     0         0     6,050
 R15   resolver  sign-off        +67.1    0        +5.2     0         0     85,050     `r15-resolver-signoff.rst`_
 R16   partition ECO sign-off    +6.5     0        +6.4     0         0     6,136      `r16-partition-eco.rst`_
 R17   resolver  ECO sign-off    +67.1    0        +5.2     0         0     85,050     `r17-resolver-eco.rst`_
+R18   resolver  ECO sign-off    +67.1    0        +5.2     0         0     85,050     `r18-resolver-eco.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -65,3 +66,4 @@ R09 are recorded in `hotspots.rst`_.
 .. _r15-resolver-signoff.rst: r15-resolver-signoff.rst
 .. _r16-partition-eco.rst: r16-partition-eco.rst
 .. _r17-resolver-eco.rst: r17-resolver-eco.rst
+.. _r18-resolver-eco.rst: r18-resolver-eco.rst
