@@ -22,6 +22,7 @@ proc extract_routed {} {
     if {$pass == 1} {
       read_constraints
       ask_sram_hold
+      ask_transition
     }
   }
 }
@@ -44,6 +45,16 @@ proc ask_sram_hold {} {
   set_clock_uncertainty -hold [expr {$::sram_hold_uncertainty + $::sram_hold_guard}] $pins
   puts "eco: SRAM clock pins ask [expr {$::sram_hold_uncertainty + $::sram_hold_guard}] ps of hold uncertainty"
 }
+# Bound every net's slew below the libraries' limit where the settings ask it (the grade's), so
+# that repair leaves room for sign-off's extraction, which read slew up to 2% higher than the
+# flow's. Every reading of the constraints drops this again.
+proc ask_transition {} {
+  if {[info exists ::eco_max_transition]} {
+    set_max_transition $::eco_max_transition [current_design]
+    puts "eco: every net asks at most $::eco_max_transition ps of slew"
+  }
+}
+
 extract_routed
 report_figures eco_before
 report_clock_arrivals ss

@@ -78,9 +78,19 @@ The project's flat timing and summed drop on R18's run (``make
 eco-flat-timing eco-ir-check``) are in the release note's section on
 release 1.2.1.
 
+Release bars
+------------
+
+The same configuration then ran whole with ``--release`` on the same
+layouts (its own ``--out``); the lines are in
+``r18-resolver-eco-release.txt``::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS resolver_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 Not checked
 -----------
 
-The run with ``--release`` is recorded in the release note. DRC ran on
+DRC ran on
 windows of the die and LVS traced metal without device extraction, as in
 every run.

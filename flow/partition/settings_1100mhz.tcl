@@ -48,3 +48,10 @@ set pin_map_file pin_map.tcl
 # failed that at one register that repair had moved 20 um from its leaf (73.2 ps at SS, 67.4 ps
 # at TT), and TT reads about 8% under SS, so 60 ps at SS keeps TT near 55 ps.
 set clock_sink_slew_limit 60
+
+# Slew bound of the routed ECO, under the libraries' 320 ps: R20 failed sign-off's slew limit at
+# 11 pins by up to 5.5 ps (325.5 ps) where the flow read every net within it, so repair keeps 20 ps.
+set eco_max_transition 300
+# With that bound the third repair round took a lane's setup to -4.4 ps while fixing slew, and the
+# ECO stopped there; the grade's ECO may take up to six rounds.
+set eco_rounds 6
