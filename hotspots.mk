@@ -1,6 +1,6 @@
 # Static drop hot spots
 
-.PHONY: hotspots hotspots-partition hotspots-resolver hotspots-compare hotspots-bad hotspots-eco
+.PHONY: hotspots hotspots-partition hotspots-resolver hotspots-compare hotspots-bad hotspots-eco hotspots-grade
 
 HOTSPOT_OUT ?= build/hotspots
 HOTSPOT_TABLES ?= runs
@@ -20,7 +20,9 @@ hotspot_earlier = $(if $(HOTSPOT_EARLIER),--areas-from $(HOTSPOT_EARLIER))
 # The named areas: each bank's forward registers, the clock cells at each SRAM, and each column's broadcast stage
 HOTSPOT_PARTITION_AREAS := --area 'bank loop=g_bank\[(\d+)\]\.u_bank\.(?:forward|second)_word' \
   --clock-area 'SRAM clock buffers=$(MACROS)'
-HOTSPOT_RESOLVER_AREAS := --area 'broadcast spine=u_spine\.gen_column\[(\d+)\]\.(?:shared_register|u_record_delay)'
+HOTSPOT_RESOLVER_AREAS := --area 'broadcast spine=u_spine\.gen_column\[(\d+)\]\.(?:shared_register|u_record_delay)' \
+  $(HOTSPOT_RESOLVER_EXTRA_AREAS)
+HOTSPOT_RESOLVER_EXTRA_AREAS ?=
 
 # The regions are timed in OpenSTA, the timer that sign-off runs. The layout tool's timer read the
 # partition of R14 at SS 5 ps apart from sign-off's on a high-fanout input (rec_valid, hold
@@ -95,3 +97,36 @@ hotspots-bad:
 	@cat $(HOTSPOT_OUT)/bad/find.log
 	grep -q "FAIL, 1 instances lack a voltage on a rail, first u_hot" $(HOTSPOT_OUT)/bad/find.log
 	@echo "hotspots-bad: the region finder failed on the cell without a voltage as it must"
+
+# Release 1.3: the grade's regions beside release 1.2's, each level found and timed on its own
+# sign-off runs (release 1.2's at 1,000 ps, the grade's at 909 ps): the bank loops and the clock
+# buffers at the SRAM pins of the partition, and the north pass-through stage, whose port buffers
+# and registers stand at the top's north edge. The grade is placed anew, so an area's box is where
+# each layout put its cells, and the boxes are not held to each other.
+HOTSPOT_GRADE_OUT ?= build/hotspots_grade
+HOTSPOT_GRADE_BEFORE_RUN ?= R16
+HOTSPOT_GRADE_BEFORE_TOP ?= R18
+HOTSPOT_GRADE_AFTER_RUN ?= unrecorded
+HOTSPOT_GRADE_AFTER_TOP ?= unrecorded
+hotspot_grade_north := HOTSPOT_RESOLVER_EXTRA_AREAS="--area 'north pass-through stage=u_passthrough\.(data_stage|sideband_stage)'"
+hotspots-grade:
+	$(MAKE) hotspots-partition hotspots-resolver HOTSPOT_OUT=$(HOTSPOT_GRADE_OUT)/before \
+	  HOTSPOT_TABLES=$(HOTSPOT_GRADE_OUT)/before HOTSPOT_PARTITION_SIGNOFF=$(ECO_PARTITION_SIGNOFF) \
+	  HOTSPOT_RESOLVER_SIGNOFF=$(ECO_RESOLVER_SIGNOFF) HOTSPOT_VIEWS=$(ECO_PARTITION) \
+	  HOTSPOT_PARTITION_RUN=$(HOTSPOT_GRADE_BEFORE_RUN) HOTSPOT_RESOLVER_RUN=$(HOTSPOT_GRADE_BEFORE_TOP) \
+	  $(hotspot_grade_north)
+	$(MAKE) hotspots-partition hotspots-resolver HOTSPOT_OUT=$(HOTSPOT_GRADE_OUT)/after \
+	  HOTSPOT_TABLES=$(HOTSPOT_GRADE_OUT)/after HOTSPOT_PARTITION_SIGNOFF=$(GRADE_PARTITION_SIGNOFF) \
+	  HOTSPOT_RESOLVER_SIGNOFF=$(GRADE_RESOLVER_SIGNOFF) HOTSPOT_VIEWS=$(GRADE_PARTITION) \
+	  HOTSPOT_PARTITION_RUN=$(HOTSPOT_GRADE_AFTER_RUN) HOTSPOT_RESOLVER_RUN=$(HOTSPOT_GRADE_AFTER_TOP) \
+	  CORE_PERIOD_PS=$(GRADE_PERIOD_PS) PARTITION_INPUT_PS=$(GRADE_INPUT_PS) $(hotspot_grade_north)
+	$(CHECK_PYTHON) scripts/hotspots.py areas --title '(bank loop \d+|SRAM clock buffers .*)' \
+	  --before $(HOTSPOT_GRADE_OUT)/before/partition --before-run $(HOTSPOT_GRADE_BEFORE_RUN) \
+	  --before-top $(HOTSPOT_GRADE_BEFORE_TOP) --after $(HOTSPOT_GRADE_OUT)/after/partition \
+	  --after-run $(HOTSPOT_GRADE_AFTER_RUN) --after-top $(HOTSPOT_GRADE_AFTER_TOP) \
+	  --box-tolerance 1000 --out $(HOTSPOT_TABLES)/hotspots-partition-grade.inc
+	$(CHECK_PYTHON) scripts/hotspots.py areas --title 'north pass-through stage .*' \
+	  --before $(HOTSPOT_GRADE_OUT)/before/resolver --before-run $(HOTSPOT_GRADE_BEFORE_TOP) \
+	  --before-top $(HOTSPOT_GRADE_BEFORE_TOP) --after $(HOTSPOT_GRADE_OUT)/after/resolver \
+	  --after-run $(HOTSPOT_GRADE_AFTER_TOP) --after-top $(HOTSPOT_GRADE_AFTER_TOP) \
+	  --box-tolerance 1000 --out $(HOTSPOT_TABLES)/hotspots-resolver-grade.inc

@@ -153,6 +153,27 @@ if {$round == 0} {
   puts "eco: nothing to repair"
 }
 
+# Where the settings name mode ports (the grade's), repair slew, capacitance and fanout on their
+# nets too. Functional timing holds these ports constant and reads no slew on their nets, but
+# sign-off holds the limits on every net: R21 failed 11 pins of the scan enable's tree at 325.5 ps.
+if {[info exists eco_mode_ports]} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports $eco_mode_ports]
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
+    -top_routing_layer [lindex [split $route_signal_layers -] 1] -verbose 1
+  detailed_route -check_only -output_drc $build_dir/eco_drc.rpt
+  set count [count_markers $build_dir/eco_drc.rpt]
+  puts "eco: $count markers left after the mode nets' repair"
+  unset_case_analysis [get_ports $eco_mode_ports]
+  puts "eco: [limit_violations] slew, capacitance or fanout violations with the mode ports free"
+  extract_routed
+  report_figures eco_mode_nets
+}
+
 # Register clock pins whose slew at SS is over a limit
 proc slow_clock_sinks {limit} {
   set slow {}

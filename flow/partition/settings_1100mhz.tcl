@@ -55,3 +55,7 @@ set eco_max_transition 300
 # With that bound the third repair round took a lane's setup to -4.4 ps while fixing slew, and the
 # ECO stopped there; the grade's ECO may take up to six rounds.
 set eco_rounds 6
+
+# Ports that functional timing holds constant, whose nets the routed ECO repairs with them free:
+# R21 failed sign-off's slew limit on the scan enable's tree, which timing in func mode never saw.
+set eco_mode_ports {scan_en scan_mode}
