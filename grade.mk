@@ -204,3 +204,17 @@ grade-ir-maps:
 grade-signoff-checks:
 	$(MAKE) grade-scan grade-vt-share grade-equiv eco-four-state
 	$(MAKE) grade-flat-timing grade-ir-check grade-sram-power-check grade-ir-maps
+
+# Show that the partition's pin stage stops on a released pin map that leaves out a port
+.PHONY: grade-pins-bad
+grade-pins-bad:
+	@test -f $(GRADE_PARTITION)/2_macros.odb || { echo "grade-pins-bad: no $(GRADE_PARTITION)/2_macros.odb"; exit 1; }
+	rm -rf $(GRADE)/pins_bad && mkdir -p $(GRADE)/pins_bad
+	cp -r flow $(GRADE)/pins_bad/flow
+	cp $(GRADE_PARTITION)/2_macros.odb $(GRADE)/pins_bad/
+	grep -v '{{rec_valid}' flow/partition/pin_map.tcl > $(GRADE)/pins_bad/flow/partition/pin_map.tcl
+	! CORE_PERIOD_PS=$(GRADE_PERIOD_PS) PARTITION_INPUT_PS=$(GRADE_INPUT_PS) KIT_DIR=$(KIT_DIR) \
+	  BUILD_DIR=$(GRADE)/pins_bad SETTINGS=$(GRADE)/pins_bad/flow/partition/settings_1100mhz.tcl \
+	  $(PNR) $(GRADE)/pins_bad/flow/partition/pins.tcl > $(GRADE)/pins_bad/pins.log 2>&1
+	grep -qF "leaves out 1 ports (rec_valid)" $(GRADE)/pins_bad/pins.log
+	@echo "grade-pins-bad: the pin stage stopped on the short pin map as it must"

@@ -16,6 +16,23 @@ partition,setup_slack_ns,0.005453
 partition,synth_cells,26126
 partition,timed_endpoints,26318
 partition,wire_length_um,223814
+partition_1100mhz,bench_cycles,4502
+partition_1100mhz,bench_drain_cycles,1024
+partition_1100mhz,bench_records_per_cycle,1
+partition_1100mhz,bench_virus_end_ns,3001.64
+partition_1100mhz,bench_virus_start_ns,272.545
+partition_1100mhz,cell_area_um2,4870.62
+partition_1100mhz,core_area_um2,9832.75
+partition_1100mhz,die_area_um2,10052.5
+partition_1100mhz,excepted_endpoints,0
+partition_1100mhz,exceptions,2
+partition_1100mhz,hold_slack_ns,0.008627
+partition_1100mhz,period_ns,0.909
+partition_1100mhz,power_mw,23.2167
+partition_1100mhz,setup_slack_ns,0.006525
+partition_1100mhz,synth_cells,25952
+partition_1100mhz,timed_endpoints,26318
+partition_1100mhz,wire_length_um,239372
 partition_eco,bench_cycles,4477
 partition_eco,bench_drain_cycles,1024
 partition_eco,bench_records_per_cycle,1
