@@ -34,6 +34,7 @@ R19   partition sign-off        +3.5     0        +2.4     0         0     6,045
 R20   partition sign-off        +6.7     0        +7.9     0         0     5,992      `r20-partition-1100mhz.rst`_
 R21   partition sign-off        +6.5     0        +8.6     0         0     5,993      `r21-partition-1100mhz.rst`_
 R22   partition sign-off        +6.5     0        +8.6     0         0     5,994      `r22-partition-1100mhz.rst`_
+R23   resolver  sign-off        +16.6    0        +3.4     0         0     85,046     `r23-resolver-1100mhz.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -75,3 +76,4 @@ R09 are recorded in `hotspots.rst`_.
 .. _r20-partition-1100mhz.rst: r20-partition-1100mhz.rst
 .. _r21-partition-1100mhz.rst: r21-partition-1100mhz.rst
 .. _r22-partition-1100mhz.rst: r22-partition-1100mhz.rst
+.. _r23-resolver-1100mhz.rst: r23-resolver-1100mhz.rst

@@ -81,6 +81,36 @@ if {$worst_setup < 0 || [sta::worst_slack -min] < $eco_hold_margin || $limit_lin
   puts "eco: nothing to repair"
 }
 
+# Where the settings name the scan shift constraints (the grade's), repair hold in shift mode too.
+# Functional timing holds the scan ports and the scan enable constant, so it never sees the paths
+# from scan inputs and along the chains, which R23 read at +3.4 ps of hold at FF in shift mode.
+if {[info exists eco_shift_sdc]} {
+  foreach sdc $eco_shift_sdc {
+    read_sdc $sdc
+  }
+  set shift_hold [sta::worst_slack -min]
+  puts [format "eco: hold in scan shift %.1f ps" $shift_hold]
+  if {$shift_hold < $eco_hold_margin} {
+    global_route -start_incremental
+    repair_hold $eco_hold_margin
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $route_signal_layers -] 0] -top_routing_layer $top_layer -verbose 1
+    set count [count_route_markers $build_dir/eco_drc.rpt]
+    puts "eco: $count markers left after the shift hold repair"
+    if {$count > 0} {
+      stop "$count routing markers are left after the shift hold repair"
+    }
+    time_extracted $build_dir/eco.spef
+    foreach sdc $eco_shift_sdc {
+      read_sdc $sdc
+    }
+    puts [format "eco: hold in scan shift %.1f ps after its repair" [sta::worst_slack -min]]
+  }
+  read_constraints
+}
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build_dir/eco_timing.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $build_dir/eco_timing.rpt
 report_top_clock ss

@@ -2,7 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common.tcl
-source $flow_dir/settings.tcl
+# The stage's settings, which for a grade of the design read the released ones first
+source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$flow_dir/settings.tcl"}]
 source $flow_dir/straps.tcl
 
 read_db $build_dir/3_pins.odb

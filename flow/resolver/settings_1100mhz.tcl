@@ -21,3 +21,7 @@ set dont_use [lsearch -all -inline -not -exact $dont_use SDF*]
 # (+5.2 against +6.3 ps), so the ECO keeps the goal of +5 ps and 1.5 ps more; the grade top's own
 # correlation is read on its first sign-off run.
 set eco_hold_margin 6.5
+
+# The routed ECO repairs hold in scan shift too, on these constraints: R23's top met hold in
+# functional mode (+5.9 ps) but not in shift (+3.4 ps from scan_in[48] into its chain).
+set eco_shift_sdc constraints/resolver_shift.sdc
