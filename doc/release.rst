@@ -6,6 +6,40 @@ the repository carries no tags. Every result of a release can be rebuilt
 with ``make signoff`` from a clean clone of that commit, and its hand-off
 views with ``make handoff``.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2 signed off at both levels, as of the commit
+that added this section. Its layouts are release 1.2's: the ECO partition
+of R16 and release 1.1's top, which the ECO partition's views did not
+change. No flow script, setting or design file changed.
+
+What changed
+~~~~~~~~~~~~
+
+- The top's frozen check starts from release 1.1's own top database, a file
+  of its own, rather than from a DEF that equalled the final DEF byte for
+  byte, which the check refuses (review row ECO-5). The layout tool's
+  database can't serve as that start, because the check's OpenROAD stops on
+  its newer schema; make writes release 1.1's top from its final DEF as a
+  database that the check reads (``build/eco/resolver/start.odb``).
+- The ``tool:`` row ``resolver_eco:frozen`` is gone from ``signoff/pending``.
+  ``make eco-top-kept`` stays as a build check.
+
+Verdicts
+~~~~~~~~
+
+- ``resolver_eco`` (R18): SIGNOFF PASS with 30 checks; frozen 5 of 5 items,
+  0 changes of logic, placement, pins, pin order and outline; and
+  ``signoff run --release`` PASS with 31 checks, 20 of 20 recorded figures
+  within their bounds. Its figures equal R17's.
+- ``partition_eco``, run again whole because its GDS had been written again
+  since R16 (a GDS holds its write time): SIGNOFF PASS, every recorded
+  figure within its bound.
+- Release 1.1's configurations are unchanged; the release 1.1 partition,
+  rebuilt in a folder of its own with the flow of release 1.3, gave every
+  stage's DEF byte for byte, and so did the release 1.1 top.
+
 Release 1.2
 -----------
 
