@@ -160,12 +160,12 @@ ID     Failing case                                       Severity Fix          
 ====== ================================================== ======== ======================================================== ============================
 G-1    The top's own drop is 0.916% on VDD at an          high     The grade's limits split the same totals as top 1.1%     ``resolver_1100mhz`` and
        ``l2_north`` port buffer (R15). Leakage at the              and partition 1.3% (partition clock buffers 0.5%); the   ``partition_1100mhz``
-       typical corner is negligible, so every current              sums stay 2.4% and 1.6% at the virus power. The top's    sign-off, ir (R20, R21);
-       scales by 1,000/909 = 1.10 and the drop becomes             grid may be strengthened at its hot spots.               ``make grade-ir-check``
+       typical corner is negligible, so every current              sums stay 2.4% and 1.6% at the virus power. The top's    sign-off, ir (R22, R24; the
+       scales by 1,000/909 = 1.10 and the drop becomes             grid may be strengthened at its hot spots.               top misses, listed)
        1.008%, over the released 1.0% top share.
 G-2    The loop budget took the SRAM as 276 ps, but the   medium   Budget from R16's measured slack; read the cell and      ``make grade-loops`` at
        constraints' 10% late derate replaces the 5% OCV            wire split of each loop first; allow one restructure of  placement, global route and
-       (218 ps typical, 240 ps derated), so the loop has           the bank compare, proved equivalent, only if SLVT is     the final layout (R19, R20);
+       (218 ps typical, 240 ps derated), so the loop has           the bank compare, proved equivalent, only if SLVT is     the final layout (R19, R22);
        609 ps, not 573. R16's loop slack less 91 ps is             not enough.                                              equivalence of the grade
        -35 to -65 ps, and SLVT alone recovers it only if                                                                    netlist to the patched RTL
        about three quarters of the loop is in cells.
@@ -175,7 +175,7 @@ G-3    R16 shows the command reading the partition's      medium   Compare flow 
        everywhere would over-repair the partition.
 G-4    The top's worst path in R17 runs from              medium   Read that path's cells and the gate's early clock       ``resolver_1100mhz``
        ``vis_ready`` to the enable of an output buffer             before any change; listed among the paths to read        sign-off, slack and clocks
-       entry's clock gate at +67.1 ps; at 909 ps it is             first.                                                   (R21)
+       entry's clock gate at +67.1 ps; at 909 ps it is             first.                                                   (R23, R24)
        about -24 ps. The bar on port registers' clock
        arrival also tightens from 50 to 45.5 ps.
 ====== ================================================== ======== ======================================================== ============================

@@ -360,3 +360,30 @@ release 1.2 kept layouts               R16's report, ``checks.frozen`` items; R1
                                        ``checks.frozen`` item ``run`` and its pending note
 release 1.2 view latency               the R16 record, from each partition's ``partition_CORNER.latency``
 ====================================== ==================================================================
+
+Release 1.3: the 1.1 GHz grade
+------------------------------
+
+Release 1.3 is a faster grade of release 1.2's design for a cluster clocked
+at 1.1 GHz. It drops into the same chip floorplan: the die, the partition's
+pins and the top's pins and bumps are release 1.1's, which the grade's
+frozen checks compare (R22, R24). It is not signed off; the release note
+lists what is open.
+
+What an integrator changes:
+
+- Clock: ``clk`` at 909 ps. The neighbours' port delays stay as absolute
+  delays (triangle input 400 ps, visibility output 450 ps, pass-through
+  550 ps), so 479, 429 and 329 ps are left inside. ``pclk`` and scan shift
+  are unchanged. Balance the cluster clock to the top's registers as
+  before; the top's clock latency is 489.1 ps at SS (R24).
+- Liberty: every view of the grade is new; the partition's come from its
+  sign-off extraction (R22), with mean clock latency 203.2 ps at SS,
+  151.9 ps at TT and 122.9 ps at FF.
+- Power: 208.1 mW for the whole block on the virus run (R24), 23.22 mW a
+  partition (R22), each SRAM counted at 1.65 mW. Leakage is 0.057 mW a
+  partition; SLVT is 10.0% of the block's cells.
+- Drop shares: top 1.1% and partition 1.3% (its clock buffers 0.5%), the
+  same totals as before. The top's own drop reads 1.20% on VDD at the
+  north edge row (R24), over its share; plan the chip's supply at the
+  block's north and south edges with that in mind until it is closed.

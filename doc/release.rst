@@ -6,11 +6,80 @@ the repository carries no tags. Every result of a release can be rebuilt
 with ``make signoff`` from a clean clone of that commit, and its hand-off
 views with ``make handoff``.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.1 GHz grade of release 1.2's design, as of the commit
+that added this section. It is built again from synthesis of the patched
+sources at 909 ps, beside the released builds (``make grade``), in release
+1.1's outlines, pin maps, SRAM places, partition places, channels and bumps.
+Its layouts come from runs R22 (partition) and R24 (top). It is not signed
+off; what is open is listed below and in ``signoff/pending``.
+
+What changed
+~~~~~~~~~~~~
+
+- The constraints take the core period from the configurations' mode
+  variable ``CORE_PERIOD_PS`` (909 ps), and the partition's input window
+  from ``PARTITION_INPUT_PS`` (220 ps at 909 ps, against 200 ps released),
+  with release values by default. Released layouts rebuilt with the new
+  scripts and constraints came out byte for byte the same, stage by stage.
+- Synthesis and repair may use SLVT; repair may size scan flops; the layout
+  tool runs at high effort (``tools/hooks/grade``).
+- The grade partition keeps release 1.1's pin map (``flow/partition/pin_map.tcl``)
+  and core; its routed ECO carries the margins of the correlation run R19
+  (9 ps hold, 3 ps setup), bounds slew at 300 ps, moves registers whose
+  clock pin is over 60 ps, and repairs the mode ports' nets.
+- The grade top's routed ECO also repairs hold on the scan shift
+  constraints.
+- The partition's timing views, which the top reads, come from the
+  partition sign-off run's extraction of each corner.
+
+Verdicts
+~~~~~~~~
+
+- ``partition_1100mhz`` (R22): SIGNOFF OPEN, 25 checks pass, goals 3 of 3
+  (setup +6.5 ps, hold +8.6 ps), frozen pins, pin order and outline kept.
+  Open: the locked testbench's ``idle_update`` run at 0.909 ns (bench, gate
+  simulation, coverage, mutants).
+- ``resolver_1100mhz`` (R24): the same open items, and the top's own drop,
+  1.20% on VDD and 1.10% on VSS against the grade's 1.1% share (listed).
+  Setup +16.6 ps, hold +5.9 ps (scan shift at FF, after its repair).
+- ``--release`` was not run for either grade level: each has open items.
+- A clean clone of commit ``e7e6afc`` rebuilt every layout with make and
+  signed off the grade partition with R22's figures (SIGNOFF OPEN, the same
+  items); the clean-clone ``make signoff`` of all six configurations was
+  not run for this release.
+
+Figures, release 1.2.1 beside release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================== ================ ================
+Figure                               1.2.1 (R16, R18) 1.3 (R22, R24)
+==================================== ================ ================
+period                               1,000 ps         909 ps
+partition setup SS / hold FF         +6.5 / +6.4 ps   +6.5 / +8.6 ps
+top setup SS / hold FF               +67.1 / +5.2 ps  +16.6 / +5.9 ps
+bank loop setup at SS, banks 0-3     +45.2, +48.0,    +109.8, +104.7,
+                                     +26.3, +55.6 ps  +106.9, +121.5 ps
+bank loop hold at FF, banks 0-3      +27.7, +40.7,    +33.9, +38.0,
+                                     +38.3, +38.6 ps  +44.0, +39.5 ps
+partition cells synth. / placed      26,450 / 30,239  25,952 / 29,322
+top cells synth. / placed            17,057 / 25,102  17,093 / 25,395
+whole block cells                    267,014          259,971
+SLVT share partition / top / block   0.0 / 0.0 / 0.2% 10.5 / 4.8 / 10.0%
+partition virus power / leakage      21.26 / 0.020 mW 23.22 / 0.057 mW
+whole block virus power              190.2 mW         208.1 mW
+partition own drop                   0.35%            0.34%
+top own drop, VDD                    0.92%            1.20%
+partition clock latency / skew       219.3 / 19.9 ps  226.6 / 20.1 ps
+==================================== ================ ================
+
 Release 1.2.1
 -------------
 
-Release 1.2.1 is release 1.2 signed off at both levels, as of the commit
-that added this section. Its layouts are release 1.2's: the ECO partition
+Release 1.2.1 is release 1.2 signed off at both levels, as of commit
+``e112258``, which added this section. Its layouts are release 1.2's: the ECO partition
 of R16 and release 1.1's top, which the ECO partition's views did not
 change. No flow script, setting or design file changed.
 
