@@ -51,6 +51,25 @@ Verdicts
   items); the clean-clone ``make signoff`` of all six configurations was
   not run for this release.
 
+Project checks on the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run on R22 and R24's sign-off outputs:
+
+- ``make grade-flat-timing``: setup at SS +12.58 ps, at FF +153.80 ps; hold
+  at SS +20.17 ps, at FF +5.95 ps; insertion 542.3 ps at SS and 336.5 ps at
+  FF (limit 590 ps), skew 43.4 ps and 35.7 ps (limit 100 ps). PASS.
+- ``make grade-ir-check``: summed at 1.25 times the virus power, 1.618% at a
+  partition cell and at a partition clock buffer (VSS; limits 3% and 2%),
+  1.503% at a top cell; the partition's own 0.337% (1.3%) and at its clock
+  buffers 0.336% (0.5%) pass; the top's own 1.203% VDD and 1.103% VSS fail
+  the 1.1% share. FAIL, as listed.
+- ``make grade-sram-power-check``: every SRAM counts 1.65 mW. PASS.
+- ``make grade-vt-share``: SLVT 10.5% of the partition's cells, 4.8% of the
+  top's, 10.0% of the block's (limit 32%). PASS.
+- ``make grade-correlation`` on R22: the flow reads hold at FF up to 3.7 ps
+  above sign-off and setup below it but for one endpoint.
+
 Figures, release 1.2.1 beside release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -73,6 +92,11 @@ whole block virus power              190.2 mW         208.1 mW
 partition own drop                   0.35%            0.34%
 top own drop, VDD                    0.92%            1.20%
 partition clock latency / skew       219.3 / 19.9 ps  226.6 / 20.1 ps
+flat setup SS / FF                   +24.2 / +236.0   +12.6 / +153.8
+flat hold SS / FF                    +10.2 / +3.2 ps  +20.2 / +6.0 ps
+flat insertion SS / FF               525.8 / 330.0 ps 542.3 / 336.5 ps
+flat skew SS / FF                    45.4 / 30.8 ps   43.4 / 35.7 ps
+summed drop x1.25, cell / clock buf. 1.53 / 1.53%     1.62 / 1.62%
 ==================================== ================ ================
 
 Release 1.2.1
