@@ -269,8 +269,9 @@ partition (R16) compares it with release 1.1's routed partition (R14) and
 finds 0 changes of ports, pins, pin order, outline, placement and clock
 tree. The top's layout is release 1.1's, and its DEF in release 1.2 equals
 release 1.1's byte for byte. That is also why the frozen check of the top's
-sign-off (R17) stops and leaves that run OPEN, and ``make eco-top-kept``
-compares the two files in its place. The outline, pins, bumps, scan chains
+sign-off stopped in R17; release 1.2.1's run (R18) compares release 1.1's
+top database with the final layout and finds 0 changes of logic, placement,
+pins, pin order and outline. The outline, pins, bumps, scan chains
 and port budgets above therefore hold for release 1.2 as they stand.
 
 What is new is the partition's layout and the timing views. The partition's

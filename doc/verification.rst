@@ -175,6 +175,10 @@ Check (``make``)                           What it shows                        
                                            FF is within 1 ps of release 1.1's                 FF
 ``eco-top-kept``                           release 1.2's top layout is release 1.1's, file    a layout with one cell
                                            for file                                           moved by one site
+``grade-correlation``                      every one of sign-off's worst endpoints has the    an endpoint file without
+                                           flow's slack, and every line of both is read       one endpoint
+``grade-pins-bad``                         the grade partition's pin stage places every port  a pin map without
+                                           from the released pin map and stops otherwise      ``rec_valid``
 ========================================== ================================================== ========================
 
 The run records in ``runs/`` say which of these ran on which layout.
