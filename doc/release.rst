@@ -67,6 +67,15 @@ Run on R22 and R24's sign-off outputs:
 - ``make grade-sram-power-check``: every SRAM counts 1.65 mW. PASS.
 - ``make grade-vt-share``: SLVT 10.5% of the partition's cells, 4.8% of the
   top's, 10.0% of the block's (limit 32%). PASS.
+- ``make grade-scan``: shift through the partition's 6 chains and the
+  top's 58 on the final netlists. PASS.
+- ``make grade-equiv``: the grade partition's final netlist, scan stitched,
+  and the grade top's synthesized netlist are equivalent to the patched RTL
+  (eqcheck, exit 0). PASS.
+- ``make eco-four-state``: no unknown control output after either reset, on
+  the patched RTL that the grade takes. PASS.
+- Not run on the grade: the hot-spot record (``make hotspots-grade`` is
+  written but was not run), the virus activity and the hand-off views.
 - ``make grade-correlation`` on R22: the flow reads hold at FF up to 3.7 ps
   above sign-off and setup below it but for one endpoint.
 
