@@ -1,7 +1,7 @@
 # Hand-off views and virus activity
 
 .PHONY: handoff handoff-views handoff-bad activity activity-bad resolver-abstract pin-table pin-table-bad
-.PHONY: handoff-eco handoff-eco-bad
+.PHONY: handoff-eco handoff-eco-bad handoff-grade handoff-grade-bad handoff-grade-inputs activity-period-bad
 
 HANDOFF := build/handoff
 ACTIVITY := build/activity
@@ -25,6 +25,20 @@ HANDOFF_RESOLVER ?= $(RESOLVER)
 HANDOFF_CONFIG_PARTITION ?= partition
 HANDOFF_CONFIG_RESOLVER ?= resolver
 HANDOFF_PARTITION_VIEWS := $(addprefix $(HANDOFF_PARTITION)/,partition.lef partition_ss.lib partition_tt.lib partition_ff.lib)
+
+# Settings that the hand-off's timing sessions read. Release 1.1's unless a grade names its own.
+HANDOFF_PARTITION_SETTINGS ?= flow/partition/settings.tcl
+HANDOFF_RESOLVER_SETTINGS ?= flow/resolver/settings.tcl
+
+# Parasitics of each level: the flow's extraction in its layout's folder, unless
+# HANDOFF_EXTRACTION_PARTITION or HANDOFF_EXTRACTION_RESOLVER names a sign-off run's parasitics
+# folder, whose file of each corner is then handed off and read wherever the hand-off times the
+# layout. Such a level is timed in a folder of each corner that links its database with that SPEF.
+HANDOFF_EXTRACTION_PARTITION ?=
+HANDOFF_EXTRACTION_RESOLVER ?=
+partition_timing = $(if $(HANDOFF_EXTRACTION_PARTITION),$(HANDOFF)/timing/partition_$(1),$(HANDOFF_PARTITION))
+resolver_timing = $(if $(HANDOFF_EXTRACTION_RESOLVER),$(HANDOFF)/timing/resolver_$(1),$(HANDOFF_RESOLVER))
+corner_spef = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1)))).spef
 
 # Manifest wording
 HANDOFF_TARGET ?= make handoff
@@ -64,6 +78,16 @@ ifneq ($(VIRUS_WORKLOAD) $(VIRUS_FROM) $(VIRUS_TO),$(strip $(foreach key,workloa
 $(error the two levels' sign-off configurations name different power runs)
 endif
 VIRUS_PLUSARGS := $(addprefix +,$(subst $(comma), ,$(VIRUS_WORKLOAD)))
+
+# Clock the bench at the core period that the constraints read, where a grade sets one. The
+# bench takes the first period it is given, so this one comes ahead of the activity script's 1 ns,
+# and the run's log must show it.
+ifdef CORE_PERIOD_PS
+VIRUS_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
+VIRUS_PLUSARGS += +period_ns=$(VIRUS_PERIOD_NS)
+endif
+virus_period = grep -q "clk period $(VIRUS_PERIOD_NS) ns" $(1) \
+  || { echo "activity: FAIL, $(1) does not clock the bench at $(VIRUS_PERIOD_NS) ns"; exit 1; }
 bench_figure = $(shell sed -n 's/^FIGURE $(1) //p' $(ACTIVITY)/bench.log)
 VIRUS_RUN ?= the run
 PARTITION_INSTANCE := $(shell sed -n 's/.*"instance": "\([^"]*\)".*/\1/p' designs/$(HANDOFF_CONFIG_PARTITION).json)
@@ -81,6 +105,10 @@ $(ACTIVITY)/virus_nets.saif: $(HANDOFF)/partition.v $(HANDOFF)/resolver.v tools/
 	$(if $(ACTIVITY_SOURCES),cd $(ACTIVITY_SOURCES) && )KIT_DIR=$(KIT_DIR) $(call activity_path,tools/activity_sim.sh) \
 	  $(call activity_path,$(ACTIVITY)) '$(VIRUS_PLUSARGS)' $(VIRUS_FROM) $(VIRUS_TO) \
 	  $(call activity_path,$(HANDOFF)/partition.v) $(call activity_path,$(HANDOFF)/resolver.v)
+ifdef CORE_PERIOD_PS
+	@$(call virus_period,$(ACTIVITY)/bench.log)
+	@$(call virus_period,$(ACTIVITY)/window.log)
+endif
 
 # Give each cell pin of a level the activity of its net, which the simulator counts once a net
 $(ACTIVITY)/partition.saif: $(ACTIVITY)/virus_nets.saif scripts/saif_pins.py
@@ -96,15 +124,15 @@ read_activity = LIBS='$(2)' DB=$(3)/final.odb SDC='$(4)' SPEF=$(3)/final.spef SC
   MIN_PERCENT=$(ACTIVITY_PERCENT) $(PNR) scripts/read_activity.tcl > $(7) 2>&1; result=$$?; \
   grep "^activity:" $(7); test $$result = 0
 
-$(ACTIVITY)/partition_read.log: $(ACTIVITY)/partition.saif scripts/read_activity.tcl $(HANDOFF_PARTITION)/final.odb \
-  $(SRAM_LIB)
-	@$(call read_activity,partition,$(call flat_libs,TT),$(HANDOFF_PARTITION),$(PARTITION_SDC),$(PARTITION_SCOPE),\
+$(ACTIVITY)/partition_read.log: $(ACTIVITY)/partition.saif scripts/read_activity.tcl \
+  $(call partition_timing,tt)/final.odb $(SRAM_LIB) $(if $(HANDOFF_EXTRACTION_PARTITION),$(call partition_timing,tt)/final.spef)
+	@$(call read_activity,partition,$(call flat_libs,TT),$(call partition_timing,tt),$(PARTITION_SDC),$(PARTITION_SCOPE),\
 	  $<,$@.tmp)
 	@mv $@.tmp $@
 
-$(ACTIVITY)/resolver_read.log: $(ACTIVITY)/resolver.saif scripts/read_activity.tcl $(HANDOFF_RESOLVER)/final.odb \
-  $(HANDOFF_PARTITION)/partition_tt.lib
-	@$(call read_activity,resolver,$(call flat_libs,TT) $(HANDOFF_PARTITION)/partition_tt.lib,$(HANDOFF_RESOLVER),\
+$(ACTIVITY)/resolver_read.log: $(ACTIVITY)/resolver.saif scripts/read_activity.tcl $(call resolver_timing,tt)/final.odb \
+  $(HANDOFF_PARTITION)/partition_tt.lib $(if $(HANDOFF_EXTRACTION_RESOLVER),$(call resolver_timing,tt)/final.spef)
+	@$(call read_activity,resolver,$(call flat_libs,TT) $(HANDOFF_PARTITION)/partition_tt.lib,$(call resolver_timing,tt),\
 	  $(RESOLVER_SDC),$(RESOLVER_SCOPE),$<,$@.tmp)
 	@mv $@.tmp $@
 
@@ -138,9 +166,20 @@ $(RESOLVER_TIMING_VIEWS): export LEVEL := resolver
 $(RESOLVER_TIMING_VIEWS): export BUILD_DIR := $(HANDOFF_RESOLVER)
 $(RESOLVER_TIMING_VIEWS): export SDC := $(RESOLVER_SDC)
 $(RESOLVER_TIMING_VIEWS): export MACRO_LIBS := $(HANDOFF_PARTITION)/partition_ss.lib
-$(RESOLVER_TIMING_VIEWS): export SETTINGS := flow/resolver/settings.tcl
+$(RESOLVER_TIMING_VIEWS): export SETTINGS := $(HANDOFF_RESOLVER_SETTINGS)
 $(RESOLVER_TIMING_VIEWS): export PNR_HOOKS := $(PNR_HOOKS)
 $(RESOLVER_TIMING_VIEWS): export STAGE_THREADS := $(PNR_THREADS)
+endif
+
+# Each corner's view of a top timed on another extraction reads it from that corner's folder.
+# The abstract comes from the slow-corner session, whose rule make does not see writing it, so
+# its hand-off copy waits on that view too: without this a rerun on a new layout kept the
+# earlier abstract.
+ifneq ($(HANDOFF_EXTRACTION_RESOLVER),)
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(HANDOFF_RESOLVER)/resolver_$(corner).lib: export BUILD_DIR := $(call resolver_timing,$(corner)))\
+  $(eval $(HANDOFF_RESOLVER)/resolver_$(corner).lib: $(addprefix $(call resolver_timing,$(corner))/,final.odb final.spef)))
+$(HANDOFF)/resolver.lef: $(HANDOFF_RESOLVER)/resolver_ss.lib
 endif
 
 $(HANDOFF_RESOLVER)/resolver_%.lib: $(HANDOFF_RESOLVER)/final.odb flow/resolver/views.tcl flow/resolver/backend.tcl \
@@ -176,27 +215,27 @@ resolver_func_sdc := $(RESOLVER_SDC)
 resolver_shift_sdc := constraints/resolver_shift.sdc
 
 $(HANDOFF)/partition_%.sdc: export KIT_DIR := $(KIT_DIR)
-$(HANDOFF)/partition_%.sdc: export BUILD_DIR := $(HANDOFF_PARTITION)
-$(HANDOFF)/partition_%.sdc: export SETTINGS := flow/partition/settings.tcl
+$(HANDOFF)/partition_%.sdc: export BUILD_DIR := $(call partition_timing,ss)
+$(HANDOFF)/partition_%.sdc: export SETTINGS := $(HANDOFF_PARTITION_SETTINGS)
 $(HANDOFF)/partition_%.sdc: export BACKEND := flow/backend.tcl
 $(HANDOFF)/partition_%.sdc: export MACRO_LIBS := $(SRAM_LIB)
 $(HANDOFF)/partition_%.sdc: export SDC = $(partition_$*_sdc)
 $(HANDOFF)/partition_%.sdc: export SDC_OUT = $@
 
-$(HANDOFF)/partition_%.sdc: $(HANDOFF_PARTITION)/final.odb $(HANDOFF_PARTITION)/final.spef flow/mode_sdc.tcl \
+$(HANDOFF)/partition_%.sdc: $(call partition_timing,ss)/final.odb $(call partition_timing,ss)/final.spef flow/mode_sdc.tcl \
   $(wildcard constraints/partition*.sdc)
 	$(call run_stage,flow/mode_sdc.tcl,$(HANDOFF)/logs/partition_$*_sdc.log)
 
 $(HANDOFF)/resolver_%.sdc: export KIT_DIR := $(KIT_DIR)
-$(HANDOFF)/resolver_%.sdc: export BUILD_DIR := $(HANDOFF_RESOLVER)
-$(HANDOFF)/resolver_%.sdc: export SETTINGS := flow/resolver/settings.tcl
+$(HANDOFF)/resolver_%.sdc: export BUILD_DIR := $(call resolver_timing,ss)
+$(HANDOFF)/resolver_%.sdc: export SETTINGS := $(HANDOFF_RESOLVER_SETTINGS)
 $(HANDOFF)/resolver_%.sdc: export BACKEND := flow/resolver/backend.tcl
 $(HANDOFF)/resolver_%.sdc: export MACRO_LIBS_SS := $(HANDOFF_PARTITION)/partition_ss.lib
 $(HANDOFF)/resolver_%.sdc: export MACRO_LIBS_FF := $(HANDOFF_PARTITION)/partition_ff.lib
 $(HANDOFF)/resolver_%.sdc: export SDC = $(resolver_$*_sdc)
 $(HANDOFF)/resolver_%.sdc: export SDC_OUT = $@
 
-$(HANDOFF)/resolver_%.sdc: $(HANDOFF_RESOLVER)/final.odb $(HANDOFF_RESOLVER)/final.spef flow/mode_sdc.tcl \
+$(HANDOFF)/resolver_%.sdc: $(call resolver_timing,ss)/final.odb $(call resolver_timing,ss)/final.spef flow/mode_sdc.tcl \
   $(wildcard constraints/resolver*.sdc) $(HANDOFF_PARTITION_VIEWS)
 	$(call run_stage,flow/mode_sdc.tcl,$(HANDOFF)/logs/resolver_$*_sdc.log)
 
@@ -228,13 +267,40 @@ $(HANDOFF)/partition_%.spef: $(HANDOFF_PARTITION)/final.spef
 $(HANDOFF)/resolver_%.spef: $(HANDOFF_RESOLVER)/final.spef
 	$(copy_view)
 
+# A sign-off run's extraction instead, each corner from its own file, and the timing folders
+# that link it with the layout's database
+link_view = @mkdir -p $(@D) && ln -sfn $(abspath $<) $@ && echo "handoff: $@ links $<"
+
+define extraction_views
+$(HANDOFF)/$(1)_$(2).spef: $(3)/$(call corner_spef,$(2))
+	$$(copy_view)
+
+$(HANDOFF)/timing/$(1)_$(2)/final.odb: $(4)/final.odb
+	$$(link_view)
+
+$(HANDOFF)/timing/$(1)_$(2)/final.spef: $(HANDOFF)/$(1)_$(2).spef
+	$$(link_view)
+endef
+
+ifneq ($(HANDOFF_EXTRACTION_PARTITION),)
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call extraction_views,partition,$(corner),$(HANDOFF_EXTRACTION_PARTITION),$(HANDOFF_PARTITION))))
+endif
+ifneq ($(HANDOFF_EXTRACTION_RESOLVER),)
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call extraction_views,resolver,$(corner),$(HANDOFF_EXTRACTION_RESOLVER),$(HANDOFF_RESOLVER))))
+endif
+
 $(HANDOFF)/partition_virus.saif: $(ACTIVITY)/partition.saif $(ACTIVITY)/partition_read.log
 	$(copy_view)
 
 $(HANDOFF)/resolver_virus.saif: $(ACTIVITY)/resolver.saif $(ACTIVITY)/resolver_read.log
 	$(copy_view)
 
-# Every view and the manifest that names them
+# Every view and the manifest that names them. The manifest gives the sign-off extraction as the
+# step of a level's SPEF where it is one.
+partition_extraction = $(if $(HANDOFF_EXTRACTION_PARTITION),$(space)--extraction 'partition=sign-off extraction')
+resolver_extraction = $(if $(HANDOFF_EXTRACTION_RESOLVER),$(space)--extraction 'resolver=sign-off extraction')
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
   $(addprefix $(HANDOFF)/$(level),.gds .lef .v _physical.v _virus.saif \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
@@ -246,7 +312,7 @@ handoff-views: $(HANDOFF_FILES) $(HANDOFF)/liberty_check.txt
 	  --scope partition=$(PARTITION_SCOPE) --scope resolver=$(RESOLVER_SCOPE) \
 	  --workload "$(VIRUS_RUN) $(VIRUS_WORKLOAD) from $(call bench_figure,$(VIRUS_FROM)) to $(call bench_figure,$(VIRUS_TO)) ns" \
 	  --target '$(HANDOFF_TARGET)' --title '$(HANDOFF_TITLE)' --stage '$(HANDOFF_STAGE)' \
-	  $(foreach note,$(HANDOFF_NOTES),--note '$($(note))')
+	  $(foreach note,$(HANDOFF_NOTES),--note '$($(note))')$(partition_extraction)$(resolver_extraction)
 
 # Show that the manifest stops on an empty view, and the Liberty check on swapped corners
 handoff-bad: $(HANDOFF_FILES)
@@ -284,6 +350,107 @@ handoff-eco:
 # Show the same failures on release 1.2's views
 handoff-eco-bad:
 	$(MAKE) handoff-bad $(handoff_eco)
+
+# Release 1.3: the views of the 1.1 GHz grade, from the grade's layouts and the partition views
+# that its build made, into a folder of their own. Nothing is laid out here. Each level's SPEF is
+# its sign-off run's extraction, on which the top's Liberty views, the SDC files and the activity
+# read are timed as well, and every session reads the constraints at the grade's period and
+# partition input window. The virus run takes the patched bench.
+HANDOFF_GRADE := build/handoff_grade
+HANDOFF_GRADE_SPEF_NOTE = The SPEF files of both levels are the extraction of their sign-off runs, from \
+  ``$(GRADE_PARTITION_SIGNOFF)/parasitics`` and ``$(GRADE_RESOLVER_SIGNOFF)/parasitics``. The Liberty views of the \
+  partition were made from it, and those of the top, the SDC files and the activity read were timed on it.
+HANDOFF_GRADE_PERIOD_NOTE = The Liberty views, the SDC files and the activity read are timed at the core period of the \
+  grade, $(GRADE_PERIOD_PS) ps, with the partition keeping $(GRADE_INPUT_PS) ps from input pin to register, which the \
+  constraints read from ``CORE_PERIOD_PS`` and ``PARTITION_INPUT_PS``. The virus run clocks the bench at that period.
+handoff_grade = HANDOFF=$(HANDOFF_GRADE) ACTIVITY=build/activity_grade CORE_PERIOD_PS=$(GRADE_PERIOD_PS) \
+  PARTITION_INPUT_PS=$(GRADE_INPUT_PS) \
+  HANDOFF_PARTITION=$(GRADE_PARTITION) HANDOFF_RESOLVER=$(GRADE_RESOLVER) \
+  HANDOFF_CONFIG_PARTITION=partition_1100mhz HANDOFF_CONFIG_RESOLVER=resolver_1100mhz \
+  HANDOFF_PARTITION_SETTINGS=$(GRADE_PARTITION_SETTINGS) HANDOFF_RESOLVER_SETTINGS=$(GRADE_RESOLVER_SETTINGS) \
+  HANDOFF_EXTRACTION_PARTITION=$(GRADE_PARTITION_SIGNOFF)/parasitics \
+  HANDOFF_EXTRACTION_RESOLVER=$(GRADE_RESOLVER_SIGNOFF)/parasitics PNR_HOOKS=$(GRADE_HOOKS) \
+  ACTIVITY_SOURCES=$(ECO_SRC) VIRUS_RUN="the patched bench's run" HANDOFF_TARGET="make handoff-grade" \
+  HANDOFF_TITLE="Hand-off views of release 1.3" HANDOFF_STAGE="1.1 GHz grade" \
+  HANDOFF_NOTES="HANDOFF_GRADE_SPEF_NOTE HANDOFF_GRADE_PERIOD_NOTE"
+
+handoff-grade:
+	$(MAKE) handoff-grade-inputs
+	$(MAKE) eco-sources
+	$(MAKE) handoff-views $(handoff_grade)
+
+# Stop before any view is written unless the layouts of both levels, the partition's views and a
+# finished sign-off run of each level are in place. Each run's report must name the files that
+# are handed off as they are now (the top's run those of the partition too), and the partition's
+# views must be newer than its database and made from its run's extraction. The SDC writer reads
+# one SPEF at both corners, so each run's SS and FF files must be the same extraction.
+grade_partition_views := partition.lef partition_ss.lib partition_tt.lib partition_ff.lib
+grade_signoff_files = $(addprefix $(1)/,report.json parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef)
+signoff_names = for file in $(2); do \
+    sum=$$(sha256sum $$file | cut -d' ' -f1); \
+    grep -qF "\"$$file\": \"$$sum\"" $(1) || { echo "handoff-grade: FAIL, $(1) does not name $$file as it is now"; exit 1; }; \
+  done; echo "handoff-grade: $(1) names $(words $(2)) files as they are now"
+
+handoff-grade-inputs:
+	@for file in $(addprefix $(GRADE_PARTITION)/,final.odb final.def final.gds $(grade_partition_views)) \
+	  $(addprefix $(GRADE_RESOLVER)/,final.odb final.def final.gds) \
+	  $(call grade_signoff_files,$(GRADE_PARTITION_SIGNOFF)) $(call grade_signoff_files,$(GRADE_RESOLVER_SIGNOFF)); do \
+	  test -s $$file || { echo "handoff-grade: FAIL, no $$file; build and sign off both levels of the grade first"; exit 1; }; \
+	done
+	@$(call signoff_names,$(GRADE_PARTITION_SIGNOFF)/report.json,$(GRADE_PARTITION)/final.def $(GRADE_PARTITION)/final.gds)
+	@$(call signoff_names,$(GRADE_RESOLVER_SIGNOFF)/report.json,$(GRADE_RESOLVER)/final.def $(GRADE_RESOLVER)/final.gds \
+	  $(GRADE_PARTITION)/final.gds $(addprefix $(GRADE_PARTITION)/,$(grade_partition_views)))
+	@for corner in SS TT FF; do \
+	  cmp -s $(GRADE_PARTITION)/signoff_spef/$$corner.spef $(GRADE_PARTITION_SIGNOFF)/parasitics/$$corner.spef || { \
+	    echo "handoff-grade: FAIL, the partition's views were not made from $(GRADE_PARTITION_SIGNOFF)/parasitics/$$corner.spef"; \
+	    exit 1; }; \
+	done
+	@for view in $(grade_partition_views); do \
+	  for input in final.odb signoff_spef/SS.spef signoff_spef/TT.spef signoff_spef/FF.spef; do \
+	    test $(GRADE_PARTITION)/$$view -nt $(GRADE_PARTITION)/$$input \
+	      || { echo "handoff-grade: FAIL, $(GRADE_PARTITION)/$$view is older than $$input"; exit 1; }; \
+	  done; \
+	done
+	@for folder in $(GRADE_PARTITION_SIGNOFF) $(GRADE_RESOLVER_SIGNOFF); do \
+	  cmp -s $$folder/parasitics/SS.spef $$folder/parasitics/FF.spef || { \
+	    echo "handoff-grade: FAIL, $$folder/parasitics/SS.spef and FF.spef differ, and the SDC writer reads one"; \
+	    exit 1; }; \
+	done
+	@echo "handoff-grade: the layouts, the partition's views and the sign-off runs of the grade are in place"
+
+# Show the manifest and Liberty checks failing on the grade's views, the input check on a missing
+# sign-off run and on a top run whose report names another layout, and the period check on the
+# virus run's log with the bench at 1 ns
+handoff-grade-bad:
+	$(MAKE) handoff-grade-inputs
+	$(MAKE) handoff-bad $(handoff_grade)
+	rm -rf $(HANDOFF_GRADE)_bad/stale_signoff
+	mkdir -p $(HANDOFF_GRADE)_bad/stale_signoff/parasitics
+	ln -s $(abspath $(addprefix $(GRADE_RESOLVER_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef)) \
+	  $(HANDOFF_GRADE)_bad/stale_signoff/parasitics/
+	sed 's|"$(GRADE_RESOLVER)/final.def": "[0-9a-f]*"|"$(GRADE_RESOLVER)/final.def": "0000"|' \
+	  $(GRADE_RESOLVER_SIGNOFF)/report.json > $(HANDOFF_GRADE)_bad/stale_signoff/report.json
+	! $(MAKE) -s handoff-grade-inputs GRADE_PARTITION_SIGNOFF=$(HANDOFF_GRADE)_bad/no_signoff \
+	  > $(HANDOFF_GRADE)_bad/inputs_missing.log 2>&1
+	@grep FAIL $(HANDOFF_GRADE)_bad/inputs_missing.log
+	grep -q "handoff-grade: FAIL, no $(HANDOFF_GRADE)_bad/no_signoff/report.json" $(HANDOFF_GRADE)_bad/inputs_missing.log
+	! $(MAKE) -s handoff-grade-inputs GRADE_RESOLVER_SIGNOFF=$(HANDOFF_GRADE)_bad/stale_signoff \
+	  > $(HANDOFF_GRADE)_bad/inputs_stale.log 2>&1
+	@grep FAIL $(HANDOFF_GRADE)_bad/inputs_stale.log
+	grep -q "handoff-grade: FAIL, .*stale_signoff/report.json does not name $(GRADE_RESOLVER)/final.def" \
+	  $(HANDOFF_GRADE)_bad/inputs_stale.log
+	$(MAKE) activity-period-bad $(handoff_grade)
+	@echo "handoff-grade-bad: the manifest, the Liberty check, the input check and the period check failed, as they must"
+
+# Show that the virus run's period check fails on its log with the bench clocked at 1 ns
+activity-period-bad: $(ACTIVITY)/virus_nets.saif
+	@test -n "$(VIRUS_PERIOD_NS)" || { echo "activity-period-bad: FAIL, no CORE_PERIOD_PS to check against"; exit 1; }
+	@mkdir -p $(HANDOFF)_bad
+	sed 's/clk period $(VIRUS_PERIOD_NS) ns/clk period 1.000 ns/' $(ACTIVITY)/bench.log > $(HANDOFF)_bad/bench.log
+	! ( $(call virus_period,$(HANDOFF)_bad/bench.log) ) > $(HANDOFF)_bad/period.log
+	@cat $(HANDOFF)_bad/period.log
+	grep -q "activity: FAIL, $(HANDOFF)_bad/bench.log does not clock the bench at $(VIRUS_PERIOD_NS) ns" \
+	  $(HANDOFF)_bad/period.log
 
 # Pin and bump tables of the integration notes, from the top's final layout of run HANDOFF_RUN_RESOLVER
 pin-table: $(RESOLVER)/final.def

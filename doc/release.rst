@@ -74,8 +74,14 @@ Run on R22 and R24's sign-off outputs:
   (eqcheck, exit 0). PASS.
 - ``make eco-four-state``: no unknown control output after either reset, on
   the patched RTL that the grade takes. PASS.
-- Not run on the grade: the hot-spot record (``make hotspots-grade`` is
-  written but was not run), the virus activity and the hand-off views.
+- ``make handoff-grade`` wrote the grade's 26 views with a manifest into
+  ``build/handoff_grade``: GDS, LEF, Liberty a corner, netlists, SPEF a
+  corner copied from the sign-off extraction, SDC a mode (909 ps, the
+  partition's inputs at 659 ps) and the virus activity (the bench at
+  0.909 ns, 272.545 to 3,001.635 ns, every pin annotated). It stops unless
+  each sign-off report names the handed-off DEF and GDS as they are;
+  ``make handoff-grade-bad`` shows it and the manifest failing. Give the
+  runs as ``HANDOFF_RUN_PARTITION=R22 HANDOFF_RUN_RESOLVER=R24``.
 - ``make grade-correlation`` on R22: the flow reads hold at FF up to 3.7 ps
   above sign-off and setup below it but for one endpoint.
 

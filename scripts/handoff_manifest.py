@@ -13,7 +13,7 @@ class ViewError(Exception):
     pass
 
 
-def expected_views(level, corners, modes, stage="final"):
+def expected_views(level, corners, modes, stage="final", extraction="extraction"):
     """(file, view, corner or mode, step, signature) of every view of one level"""
     views = [
         (f"{level}.gds", "GDS, merged", "", f"{stage}, GDS merge", None),
@@ -25,7 +25,7 @@ def expected_views(level, corners, modes, stage="final"):
         (f"{level}.v", "netlist, logic only", "", f"{stage}, netlist without taps and fill", f"module {level}"),
         (f"{level}_physical.v", "netlist with taps and fill", "", f"{stage}, netlist", f"module {level}"),
     ]
-    views += [(f"{level}_{corner}.spef", "SPEF", corner.upper(), f"{stage}, extraction",
+    views += [(f"{level}_{corner}.spef", "SPEF", corner.upper(), f"{stage}, {extraction}",
                f'*DESIGN "{level}"') for corner in corners]
     views += [(f"{level}_{mode}.sdc", "SDC", mode, f"{stage}, constraints as read",
                "create_clock") for mode in modes]
@@ -95,18 +95,26 @@ def main():
     parser.add_argument("--title", default="Hand-off views")
     parser.add_argument("--stage", default="final", help="the stage whose layouts the views come from")
     parser.add_argument("--note", action="append", default=[], help="a further note on the views")
+    parser.add_argument("--extraction", action="append", default=[],
+                        help="LEVEL=STEP of a level whose SPEF is not the flow's extraction")
     args = parser.parse_args()
 
     corners = args.corners.split(",")
     modes = args.modes.split(",")
     scopes = dict(scope.split("=", 1) for scope in args.scope)
+    extractions = dict(extraction.split("=", 1) for extraction in args.extraction)
+    unknown = set(extractions) - {level_run.split("=", 1)[0] for level_run in args.level}
+    if unknown:
+        print(f"manifest: FAIL, --extraction names no level of the views: {', '.join(sorted(unknown))}")
+        sys.exit(1)
     rows = []
     notes = []
     try:
         for level_run in args.level:
             level, run = level_run.split("=", 1)
             spefs = set()
-            for name, view, setting, step, signature in expected_views(level, corners, modes, args.stage):
+            views = expected_views(level, corners, modes, args.stage, extractions.get(level, "extraction"))
+            for name, view, setting, step, signature in views:
                 path = os.path.join(args.folder, name)
                 check_view(path, signature)
                 digest = checksum(path)
