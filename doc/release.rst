@@ -67,6 +67,10 @@ Run on R22 and R24's sign-off outputs:
 - ``make grade-sram-power-check``: every SRAM counts 1.65 mW. PASS.
 - ``make grade-vt-share``: SLVT 10.5% of the partition's cells, 4.8% of the
   top's, 10.0% of the block's (limit 32%). PASS.
+- ``make hotspots-grade`` (the grade's bank loops, SRAM clock buffers and
+  north pass-through stage beside release 1.2's) was started on R22 and R24
+  but had not finished when this note was written; the hot-spot record has
+  no grade section yet.
 - ``make grade-scan``: shift through the partition's 6 chains and the
   top's 58 on the final netlists. PASS.
 - ``make grade-equiv``: the grade partition's final netlist, scan stitched,
@@ -82,6 +86,9 @@ Run on R22 and R24's sign-off outputs:
   each sign-off report names the handed-off DEF and GDS as they are;
   ``make handoff-grade-bad`` shows it and the manifest failing. Give the
   runs as ``HANDOFF_RUN_PARTITION=R22 HANDOFF_RUN_RESOLVER=R24``.
+- CI (``.ci/run``, fresh clone of ``43e2c89``, empty HOME) passed in
+  810 s, with the grade's synthesis, placement, floorplan check and early
+  sign-off of both levels.
 - ``make grade-correlation`` on R22: the flow reads hold at FF up to 3.7 ps
   above sign-off and setup below it but for one endpoint.
 
