@@ -67,10 +67,9 @@ Run on R22 and R24's sign-off outputs:
 - ``make grade-sram-power-check``: every SRAM counts 1.65 mW. PASS.
 - ``make grade-vt-share``: SLVT 10.5% of the partition's cells, 4.8% of the
   top's, 10.0% of the block's (limit 32%). PASS.
-- ``make hotspots-grade`` (the grade's bank loops, SRAM clock buffers and
-  north pass-through stage beside release 1.2's) was started on R22 and R24
-  but had not finished when this note was written; the hot-spot record has
-  no grade section yet.
+- ``make hotspots-grade`` sets the grade's bank loops, SRAM clock buffers
+  and north pass-through stage beside release 1.2's, drop and timing, in the
+  hot-spot record (R16 and R18 beside R22 and R24).
 - ``make grade-scan``: shift through the partition's 6 chains and the
   top's 58 on the final netlists. PASS.
 - ``make grade-equiv``: the grade partition's final netlist, scan stitched,

@@ -589,3 +589,20 @@ Not measured
 * The bank loop areas of R16 are timed as areas, over every path through
   their cells. The loops' own paths, with the patch between their registers,
   were not timed apart from the others here.
+
+Release 1.3: the 1.1 GHz grade beside release 1.2
+-------------------------------------------------
+
+``make hotspots-grade HOTSPOT_GRADE_AFTER_RUN=R22 HOTSPOT_GRADE_AFTER_TOP=R24``
+finds and times each named area on release 1.2's runs (R16 with the top of
+R18, at 1,000 ps) and on the grade's (R22 with R24, at 909 ps). The grade is
+placed anew, so each area's box is where its own layout put the cells.
+Cause and fix: the grade's bank loops took SLVT where synthesis and repair
+needed it, with no change of the grid; the top's north edge row, whose own
+drop fails the grade's 1.1% share (R24), is the open item of the release
+note. Setup and hold are the worst paths through each area, not the loops
+alone; the loop slack is in R22's record.
+
+.. include:: hotspots-partition-grade.inc
+
+.. include:: hotspots-resolver-grade.inc
