@@ -10,7 +10,7 @@ Release 1.3
 -----------
 
 Release 1.3 is the 1.1 GHz grade of release 1.2's design, as of commit
-``1f4da81``, which completed this section. It is built again from synthesis of the patched
+``2bbe154``, which completed this section. It is built again from synthesis of the patched
 sources at 909 ps, beside the released builds (``make grade``), in release
 1.1's outlines, pin maps, SRAM places, partition places, channels and bumps.
 Its layouts come from runs R22 (partition) and R24 (top). It is not signed
