@@ -225,3 +225,34 @@ proc check_drivers {stage} {
   }
   puts "check: $stage every signal net has one driver"
 }
+
+# Spread the cells of the edge rows. The north and south port buffers stand between the core's
+# edge and the partitions, and legalisation packs them into the outermost two rows, whose rails
+# then carry all their current while the rows between them and the partitions stay empty (R24:
+# 1,024 cells in the two north rows, 0.1 uW in the ten below). Where the settings name
+# edge_row_padding, each movable cell within edge_row_band um of the core's north or south edge
+# keeps that many sites free at each side, so that legalisation moves some into the empty rows.
+# Without the setting nothing is padded.
+proc pad_edge_rows {} {
+  if {![info exists ::edge_row_padding]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set band [ord::microns_to_dbu $::edge_row_band]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] > [$core yMax] - $band || [$box yMin] < [$core yMin] + $band} {
+      lappend cells [sta::db_inst_to_sta $inst]
+    }
+  }
+  if {[llength $cells] == 0} {
+    stop "no cells within $::edge_row_band um of the core's north and south edges to pad"
+  }
+  set_placement_padding -instances $cells -left $::edge_row_padding -right $::edge_row_padding
+  puts "place: padded [llength $cells] cells of the edge rows by $::edge_row_padding sites at each side"
+}

@@ -28,6 +28,7 @@ foreach clock {clk pclk} {
     puts "cts: $clock drove $sinks pins from its port, now behind clkbuf_port_$clock"
   }
 }
+pad_edge_rows
 detailed_placement
 run_hook clock_tree
 set_dont_use [get_lib_cells $clock_buffers]
@@ -49,6 +50,7 @@ estimate_parasitics -placement
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+pad_edge_rows
 detailed_placement
 optimize_mirroring
 check_placement -verbose

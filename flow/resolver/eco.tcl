@@ -67,6 +67,7 @@ if {$worst_setup < 0 || [sta::worst_slack -min] < $eco_hold_margin || $limit_lin
   repair_timing -setup -setup_margin $setup_margin
   ask_port_hold
   repair_hold $eco_hold_margin
+  pad_edge_rows
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
@@ -93,6 +94,7 @@ if {[info exists eco_shift_sdc]} {
   if {$shift_hold < $eco_hold_margin} {
     global_route -start_incremental
     repair_hold $eco_hold_margin
+    pad_edge_rows
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

@@ -49,6 +49,7 @@ estimate_parasitics -global_routing
 repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+pad_edge_rows
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion

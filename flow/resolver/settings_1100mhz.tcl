@@ -25,3 +25,12 @@ set eco_hold_margin 6.5
 # The routed ECO repairs hold in scan shift too, on these constraints: R23's top met hold in
 # functional mode (+5.9 ps) but not in shift (+3.4 ps from scan_in[48] into its chain).
 set eco_shift_sdc constraints/resolver_shift.sdc
+
+# Spread the edge rows' cells from the clock tree on. In R24 the top's own drop was 1.20% on VDD
+# and 1.10% on VSS against its 1.1% share, at the north and south edge rows: the port buffers of
+# the edge pins filled the two outermost rows of the 4.6 um between the core's edge and the
+# partitions (281 uW on one VDD rail over 50 um at the worst spot) and left the ten rows below
+# empty. Four free sites at each side of every cell there more than double a BUFx2's footprint, so
+# that legalisation takes some into the empty rows.
+set edge_row_padding 4
+set edge_row_band 4.6
