@@ -160,9 +160,10 @@ ID     Failing case                                       Severity Fix          
 ====== ================================================== ======== ======================================================== ============================
 G-1    The top's own drop is 0.916% on VDD at an          high     The grade's limits split the same totals as top 1.1%     ``resolver_1100mhz`` and
        ``l2_north`` port buffer (R15). Leakage at the              and partition 1.3% (partition clock buffers 0.5%); the   ``partition_1100mhz``
-       typical corner is negligible, so every current              sums stay 2.4% and 1.6% at the virus power. The top's    sign-off, ir (R22, R24; the
-       scales by 1,000/909 = 1.10 and the drop becomes             grid may be strengthened at its hot spots.               top misses, listed)
-       1.008%, over the released 1.0% top share.
+       typical corner is negligible, so every current              sums stay 2.4% and 1.6% at the virus power. The top's    sign-off, ir (R22; the top
+       scales by 1,000/909 = 1.10 and the drop becomes             grid may be strengthened at its hot spots. R24 missed    missed in R24 and passes in
+       1.008%, over the released 1.0% top share.                   at the edge rows (1.20%, 1.10%), packed by the port      R25, 0.97% and 1.02%)
+                                                                   buffers; the grade top pads the cells of those rows.
 G-2    The loop budget took the SRAM as 276 ps, but the   medium   Budget from R16's measured slack; read the cell and      ``make grade-loops`` at
        constraints' 10% late derate replaces the 5% OCV            wire split of each loop first; allow one restructure of  placement, global route and
        (218 ps typical, 240 ps derated), so the loop has           the bank compare, proved equivalent, only if SLVT is     the final layout (R19, R22);

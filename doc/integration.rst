@@ -368,7 +368,7 @@ Release 1.3: the 1.1 GHz grade
 Release 1.3 is a faster grade of release 1.2's design for a cluster clocked
 at 1.1 GHz. It drops into the same chip floorplan: the die, the partition's
 pins and the top's pins and bumps are release 1.1's, which the grade's
-frozen checks compare (R22, R24). It is not signed off; the release note
+frozen checks compare (R22, R25). It is not signed off; the release note
 lists what is open.
 
 What an integrator changes:
@@ -377,14 +377,17 @@ What an integrator changes:
   delays (triangle input 400 ps, visibility output 450 ps, pass-through
   550 ps), so 479, 429 and 329 ps are left inside. ``pclk`` and scan shift
   are unchanged. Balance the cluster clock to the top's registers as
-  before; the top's clock latency is 489.1 ps at SS (R24).
+  before; the top's clock latency is 487.9 ps at SS (R25).
 - Liberty: every view of the grade is new; the partition's come from its
   sign-off extraction (R22), with mean clock latency 203.2 ps at SS,
   151.9 ps at TT and 122.9 ps at FF.
-- Power: 208.1 mW for the whole block on the virus run (R24), 23.22 mW a
+- Power: 208.2 mW for the whole block on the virus run (R25), 23.22 mW a
   partition (R22), each SRAM counted at 1.65 mW. Leakage is 0.057 mW a
   partition; SLVT is 10.0% of the block's cells.
 - Drop shares: top 1.1% and partition 1.3% (its clock buffers 0.5%), the
-  same totals as before. The top's own drop reads 1.20% on VDD at the
-  north edge row (R24), over its share; plan the chip's supply at the
-  block's north and south edges with that in mind until it is closed.
+  same totals as before. The top's own drop reads 0.97% on VDD at the
+  north edge rows and 1.02% on VSS at the south edge row (R25), within its
+  share but above release 1.2's 0.92%: the port buffers of the north and
+  south pins sit in the rows nearest those edges. Summed with a
+  partition's at 1.25 times the virus power the drop is 1.62% at a cell
+  and at a clock buffer (limits 3% and 2%).

@@ -36,6 +36,7 @@ R21   partition sign-off        +6.5     0        +8.6     0         0     5,993
 R22   partition sign-off        +6.5     0        +8.6     0         0     5,994      `r22-partition-1100mhz.rst`_
 R23   resolver  sign-off        +16.6    0        +3.4     0         0     85,046     `r23-resolver-1100mhz.rst`_
 R24   resolver  sign-off        +16.6    0        +5.9     0         0     85,046     `r24-resolver-1100mhz.rst`_
+R25   resolver  sign-off        +21.7    0        +5.4     0         0     85,048     `r25-resolver-1100mhz.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -79,3 +80,4 @@ R09 are recorded in `hotspots.rst`_.
 .. _r22-partition-1100mhz.rst: r22-partition-1100mhz.rst
 .. _r23-resolver-1100mhz.rst: r23-resolver-1100mhz.rst
 .. _r24-resolver-1100mhz.rst: r24-resolver-1100mhz.rst
+.. _r25-resolver-1100mhz.rst: r25-resolver-1100mhz.rst
