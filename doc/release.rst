@@ -13,7 +13,7 @@ Release 1.3 is the 1.1 GHz grade of release 1.2's design, as of commit
 ``2bbe154``, which completed this section. It is built again from synthesis of the patched
 sources at 909 ps, beside the released builds (``make grade``), in release
 1.1's outlines, pin maps, SRAM places, partition places, channels and bumps.
-Its layouts come from runs R22 (partition) and R24 (top). It is not signed
+Its layouts come from runs R22 (partition) and R25 (top). It is not signed
 off; what is open is listed below and in ``signoff/pending``.
 
 What changed
@@ -32,6 +32,12 @@ What changed
   clock pin is over 60 ps, and repairs the mode ports' nets.
 - The grade top's routed ECO also repairs hold on the scan shift
   constraints.
+- The grade top keeps four free sites at each side of every movable cell
+  within 4.6 um of the core's north or south edge, from the clock tree on,
+  so that the edge pins' port buffers no longer fill the two outermost rows
+  alone (R25; in R24 those rows' rails put the top's own drop at 1.20% on
+  VDD and 1.10% on VSS). Release 1.1's top, rebuilt with the changed
+  scripts, is byte for byte the same.
 - The partition's timing views, which the top reads, come from the
   partition sign-off run's extraction of each corner.
 
@@ -42,9 +48,12 @@ Verdicts
   (setup +6.5 ps, hold +8.6 ps), frozen pins, pin order and outline kept.
   Open: the locked testbench's ``idle_update`` run at 0.909 ns (bench, gate
   simulation, coverage, mutants).
-- ``resolver_1100mhz`` (R24): the same open items, and the top's own drop,
-  1.20% on VDD and 1.10% on VSS against the grade's 1.1% share (listed).
-  Setup +16.6 ps, hold +5.9 ps (scan shift at FF, after its repair).
+- ``resolver_1100mhz`` (R25): SIGNOFF OPEN, 25 checks pass, goals 4 of 4
+  (setup +21.7 ps, hold +5.4 ps at FF in both modes), the top's own drop
+  0.97% on VDD and 1.02% on VSS within the grade's 1.1% share, frozen pins,
+  pin order and outline kept. Open: the same testbench run, and ``levels``
+  because the partition's run is OPEN. R24, before the edge rows were
+  spread, failed on the drop (1.20% and 1.10%).
 - ``--release`` was not run for either grade level: each has open items.
 - A clean clone of commit ``e7e6afc`` rebuilt every layout with make and
   signed off the grade partition with R22's figures (SIGNOFF OPEN, the same
@@ -54,22 +63,22 @@ Verdicts
 Project checks on the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run on R22 and R24's sign-off outputs:
+Run on R22 and R25's sign-off outputs:
 
-- ``make grade-flat-timing``: setup at SS +12.58 ps, at FF +153.80 ps; hold
-  at SS +20.17 ps, at FF +5.95 ps; insertion 542.3 ps at SS and 336.5 ps at
-  FF (limit 590 ps), skew 43.4 ps and 35.7 ps (limit 100 ps). PASS.
-- ``make grade-ir-check``: summed at 1.25 times the virus power, 1.618% at a
-  partition cell and at a partition clock buffer (VSS; limits 3% and 2%),
-  1.503% at a top cell; the partition's own 0.337% (1.3%) and at its clock
-  buffers 0.336% (0.5%) pass; the top's own 1.203% VDD and 1.103% VSS fail
-  the 1.1% share. FAIL, as listed.
+- ``make grade-flat-timing``: setup at SS +12.58 ps, at FF +172.61 ps; hold
+  at SS +17.29 ps, at FF +5.36 ps; insertion 543.5 ps at SS and 334.8 ps at
+  FF (limit 590 ps), skew 46.5 ps and 34.6 ps (limit 100 ps). PASS.
+- ``make grade-ir-check``: summed at 1.25 times the virus power, 1.619% at a
+  partition cell and 1.618% at a partition clock buffer (VSS; limits 3% and
+  2%), 1.278% at a top cell; the partition's own 0.337% (1.3%) and at its
+  clock buffers 0.336% (0.5%), the top's own 0.972% VDD and 1.022% VSS
+  (1.1%) pass. PASS. (On R24 the top's own 1.203% and 1.103% failed.)
 - ``make grade-sram-power-check``: every SRAM counts 1.65 mW. PASS.
-- ``make grade-vt-share``: SLVT 10.5% of the partition's cells, 4.8% of the
+- ``make grade-vt-share``: SLVT 10.5% of the partition's cells, 4.6% of the
   top's, 10.0% of the block's (limit 32%). PASS.
 - ``make hotspots-grade`` sets the grade's bank loops, SRAM clock buffers
   and north pass-through stage beside release 1.2's, drop and timing, in the
-  hot-spot record (R16 and R18 beside R22 and R24).
+  hot-spot record (R16 and R18 beside R22 and R25, and R24's north stage).
 - ``make grade-scan``: shift through the partition's 6 chains and the
   top's 58 on the final netlists. PASS.
 - ``make grade-equiv``: the grade partition's final netlist, scan stitched,
@@ -84,7 +93,7 @@ Run on R22 and R24's sign-off outputs:
   0.909 ns, 272.545 to 3,001.635 ns, every pin annotated). It stops unless
   each sign-off report names the handed-off DEF and GDS as they are;
   ``make handoff-grade-bad`` shows it and the manifest failing. Give the
-  runs as ``HANDOFF_RUN_PARTITION=R22 HANDOFF_RUN_RESOLVER=R24``.
+  runs as ``HANDOFF_RUN_PARTITION=R22 HANDOFF_RUN_RESOLVER=R25``.
 - CI (``.ci/run``, fresh clone of ``43e2c89``, empty HOME) passed in
   810 s, with the grade's synthesis, placement, floorplan check and early
   sign-off of both levels.
@@ -95,28 +104,28 @@ Figures, release 1.2.1 beside release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==================================== ================ ================
-Figure                               1.2.1 (R16, R18) 1.3 (R22, R24)
+Figure                               1.2.1 (R16, R18) 1.3 (R22, R25)
 ==================================== ================ ================
 period                               1,000 ps         909 ps
 partition setup SS / hold FF         +6.5 / +6.4 ps   +6.5 / +8.6 ps
-top setup SS / hold FF               +67.1 / +5.2 ps  +16.6 / +5.9 ps
+top setup SS / hold FF               +67.1 / +5.2 ps  +21.7 / +5.4 ps
 bank loop setup at SS, banks 0-3     +45.2, +48.0,    +109.8, +104.7,
                                      +26.3, +55.6 ps  +106.9, +121.5 ps
 bank loop hold at FF, banks 0-3      +27.7, +40.7,    +33.9, +38.0,
                                      +38.3, +38.6 ps  +44.0, +39.5 ps
 partition cells synth. / placed      26,450 / 30,239  25,952 / 29,322
-top cells synth. / placed            17,057 / 25,102  17,093 / 25,395
-whole block cells                    267,014          259,971
-SLVT share partition / top / block   0.0 / 0.0 / 0.2% 10.5 / 4.8 / 10.0%
+top cells synth. / placed            17,057 / 25,102  17,093 / 25,287
+whole block cells                    267,014          259,863
+SLVT share partition / top / block   0.0 / 0.0 / 0.2% 10.5 / 4.6 / 10.0%
 partition virus power / leakage      21.26 / 0.020 mW 23.22 / 0.057 mW
-whole block virus power              190.2 mW         208.1 mW
+whole block virus power              190.2 mW         208.2 mW
 partition own drop                   0.35%            0.34%
-top own drop, VDD                    0.92%            1.20%
+top own drop, VDD / VSS              0.92 / 0.88%     0.97 / 1.02%
 partition clock latency / skew       219.3 / 19.9 ps  226.6 / 20.1 ps
-flat setup SS / FF                   +24.2 / +236.0   +12.6 / +153.8
-flat hold SS / FF                    +10.2 / +3.2 ps  +20.2 / +6.0 ps
-flat insertion SS / FF               525.8 / 330.0 ps 542.3 / 336.5 ps
-flat skew SS / FF                    45.4 / 30.8 ps   43.4 / 35.7 ps
+flat setup SS / FF                   +24.2 / +236.0   +12.6 / +172.6
+flat hold SS / FF                    +10.2 / +3.2 ps  +17.3 / +5.4 ps
+flat insertion SS / FF               525.8 / 330.0 ps 543.5 / 334.8 ps
+flat skew SS / FF                    45.4 / 30.8 ps   46.5 / 34.6 ps
 summed drop x1.25, cell / clock buf. 1.53 / 1.53%     1.62 / 1.62%
 ==================================== ================ ================
 
