@@ -593,15 +593,34 @@ Not measured
 Release 1.3: the 1.1 GHz grade beside release 1.2
 -------------------------------------------------
 
-``make hotspots-grade HOTSPOT_GRADE_AFTER_RUN=R22 HOTSPOT_GRADE_AFTER_TOP=R24``
+``make hotspots-grade HOTSPOT_GRADE_AFTER_RUN=R22 HOTSPOT_GRADE_AFTER_TOP=R25``
 finds and times each named area on release 1.2's runs (R16 with the top of
-R18, at 1,000 ps) and on the grade's (R22 with R24, at 909 ps). The grade is
+R18, at 1,000 ps) and on the grade's (R22 with R25, at 909 ps). The grade is
 placed anew, so each area's box is where its own layout put the cells.
-Cause and fix: the grade's bank loops took SLVT where synthesis and repair
-needed it, with no change of the grid; the top's north edge row, whose own
-drop fails the grade's 1.1% share (R24), is the open item of the release
-note. Setup and hold are the worst paths through each area, not the loops
-alone; the loop slack is in R22's record.
+Setup and hold are the worst paths through each area, not the loops alone;
+the loop slack is in R22's record.
+
+Bank loops with SLVT: the grade's bank loops took SLVT where synthesis and
+repair needed it, with no change of the grid; their areas' own drop is at most
+0.285% and their summed drop at most 1.497% (R22 with R25).
+
+Top's north and south edge rows: cause, the port buffers of the edge pins,
+their repair buffers and the pass-through registers packed into the two
+rows nearest the die edge of the 4.6 um band between the core's edge and
+the partitions, with the ten rows below them empty, so that one pair of
+rails and their via stacks carried all the band's current (R24: 281 uW on
+the VDD rail at y = 208.71 um over 50 um; 8.4 mV between two M7 via
+stacks, 4.7 mV at them, 3.0 mV on the empty rail below). The top's own drop
+was 1.203% on VDD and 1.103% on VSS against the grade's 1.1% share. Fix,
+from commit ``79abab1``: every movable cell within 4.6 um of the core's
+north or south edge keeps four free sites at each side from the clock tree
+on, and legalisation takes part of them into the next rows (R25: the outer
+north VSS rail 549 cells and 1,290 uW, against 803 cells and 1,665 uW; the
+third row 34 cells). After it the top's own drop is 0.972% on VDD and
+1.022% on VSS, setup +21.7 ps (was +16.6 ps) and hold +5.4 ps (was
++5.9 ps). The north pass-through stage's own rows are below; its area at
+909 ps before the fix (R24) is kept in ``hotspots-resolver-grade-r24.inc``,
+written by the same comparison with ``HOTSPOT_GRADE_AFTER_TOP=R24``.
 
 .. include:: hotspots-partition-grade.inc
 
