@@ -704,6 +704,16 @@ buffer become about 1.7%, against 3% and 2%. The top's grid may be
 strengthened where its drop map shows the need, at the ``l2_north`` port
 buffers first.
 
+Measured: the grade top's own drop read 1.20% on VDD and 1.10% on VSS
+(R24), 31% above R18's at the north edge rows where the estimate above took
+10%. The excess was not in the grid's straps but in the rails of the two
+outermost rows, into which legalisation had packed the edge pins' port
+buffers; a denser M8 mesh (R23) did not route clean and would not have
+reached those rails. The grade top therefore pads every cell within 4.6 um
+of the core's north or south edge by four sites at each side, which spreads
+them over more rows and rails: 0.97% and 1.02% (R25). The summed drop came
+out at 1.62%, near the estimate.
+
 Correlation
 ~~~~~~~~~~~
 
