@@ -176,7 +176,7 @@ G-3    R16 shows the command reading the partition's      medium   Compare flow 
        everywhere would over-repair the partition.
 G-4    The top's worst path in R17 runs from              medium   Read that path's cells and the gate's early clock       ``resolver_1100mhz``
        ``vis_ready`` to the enable of an output buffer             before any change; listed among the paths to read        sign-off, slack and clocks
-       entry's clock gate at +67.1 ps; at 909 ps it is             first.                                                   (R23, R24)
+       entry's clock gate at +67.1 ps; at 909 ps it is             first.                                                   (R23 to R25)
        about -24 ps. The bar on port registers' clock
        arrival also tightens from 50 to 45.5 ps.
 ====== ================================================== ======== ======================================================== ============================
