@@ -55,10 +55,14 @@ Verdicts
   because the partition's run is OPEN. R24, before the edge rows were
   spread, failed on the drop (1.20% and 1.10%).
 - ``--release`` was not run for either grade level: each has open items.
-- A clean clone of commit ``e7e6afc`` rebuilt every layout with make and
-  signed off the grade partition with R22's figures (SIGNOFF OPEN, the same
-  items); the clean-clone ``make signoff`` of all six configurations was
-  not run for this release.
+- A clean clone of commit ``79abab1`` ran ``make signoff`` in 2 h 17 min:
+  it rebuilt release 1.1, the ECO and the grade from synthesis and signed
+  off all six configurations. partition, resolver, partition_eco and
+  resolver_eco end in SIGNOFF PASS; partition_1100mhz and resolver_1100mhz
+  end in SIGNOFF OPEN on the same items as R22 and R25. Each run's record
+  check passed (19 or 20 figures within their bounds). Every figure of the
+  six reports equals that of R14, R15, R16, R18, R22 and R25, and the
+  project's checks on each release gave the figures of this note.
 
 Project checks on the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -94,8 +98,9 @@ Run on R22 and R25's sign-off outputs:
   each sign-off report names the handed-off DEF and GDS as they are;
   ``make handoff-grade-bad`` shows it and the manifest failing. Give the
   runs as ``HANDOFF_RUN_PARTITION=R22 HANDOFF_RUN_RESOLVER=R25``.
-- CI (``.ci/run``, fresh clone of ``43e2c89``, empty HOME) passed in
-  810 s, with the grade's synthesis, placement, floorplan check and early
+- CI (``.ci/run``, fresh clone of ``a23c262``, empty HOME) passed in
+  1,062 s, beside the clean-clone ``make signoff`` (on ``43e2c89`` alone,
+  810 s), with the grade's synthesis, placement, floorplan check and early
   sign-off of both levels.
 - ``make grade-correlation`` on R22: the flow reads hold at FF up to 3.7 ps
   above sign-off and setup below it but for one endpoint.
