@@ -10,7 +10,8 @@ Release 1.3
 -----------
 
 Release 1.3 is the 1.1 GHz grade of release 1.2's design, as of commit
-``2bbe154``, which completed this section. It is built again from synthesis of the patched
+``05c8954``, which completed this section; its layouts are those of commit
+``79abab1``. An earlier marking, ``2bbe154``, had the grade top of R24. It is built again from synthesis of the patched
 sources at 909 ps, beside the released builds (``make grade``), in release
 1.1's outlines, pin maps, SRAM places, partition places, channels and bumps.
 Its layouts come from runs R22 (partition) and R25 (top). It is not signed
