@@ -170,11 +170,11 @@ G-2    The loop budget took the SRAM as 276 ps, but the   medium   Budget from R
        609 ps, not 573. R16's loop slack less 91 ps is             not enough.                                              equivalence of the grade
        -35 to -65 ps, and SLVT alone recovers it only if                                                                    netlist to the patched RTL
        about three quarters of the loop is in cells.
-G-3    R16 shows the command reading the partition's      medium   Compare flow and command on the worst endpoints per     R19's correlation
-       setup better than the flow and its hold worse; the          level, setup and hold apart, at SS and FF, and carry     (``make grade-correlation``)
+G-3    R16 shows the command reading the partition's      medium   Compare flow and command on the worst endpoints per      R19's correlation
+       setup better than the flow and its hold worse; the          level, setup and hold apart, at SS and FF, and carry      (``make grade-correlation``)
        top reads worse in both. Margin carried on setup            margin only where the flow reads optimistic.
        everywhere would over-repair the partition.
-G-4    The top's worst path in R17 runs from              medium   Read that path's cells and the gate's early clock       ``resolver_1100mhz``
+G-4    The top's worst path in R17 runs from              medium   Read that path's cells and the gate's early clock        ``resolver_1100mhz``
        ``vis_ready`` to the enable of an output buffer             before any change; listed among the paths to read        sign-off, slack and clocks
        entry's clock gate at +67.1 ps; at 909 ps it is             first.                                                   (R23 to R25)
        about -24 ps. The bar on port registers' clock

@@ -108,14 +108,14 @@ Correlation
 on its own extraction and compared the worst 100 endpoints of each check by
 sign-off's slack (difference = flow - sign-off, ps):
 
-====== ====== ======== ============= ========== ==== ==== ==== ==============
+====== ====== ======== ============== ========== ==== ==== ==== ==============
 Corner Check  Compared Sign-off worst Flow worst Mean Min  Max  Flow optimistic
-====== ====== ======== ============= ========== ==== ==== ==== ==============
-SS     setup  100      +3.5          +0.6       -3.0 -6.1 -1.7 0 of 100
-SS     hold   100      +7.7          +4.4       -3.1 -4.2 +1.3 3 of 100
-FF     setup  100      +84.2         +80.1      -4.3 -4.9 -3.9 0 of 100
-FF     hold   100      +2.4          +4.4       +1.5 -0.5 +4.0 85 of 100
-====== ====== ======== ============= ========== ==== ==== ==== ==============
+====== ====== ======== ============== ========== ==== ==== ==== ==============
+SS     setup  100      +3.5           +0.6       -3.0 -6.1 -1.7 0 of 100
+SS     hold   100      +7.7           +4.4       -3.1 -4.2 +1.3 3 of 100
+FF     setup  100      +84.2          +80.1      -4.3 -4.9 -3.9 0 of 100
+FF     hold   100      +2.4           +4.4       +1.5 -0.5 +4.0 85 of 100
+====== ====== ======== ============== ========== ==== ==== ==== ==============
 
 The flow reads setup pessimistically at both corners and hold at FF
 optimistically, by up to 4.0 ps. Margin is therefore carried on hold at FF
@@ -130,14 +130,14 @@ with the pin map and the clock slew step; figures are the flow's at the end
 of the routed ECO (sign-off reads setup about 3 ps better and hold up to
 4 ps worse):
 
-=================================================== ========== =========
-Trial                                               Setup      Hold
-=================================================== ========== =========
+==================================================== ========== =========
+Trial                                                Setup      Hold
+==================================================== ========== =========
 R19's settings (ECO margins 5 ps setup, 6.5 ps hold) +2.4 ps    +2.0 ps
-correlation margins (3 ps setup, 9 ps hold)         -1.4 ps    +2.3 ps
-and SLVT delay cells for hold (margin 9 ps)         -0.4 ps    -0.9 ps
-and SLVT delay cells for hold (margin 7.5 ps)       0.0 ps     -1.0 ps
-=================================================== ========== =========
+correlation margins (3 ps setup, 9 ps hold)          -1.4 ps    +2.3 ps
+and SLVT delay cells for hold (margin 9 ps)          -0.4 ps    -0.9 ps
+and SLVT delay cells for hold (margin 7.5 ps)        0.0 ps     -1.0 ps
+==================================================== ========== =========
 
 The margins only move the balance between the two ends of the window, and
 SLVT delay cells, which slow 1.65 to 1.76 times from FF to SS against 1.90
