@@ -134,9 +134,14 @@ ci-early: ci-flow
 	signoff run signoff/partition.toml --early build/partition/9_placed.def --out build/ci/partition-early
 	signoff run signoff/resolver.toml --early build/resolver/synth.v --out build/ci/resolver-early
 
-# The 1.1 GHz grade: synthesis of both levels, the partition through placement with its floorplan
-# and scan chain check, and the early sign-off of the placed partition and the top's netlist
+# The 1.1 GHz grade: its bench, which differs from the ECO's in the idle-update sweep, with that
+# sweep at four periods and phases and the locked bench's failing one; synthesis of both levels,
+# the partition through placement with its floorplan and scan chain check, and the early sign-off
+# of the placed partition and the top's netlist
 ci-grade: eco-sources
+	$(MAKE) grade-sources
+	signoff run signoff/partition_1100mhz.toml --only bench --out build/ci/partition-1100mhz-bench
+	$(MAKE) grade-sweep grade-sweep-bad
 	$(MAKE) grade-synth
 	$(MAKE) grade-partition-check
 	signoff run signoff/partition_1100mhz.toml --early build/grade/partition/9_placed.def \

@@ -34,7 +34,52 @@ grade_resolver_vars := $(grade_partition_vars) $(grade_view_vars) PARTITION_VIEW
 .PHONY: grade grade-sources grade-synth grade-partition grade-partition-place grade-partition-views \
   grade-resolver grade-resolver-place grade-equiv-resolver grade-partition-check
 
-grade-sources: eco-sources
+# The grade's bench: the ECO's patched copy with eco/tb_grade.patch, whose idle-update sweep counts
+# from an edge fixed to the commit's write, so that it holds at any ratio of pclk to clk. The
+# released levels keep the ECO's copy. A hunk that needs an offset or fuzz fails, as for the ECO.
+GRADE_SRC := $(GRADE)/src
+GRADE_TB_PATCH := eco/tb_grade.patch
+
+grade-sources: $(GRADE_SRC)/applied.stamp
+
+$(GRADE_SRC)/inputs.stamp: $(ECO_SRC)/applied.stamp FORCE
+	@mkdir -p $(GRADE_SRC)
+	@scripts/stamp.sh $@ $(GRADE_TB_PATCH) $(sort $(wildcard $(ECO_SRC)/tb/*.sv $(ECO_SRC)/tb/cells/*.sv))
+
+$(GRADE_SRC)/applied.stamp: $(GRADE_SRC)/inputs.stamp
+	rm -rf $(GRADE_SRC)/tb $(GRADE_SRC)/patch.log
+	cp -r $(ECO_SRC)/tb $(GRADE_SRC)/
+	@echo "grade: applying $(GRADE_TB_PATCH)"
+	@patch -p1 -F0 --no-backup-if-mismatch -d $(GRADE_SRC) < $(GRADE_TB_PATCH) > $(GRADE_SRC)/patch.log 2>&1 \
+	  || { cat $(GRADE_SRC)/patch.log; echo "grade: $(GRADE_TB_PATCH) does not apply"; exit 1; }
+	@if grep -q "^Hunk" $(GRADE_SRC)/patch.log; then \
+	  cat $(GRADE_SRC)/patch.log; echo "grade: $(GRADE_TB_PATCH) applies only with an offset"; exit 1; \
+	fi
+	touch $@
+
+# Show that a grade test patch written against other sources stops the copy
+.PHONY: grade-sources-bad
+grade-sources-bad: eco-sources
+	rm -rf $(GRADE)/sources_bad && mkdir -p $(GRADE)/sources_bad
+	sed 's/^   task automatic run_idle_update();/   task automatic run_idle_update_stale();/' $(GRADE_TB_PATCH) \
+	  > $(GRADE)/sources_bad/tb_grade.patch
+	! $(MAKE) -s GRADE_SRC=$(GRADE)/sources_bad/src GRADE_TB_PATCH=$(GRADE)/sources_bad/tb_grade.patch \
+	  grade-sources > $(GRADE)/sources_bad/make.log 2>&1
+	grep -q "does not apply" $(GRADE)/sources_bad/make.log
+	@echo "grade-sources-bad: the copy stopped on the stale test patch as it must"
+
+# The grade's idle-update sweep in the simulator at 0.909 ns and 1.0 ns and at a second pclk phase
+# and a third ratio, with the count of each outcome; and the locked bench's sweep, which must fail
+# at 0.909 ns
+.PHONY: grade-sweep grade-sweep-bad
+grade-sweep: grade-sources
+	tools/sweep_sim.sh $(ECO_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_CHECKS)/sweep
+
+grade-sweep-bad: eco-sources
+	@mkdir -p $(GRADE_CHECKS)
+	! tools/sweep_sim.sh $(ECO_SRC)/rtl $(ECO_SRC)/tb $(GRADE_CHECKS)/sweep_bad > $(GRADE_CHECKS)/sweep_bad.log 2>&1
+	grep -q "seed 10 at 0.909 ns: .*BENCH FAIL" $(GRADE_CHECKS)/sweep_bad.log
+	@echo "grade-sweep-bad: the locked bench's sweep failed at 0.909 ns as it must"
 
 # Synthesis of each level at the grade's period. The settings file holds the period too and stops
 # a stage that runs with another, so it is stamped with the synthesis inputs.

@@ -42,9 +42,9 @@
       "build/eco/src/rtl/resolver_apb.sv",
       "build/eco/src/rtl/resolver_passthrough.sv",
       "build/eco/src/rtl/resolver.sv",
-      "build/eco/src/tb/resolver_model.sv",
-      "build/eco/src/tb/resolver_stimulus.sv",
-      "build/eco/src/tb/resolver_tb.sv"
+      "build/grade/src/tb/resolver_model.sv",
+      "build/grade/src/tb/resolver_stimulus.sv",
+      "build/grade/src/tb/resolver_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -67,7 +67,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/src/tb/resolver_model.sv",
+  "model": "build/grade/src/tb/resolver_model.sv",
   "macros": [
     "fakeregfile_128x64"
   ],

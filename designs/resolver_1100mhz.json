@@ -54,9 +54,9 @@
   "bench": {
     "top": "resolver_tb",
     "files": [
-      "build/eco/src/tb/resolver_model.sv",
-      "build/eco/src/tb/resolver_stimulus.sv",
-      "build/eco/src/tb/resolver_tb.sv"
+      "build/grade/src/tb/resolver_model.sv",
+      "build/grade/src/tb/resolver_stimulus.sv",
+      "build/grade/src/tb/resolver_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -78,7 +78,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/src/tb/resolver_model.sv",
+  "model": "build/grade/src/tb/resolver_model.sv",
   "macros": [
     "fakeregfile_128x64",
     "partition"
