@@ -26,11 +26,13 @@ for run in "10 0.909" "10 1.0" "11 1.0" "10 0.8"; do
   status=0
   timeout 600 poppy sim -f "$files" --top resolver_tb +test=idle_update +seed=$1 +period_ns=$2 \
     > "$log" 2>&1 || status=$?
-  counts=$(grep -o "record first [0-9]* times, on the update's edge [0-9]* times, update first [0-9]* times" "$log" \
-           || echo "no outcome counts")
-  phases=$(grep -o "pclk edge lay from [0-9.]* to [0-9.]* of the clk period" "$log" || echo "no phase line")
+  counts=$(grep -o "idle_update: record first [0-9]* times, on the update's edge [0-9]* times, update first [0-9]* times" \
+           "$log" | tail -1 | sed 's/^idle_update: //')
+  [ -n "$counts" ] || counts="no outcome counts"
   bench=$(grep -E "^BENCH (PASS|FAIL)" "$log" || echo "BENCH FAIL: no result line")
-  echo "sweep: seed $1 at $2 ns: $counts; $phases; $bench, exit $status"
+  echo "sweep: seed $1 at $2 ns: $counts; $bench, exit $status"
+  # The phase bins and each bin's counts, where the copy prints them
+  grep -o "pclk is .* phase bins\|phases [0-9.]* to [0-9.]* of the clk period: .*" "$log" | sed 's/^/  /' || true
   grep "ERROR" "$log" | head -3 || true
   case "$counts|$bench|$status" in
     "record first"*"|BENCH PASS|0") ;;
