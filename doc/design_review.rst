@@ -179,4 +179,20 @@ G-4    The top's worst path in R17 runs from              medium   Read that pat
        entry's clock gate at +67.1 ps; at 909 ps it is             first.                                                   (R23 to R25)
        about -24 ps. The bar on port registers' clock
        arrival also tightens from 50 to 45.5 ps.
+G-5    At 0.909 ns the ``idle_update`` sweep decides 23   high     Prove the cause on the unchanged bench first. Make the   R26 (diagnosis); R27 (the
+       trials as record first, none on the update's edge           sweep independent of the clock ratio in a grade test     patched bench at 0.909 ns,
+       and 18 as update first (R19). Its offset counts             patch of its own, keeping every check; a design fault    1.0 ns, a second phase and
+       ``clk`` edges from a ``pclk`` edge whose phase              found on the way is listed, not worked round.            0.8 ns); R28 and R29
+       against ``clk`` changes between trials, so the                                                                       (``partition_1100mhz`` and
+       update's arrival moves by a cycle between                                                                            ``resolver_1100mhz`` sign-off
+       consecutive trials and the sweep steps over the                                                                      with ``--release``)
+       edge. The hazard of R2-3 (a record accepted on the
+       edge of an idle update) is then untested at
+       1.1 GHz.
 ====== ================================================== ======== ======================================================== ============================
+
+G-5 did not come from that reading: it came from the sign-off runs of
+release 1.3 (R19, R22, R25), whose ``idle_update`` run missed the edge case.
+R26 proved the cause on the unchanged bench and found no fault of the
+design; the fix is the grade's test patch (the verification notes' section
+on release 1.3.1).

@@ -735,3 +735,33 @@ power within 3% at every cell and 2% at every clock buffer, SLVT within 32%
 at each level and in the whole block, scan shift through every chain, the
 four-state reset run, equivalence of each grade netlist to the patched RTL,
 and the virus activity.
+
+Release 1.3.1: the grade's idle-update sweep
+--------------------------------------------
+
+Release 1.3 ended open at both grade levels on one run of the locked
+testbench: at 0.909 ns the ``idle_update`` sweep never offered a record on
+the edge at which the core takes an idle update, the hazard of the design
+review's row R2-3. The cause was proved on the unchanged bench before any
+change (R26): the sweep counted ``clk`` edges from a ``pclk`` edge whose
+phase against ``clk`` moves between trials at a ratio of 5.5, so the update's
+arrival moved by an edge between trials. No trial showed a fault of the
+design.
+
+=================== =========================================================
+Item                Decision
+=================== =========================================================
+fix                 ``eco/tb_grade.patch``, applied after ``eco/tb.patch``
+                    to the grade's copy of the bench only; the sweep counts
+                    from the first ``clk`` edge after the ``pclk`` edge that
+                    completes the commit's write, and repeats in each phase
+                    bin that the ratio gives (the verification notes'
+                    section on release 1.3.1)
+locked              ``tb/`` and ``eco/tb.patch`` stay as they are; the grade
+                    patch is locked once release 1.3.1 lands
+layouts             release 1.3's (R22, R25): no RTL, constraint, flow
+                    script or setting changes
+sign-off            both grade configurations whole with ``--record`` and
+                    then ``--release``, with bench, gate simulation,
+                    coverage and mutants now judged at 0.909 ns
+=================== =========================================================

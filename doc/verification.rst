@@ -179,6 +179,11 @@ Check (``make``)                           What it shows                        
                                            flow's slack, and every line of both is read       one endpoint
 ``grade-pins-bad``                         the grade partition's pin stage places every port  a pin map without
                                            from the released pin map and stops otherwise      ``rec_valid``
+``grade-sources``                          the grade's test patch applies to the ECO's bench  a patch whose context
+                                           exactly, with no offset or fuzz                    line was changed
+``grade-sweep``                            the ``idle_update`` run passes at 0.909 ns and     the locked bench, which
+                                           1.0 ns, at a second ``pclk`` phase and at 0.8 ns,  fails at 0.909 ns
+                                           with each run's outcome counts
 ========================================== ================================================== ========================
 
 The run records in ``runs/`` say which of these ran on which layout.
@@ -221,4 +226,50 @@ They reuse the checks of release 1.1 and their bad inputs. The sign-off
 command's equiv check proves the ECO partition against synthesis of the
 patched RTL. Its rtl check rests on random cycles for 749 of 19,651 compare
 points, the forward registers' inputs among them.
+
+Release 1.3.1: the grade's idle-update sweep
+--------------------------------------------
+
+The grade runs the testbench at a 0.909 ns ``clk`` against the 5 ns
+``pclk``. The locked ``idle_update`` run counted each record's offset in
+``clk`` edges from a falling ``pclk`` edge; at that ratio the edge's phase
+against ``clk`` changes from trial to trial, so the update's arrival moved by
+an edge between trials and the sweep stepped over the one offset on the
+update's edge (R26's diagnosis). The grade's bench is the ECO's with
+``eco/tb_grade.patch`` on top (``make grade-sources`` writes it to
+``build/grade/src/tb``); the grade's design files name that copy. ``tb/`` and
+``eco/tb.patch`` are unchanged, and the released levels keep their bench.
+
+The patch changes only the sweep and what it needs:
+
+* The sweep's reference is the first rising ``clk`` edge after the rising
+  ``pclk`` edge on which the commit's write completes, the edge from which the
+  update crosses. A record's offset counts from it, so the update's arrival
+  lies at one offset whatever the ratio and phase.
+* Offsets below zero are offered before the reference exists. Each trial
+  takes the time of its last configuration write, from the call to the
+  completion, as the commit's, and places the record from the measured
+  ``clk`` period. After the trial it checks that the reference came on the
+  edge it placed, and that a record that went in did so on its offset.
+* The ratio of the periods gives the phase bins: as many as the fewest
+  ``pclk`` periods that lie within 0.05 of whole ``clk`` periods, up to four
+  (one at 1.0 ns, two at 0.909 ns, four at 0.8 ns). Each trial aims its
+  commit's ``pclk`` edge into its bin by calling the commit up to a few
+  ``pclk`` periods later, and checks where the edge fell. The first bin
+  sweeps offsets -18 to +22 (41 trials); each further bin sweeps the eleven
+  offsets within five of the first offset that was not record first.
+* Kept from the locked run: each trial is decided from ``tri_ready`` one cycle
+  after the record went in; every trial must be decided; each of the three
+  outcomes must be seen, now in each bin as well as in total; every record
+  and word is compared with the model, and so are the register reads at the
+  run's end; four idle commits with one bank clear each; 400 full-rate
+  records after the idle clears, one a cycle. The seed and the list
+  of runs are unchanged.
+* Added: in each bin the outcomes must step in order, record first, on the
+  edge, update first, with at most one trial on the edge.
+
+``make grade-sweep`` runs the ``idle_update`` test of the grade's bench at
+0.909 ns and 1.0 ns with seed 10, at 1.0 ns with seed 11 (another phase) and
+at 0.8 ns; R27 gives each bin's counts. In every bin the edge falls at offset
++3.
 
