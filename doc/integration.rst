@@ -368,8 +368,9 @@ Release 1.3: the 1.1 GHz grade
 Release 1.3 is a faster grade of release 1.2's design for a cluster clocked
 at 1.1 GHz. It drops into the same chip floorplan: the die, the partition's
 pins and the top's pins and bumps are release 1.1's, which the grade's
-frozen checks compare (R22, R25). It is not signed off; the release note
-lists what is open.
+frozen checks compare (R22, R25). Release 1.3 was not signed off; release
+1.3.1 signs the same layouts and views off at both levels (R28, R29) with
+the grade's bench, and nothing in them changes for an integrator.
 
 What an integrator changes:
 
@@ -391,3 +392,7 @@ What an integrator changes:
   south pins sit in the rows nearest those edges. Summed with a
   partition's at 1.25 times the virus power the drop is 1.62% at a cell
   and at a clock buffer (limits 3% and 2%).
+- Hand-off: ``make handoff-grade`` writes the grade's views into
+  ``build/handoff_grade``; give the runs as ``HANDOFF_RUN_PARTITION=R28
+  HANDOFF_RUN_RESOLVER=R29``, the signed-off runs of release 1.3.1 on the
+  layouts of R22 and R25.

@@ -62,14 +62,15 @@ Coverage and mutants
 Figure                           R28 (grade, 0.909 ns) partition_eco
                                                        (1.0 ns)
 ================================ ===================== =====================
-lines covered                    100%, 233 of 233      100% (R16)
-branches covered                 100%, 69 of 69        100% (R16)
+lines covered                    100%, 233 of 233      100%, 233 of 233
+branches covered                 100%, 69 of 69        100%, 69 of 69
 mutants caught (bar 85%)         29 of 30, 96.7%       29 of 30, 96.7%
 control mutants caught (bar 70%) 19 of 20, 95%         19 of 20, 95%
 ================================ ===================== =====================
 
-The draw is the same: the mutants check of ``signoff/partition_eco.toml``,
-run with ``--only mutants`` and its own ``--out`` beside this run, drew the
+The partition_eco column comes from ``signoff/partition_eco.toml`` run
+with ``--only coverage`` and with ``--only mutants``, each with its own
+``--out``, beside this run on the same sources. The draw is the same: it drew the
 same 51 mutants (30, 20 and one replaced as proved equivalent) with the same
 verdict for each. The runs that first caught a mutant differ, as the two
 benches' runs differ in length. The two survivors are release 1.2's:

@@ -40,6 +40,7 @@ R25   resolver  sign-off        +21.7    0        +5.4     0         0     85,04
 R26   bench     RTL simulation  n/a      n/a      n/a      n/a       n/a   n/a        `r26-idle-update-diagnosis.rst`_
 R27   bench     RTL simulation  n/a      n/a      n/a      n/a       n/a   n/a        `r27-idle-update-sweep.rst`_
 R28   partition sign-off        +6.5     0        +8.6     0         0     5,994      `r28-partition-1100mhz.rst`_
+R29   resolver  sign-off        +21.7    0        +5.4     0         0     85,048     `r29-resolver-1100mhz.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -56,8 +57,8 @@ a reason of the sign-off command, and its layout is R15's.
 
 R26 and R27 are simulations of the testbench's ``idle_update`` run, not of
 the flow: R26 diagnoses the locked sweep at 0.909 ns, R27 runs the grade's
-patched sweep at four periods and phases. R28 signs off R22's layout again
-with that bench.
+patched sweep at four periods and phases. R28 and R29 sign off R22's and
+R25's layouts again with that bench.
 
 The hot spots of the static drop at both levels, the two grid fixes that
 came before R08 and R09, and the fall of the top's setup slack from R07 to
@@ -92,3 +93,4 @@ R09 are recorded in `hotspots.rst`_.
 .. _r26-idle-update-diagnosis.rst: r26-idle-update-diagnosis.rst
 .. _r27-idle-update-sweep.rst: r27-idle-update-sweep.rst
 .. _r28-partition-1100mhz.rst: r28-partition-1100mhz.rst
+.. _r29-resolver-1100mhz.rst: r29-resolver-1100mhz.rst
