@@ -371,7 +371,7 @@ handoff_grade = HANDOFF=$(HANDOFF_GRADE) ACTIVITY=build/activity_grade CORE_PERI
   HANDOFF_EXTRACTION_PARTITION=$(GRADE_PARTITION_SIGNOFF)/parasitics \
   HANDOFF_EXTRACTION_RESOLVER=$(GRADE_RESOLVER_SIGNOFF)/parasitics PNR_HOOKS=$(GRADE_HOOKS) \
   ACTIVITY_SOURCES=$(ECO_SRC) VIRUS_RUN="the patched bench's run" HANDOFF_TARGET="make handoff-grade" \
-  HANDOFF_TITLE="Hand-off views of release 1.3" HANDOFF_STAGE="1.1 GHz grade" \
+  HANDOFF_TITLE="Hand-off views of releases 1.3 and 1.3.1" HANDOFF_STAGE="1.1 GHz grade" \
   HANDOFF_NOTES="HANDOFF_GRADE_SPEF_NOTE HANDOFF_GRADE_PERIOD_NOTE"
 
 handoff-grade:
