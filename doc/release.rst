@@ -6,11 +6,77 @@ the repository carries no tags. Every result of a release can be rebuilt
 with ``make signoff`` from a clean clone of that commit, and its hand-off
 views with ``make handoff``.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 signed off at both levels. Its layouts and hand-off
+views are release 1.3's (R22, R25; layouts of commit ``79abab1``): no RTL,
+constraint, flow script or setting changed. What changed is the grade's
+testbench.
+
+What changed
+~~~~~~~~~~~~
+
+- R26 proved why the locked ``idle_update`` run missed its edge case at
+  0.909 ns: the sweep counted ``clk`` edges from a ``pclk`` edge whose phase
+  against ``clk`` changes from trial to trial, so the update's arrival moved
+  between edges 22 and 23 of the trial and the one offset on the update's
+  edge was stepped over (23, 0 and 18 outcomes). Every trial's outcome
+  followed one rule; the design was not at fault.
+- ``eco/tb_grade.patch``, applied after ``eco/tb.patch`` to the grade's copy
+  of the bench (``make grade-sources``), counts each record's offset from the
+  first rising ``clk`` edge after the ``pclk`` edge that completes the
+  commit's write, and sweeps each phase bin that the clock ratio gives. The
+  grade's two design files name that copy. ``tb/`` and ``eco/tb.patch`` are
+  unchanged, and the released levels keep their bench and figures.
+- ``make grade-sweep`` runs the patched sweep at 0.909 ns, 1.0 ns, a second
+  ``pclk`` phase and 0.8 ns (R27): the record meets the update's edge at
+  offset +3 in every phase bin. ``make grade-sweep-bad`` shows the locked
+  bench failing at 0.909 ns, and ``make grade-sources-bad`` a stale test
+  patch stopping the copy.
+- ``signoff/pending`` is empty: the ten rows of the locked sweep are gone.
+- CI runs the grade's bench with ``signoff run
+  signoff/partition_1100mhz.toml --only bench`` and ``make grade-sweep
+  grade-sweep-bad``.
+
+Verdicts
+~~~~~~~~
+
+- ``partition_1100mhz`` (R28): SIGNOFF PASS, 29 checks; goals 3 of 3 (setup
+  +6.5 ps, hold +8.6 ps). ``--release``: SIGNOFF PASS, 30 checks, record 19
+  of 19.
+- ``resolver_1100mhz`` (R29): SIGNOFF PASS, 30 checks; goals 4 of 4 (setup
+  +21.7 ps, hold +5.4 ps), own drop 0.97% on VDD and 1.02% on VSS within
+  1.1%, ``levels`` on R28. ``--release``: SIGNOFF PASS, 31 checks, record 20 of
+  20.
+- Every figure of both reports equals R22's and R25's; no figure in
+  ``runs/signoff.csv`` moved.
+- Coverage and mutants of the grade, now judged at 0.909 ns: the partition
+  covers 100% of lines and branches and catches 29 of 30 mutants and 19 of
+  20 control mutants, the same draw, verdicts and two survivors as
+  ``partition_eco``; the top covers 99.7% of lines and 99.3% of branches and
+  catches 27 of 30 and 20 of 20, the same coverage, draw, verdicts and three
+  survivors as ``resolver_eco``. No mutant survives the grade's bench that
+  release 1.2's bench catches, so the grade's patch needed no further test.
+- A clean clone of commit ``ee6b5b2`` (the records of R29; the later
+  commits change documents and the hand-off manifest's title only) ran
+  ``make signoff`` in 1 h 48 min: it rebuilt release 1.1, the ECO and the
+  grade from synthesis and signed off all six configurations, each ending in
+  SIGNOFF PASS with its record check passing (19 or 20 figures). Every
+  recorded figure of the six reports equals ``runs/signoff.csv`` (R14, R15,
+  R16, R18, R28, R29), the grade's ``idle_update`` runs used the grade's
+  bench and the released levels the locked one, and the project's checks on
+  each release gave the figures of this note.
+- ``make grade-signoff-checks`` on R28 and R29's outputs, ``make
+  handoff-grade`` with ``HANDOFF_RUN_PARTITION=R28 HANDOFF_RUN_RESOLVER=R29``
+  and ``make handoff-grade-bad`` pass, with release 1.3's figures below.
+
 Release 1.3
 -----------
 
 Release 1.3 is the 1.1 GHz grade of release 1.2's design, as of commit
-``05c8954``, which completed this section; its layouts are those of commit
+``05c8954``, which completed this section (release 1.3.1, above, signs its
+layouts off); its layouts are those of commit
 ``79abab1``. An earlier marking, ``2bbe154``, had the grade top of R24. It is built again from synthesis of the patched
 sources at 909 ps, beside the released builds (``make grade``), in release
 1.1's outlines, pin maps, SRAM places, partition places, channels and bumps.
