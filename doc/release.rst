@@ -9,7 +9,8 @@ views with ``make handoff``.
 Release 1.3.1
 -------------
 
-Release 1.3.1 is release 1.3 signed off at both levels. Its layouts and hand-off
+Release 1.3.1 is release 1.3 signed off at both levels, as of commit
+``3c5997c``, which completed this section. Its layouts and hand-off
 views are release 1.3's (R22, R25; layouts of commit ``79abab1``): no RTL,
 constraint, flow script or setting changed. What changed is the grade's
 testbench.
@@ -37,7 +38,8 @@ What changed
 - ``signoff/pending`` is empty: the ten rows of the locked sweep are gone.
 - CI runs the grade's bench with ``signoff run
   signoff/partition_1100mhz.toml --only bench`` and ``make grade-sweep
-  grade-sweep-bad``.
+  grade-sweep-bad``; ``.ci/run`` on a fresh clone of ``3c5997c`` with an
+  empty HOME passed in 648 s.
 
 Verdicts
 ~~~~~~~~
