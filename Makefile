@@ -151,8 +151,9 @@ ci-grade: eco-sources
 
 # Every level from the RTL to GDS, then the ECO of release 1.2 and the 1.1 GHz grade, then
 # sign-off of all six configurations and the project's own checks on each. The partition is built
-# in a make of its own, so that the top reads its final views; the grade's top reads views made
-# from its partition's sign-off extraction, so that partition is signed off inside make grade.
+# in a make of its own, so that the top reads its final views; the tops of the ECO and the grade
+# read views made from their partition's sign-off extraction, so those partitions are signed off
+# inside make eco and make grade.
 # SIGNOFF_OPTIONS passes options to every sign-off run, such as --release.
 SIGNOFF_OPTIONS ?=
 .PHONY: signoff signoff-checks
@@ -164,7 +165,6 @@ signoff:
 	signoff run signoff/partition.toml $(SIGNOFF_OPTIONS)
 	signoff run signoff/resolver.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) signoff-checks
-	signoff run signoff/partition_eco.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) eco-latency
 	signoff run signoff/resolver_eco.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) eco-signoff-checks

@@ -5,6 +5,8 @@ ECO_SRC := $(ECO)/src
 ECO_PARTITION := $(ECO)/partition
 ECO_RESOLVER := $(ECO)/resolver
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PARTITION_SIGNOFF ?= build/signoff/partition_eco
+ECO_RESOLVER_SIGNOFF ?= build/signoff/resolver_eco
 
 .PHONY: eco eco-sources eco-synth eco-equiv eco-sources-bad
 
@@ -158,27 +160,12 @@ $(ECO_PARTITION)/final.odb: $(ECO_PARTITION)/apply.stamp
 
 eco-partition: $(ECO_PARTITION)/final.odb
 
-# Views of the ECO partition, each timing view in a session of its own corner
-eco_view_inputs := $(ECO_PARTITION)/final.odb flow/partition/views.tcl flow/backend.tcl $(PARTITION_VIEW_SDC)
-
-$(ECO_PARTITION)/partition_%.lib: export KIT_DIR := $(KIT_DIR)
-$(ECO_PARTITION)/partition_%.lib: export LEVEL := partition
-$(ECO_PARTITION)/partition_%.lib: export BUILD_DIR := $(ECO_PARTITION)
-$(ECO_PARTITION)/partition_%.lib: export SDC := $(PARTITION_SDC)
-$(ECO_PARTITION)/partition_%.lib: export MACRO_LEFS := $(SRAM_LEF)
-$(ECO_PARTITION)/partition_%.lib: export MACRO_LIBS := $(SRAM_LIB)
-$(ECO_PARTITION)/partition_%.lib: export SETTINGS := flow/partition/settings.tcl
-$(ECO_PARTITION)/partition_%.lib: export PNR_HOOKS := $(PNR_HOOKS)
-$(ECO_PARTITION)/partition_ss.lib: export VIEW_CORNER := ss
-$(ECO_PARTITION)/partition_tt.lib: export VIEW_CORNER := tt
-$(ECO_PARTITION)/partition_ff.lib: export VIEW_CORNER := ff
-
-$(ECO_PARTITION)/partition_%.lib: $(eco_view_inputs)
-	$(call run_stage,flow/partition/views.tcl,$(ECO_PARTITION)/logs/views_$*.log)
-
-$(ECO_PARTITION)/partition.lef: $(ECO_PARTITION)/partition_ss.lib
-$(addprefix $(ECO_PARTITION)/partition_,ss.latency tt.latency ff.latency): $(ECO_PARTITION)/partition_%.latency: \
-  $(ECO_PARTITION)/partition_%.lib ;
+# Views of the ECO partition, each timing view in a session of its own corner, made from
+# partition_eco's sign-off extraction of that corner as the grade's are, so that the top is timed
+# on the parasitics that signed the partition off. make eco signs the partition off first.
+ECO_PARTITION_VIEW_SPEF_DIR := $(ECO_PARTITION)/signoff_spef
+$(eval $(call partition_signoff_extraction,$(ECO_PARTITION_VIEW_SPEF_DIR),$(ECO_PARTITION_SIGNOFF),partition_eco))
+$(eval $(call partition_views,$(ECO_PARTITION),flow/partition/settings.tcl,$(PNR_HOOKS),$(ECO_PARTITION_VIEW_SPEF_DIR)))
 
 $(ECO_PARTITION)/final.def: $(ECO_PARTITION)/final.odb
 
@@ -261,9 +248,12 @@ $(ECO_RESOLVER)/final.png: $(ECO_RESOLVER)/final.odb flow/picture.tcl
 eco-resolver: $(ECO_RESOLVER)/final.odb
 eco-resolver-gds: $(ECO_RESOLVER)/final.gds $(ECO_RESOLVER)/final.png
 
-# The whole ECO of release 1.2 on release 1.1's layouts
+# The whole ECO of release 1.2 on release 1.1's layouts. The top reads views made from the ECO
+# partition's sign-off extraction (release 1.2.2), so the partition is signed off in between.
 eco: eco-sources eco-synth
-	$(MAKE) eco-partition eco-partition-views eco-partition-gds
+	$(MAKE) eco-partition eco-partition-gds
+	signoff run signoff/partition_eco.toml $(SIGNOFF_OPTIONS)
+	$(MAKE) eco-partition-views
 	$(MAKE) eco-resolver eco-resolver-gds $(ECO_RESOLVER)/start.odb
 
 include eco_checks.mk

@@ -7,8 +7,6 @@
 ECO_CHECKS := $(ECO)/checks
 ECO_PARTITION_LAYOUT ?= $(ECO_PARTITION)
 ECO_RESOLVER_LAYOUT ?= $(ECO_RESOLVER)
-ECO_PARTITION_SIGNOFF ?= build/signoff/partition_eco
-ECO_RESOLVER_SIGNOFF ?= build/signoff/resolver_eco
 
 # Every check of the ECO, the partition views' latency ahead of the top's timing
 eco-signoff-checks:

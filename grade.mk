@@ -136,13 +136,7 @@ grade-partition-check: grade-partition-place
 	$(MAKE) $(grade_partition_vars) partition-check
 
 # The partition's views are timed on the sign-off run's extraction of each corner, copied here
-# so that a later run, which empties its folder, leaves them be. A copy is rewritten only when
-# its content changes.
-$(GRADE_PARTITION)/signoff_spef/%.spef: FORCE
-	@test -f $(GRADE_PARTITION_SIGNOFF)/parasitics/$*.spef \
-	  || { echo "grade: no sign-off extraction $(GRADE_PARTITION_SIGNOFF)/parasitics/$*.spef; run signoff/partition_1100mhz.toml first"; exit 1; }
-	@mkdir -p $(dir $@)
-	@cmp -s $(GRADE_PARTITION_SIGNOFF)/parasitics/$*.spef $@ || cp $(GRADE_PARTITION_SIGNOFF)/parasitics/$*.spef $@
+$(eval $(call partition_signoff_extraction,$(GRADE_PARTITION)/signoff_spef,$(GRADE_PARTITION_SIGNOFF),partition_1100mhz))
 
 grade-partition-views:
 	$(MAKE) $(grade_partition_vars) $(grade_view_vars) partition-views

@@ -765,3 +765,51 @@ sign-off            both grade configurations whole with ``--record`` and
                     then ``--release``, with bench, gate simulation,
                     coverage and mutants now judged at 0.909 ns
 =================== =========================================================
+
+Release 1.2.2: the 1.0 GHz top on the partition's sign-off extraction
+----------------------------------------------------------------------
+
+Release 1.2.1's top was signed off (R18) against Liberty views of the ECO
+partition that the layout flow wrote from its own extraction, and release
+1.2's hand-off gave both levels' SPEF and Liberty from that extraction,
+under a manifest naming R17, the top run that ended open. The two
+extractions differ in both directions by level (R19), so an integrator who
+timed the block with those views would not reproduce its sign-off. The
+grade already makes its partition views from the partition's sign-off
+extraction and checks its hand-off against the sign-off runs; release 1.2.2
+takes the same method at 1.0 GHz. No RTL, constraint or test changes.
+
+=================== =========================================================
+Item                Decision
+=================== =========================================================
+partition views     each corner's Liberty view of the ECO partition, one
+                    corner a session, from ``partition_eco``'s sign-off
+                    extraction of that corner; ``make eco`` signs the
+                    partition off before it writes them. One make template
+                    writes the views of every partition layout, with the
+                    sign-off extraction where one is named (the ECO and the
+                    grade) and the flow's own otherwise (release 1.1). The
+                    ECO partition's layout, GDS, LEF and R16's figures stay
+top sign-off        ``resolver_eco`` in place, whole with ``--record`` and
+                    then ``--release``, against those views. A failing path
+                    is fixed only by a scripted timing ECO of hold buffers
+                    and sizes on release 1.1's routed top, which the
+                    ``[frozen]`` table allows; no view, constraint or limit
+                    changes to pass
+correlation         the top's worst setup at SS and hold at FF in each mode
+                    with the flow's views (R18's) beside the new run's, and
+                    the partition pins whose slack moved most (``make
+                    eco-view-shift``); flat timing on the new runs beside
+                    R18's
+hand-off            one recipe for releases 1.2.2 and 1.3.1: each level's
+                    SPEF is its sign-off extraction, its Liberty is made
+                    from it, its DEF and GDS are the files that its run's
+                    report names and its netlists are written from that DEF;
+                    the manifest names the runs and stops on a mismatch.
+                    Release 1.1's ``make handoff`` stays as released
+configurations      release 1.2.1 stays buildable from its commit; release
+                    1.1's, the ECO partition's and the grade's
+                    configurations and figures do not move
+README              short and for the integrator; the history of earlier
+                    releases moves to the release note
+=================== =========================================================

@@ -110,26 +110,49 @@ gds-merge-bad: $(PARTITION)/final.odb
 $(PARTITION)/final.png: $(PARTITION)/final.odb flow/picture.tcl
 	DEF=$(PARTITION)/final.def PICTURE=$@ RESOLUTION=0.1 $(PICTURE_TOOL) flow/picture.tcl
 
-# Hand-off views of the routed partition, each timing view in a session of its own corner.
-# The slow-corner session also writes the abstract.
-# A grade's views take the sign-off run's extraction of each corner, from the folder that
-# PARTITION_VIEW_SPEF_DIR names; else the flow's own
+# Views of a routed partition, each timing view in a session of its own corner, for every
+# partition layout of the project. The slow-corner session also writes the abstract. A view is
+# timed on the sign-off run's extraction of its corner where the layout's views take it (copied
+# into a folder by partition_signoff_extraction below), else on the flow's own.
+# $(1) layout folder, $(2) settings, $(3) hooks folder, $(4) folder of the sign-off extraction or empty
+define partition_views
+$(1)/partition_%.lib: export KIT_DIR := $$(KIT_DIR)
+$(1)/partition_%.lib: export LEVEL := partition
+$(1)/partition_%.lib: export BUILD_DIR := $(1)
+$(1)/partition_%.lib: export SDC := $$(PARTITION_SDC)
+$(1)/partition_%.lib: export MACRO_LEFS := $$(SRAM_LEF)
+$(1)/partition_%.lib: export MACRO_LIBS := $$(SRAM_LIB)
+$(1)/partition_%.lib: export SETTINGS := $(2)
+$(1)/partition_%.lib: export PNR_HOOKS := $(3)
+$(1)/partition_%.lib: export STAGE_THREADS := $$(PNR_THREADS)
+$(1)/partition_%.lib: export VIEW_SPEF_DIR := $(4)
+$(1)/partition_ss.lib: export VIEW_CORNER := ss
+$(1)/partition_tt.lib: export VIEW_CORNER := tt
+$(1)/partition_ff.lib: export VIEW_CORNER := ff
+
+$(1)/partition_%.lib: $(1)/final.odb flow/partition/views.tcl flow/backend.tcl $$(PARTITION_VIEW_SDC) \
+  $(if $(4),$(addprefix $(4)/,SS.spef TT.spef FF.spef))
+	$$(call run_stage,flow/partition/views.tcl,$(1)/logs/views_$$*.log)
+
+$(1)/partition.lef: $(1)/partition_ss.lib
+$(addprefix $(1)/partition_,ss.latency tt.latency ff.latency): $(1)/partition_%.latency: $(1)/partition_%.lib ;
+endef
+
+# A copy of a sign-off run's extraction of each corner, from which a partition's views are made,
+# so that a later run, which empties its folder, leaves them be. A copy is rewritten only when
+# its content changes, so the views are made again only then.
+# $(1) folder of the copy, $(2) sign-off run folder, $(3) its configuration
+define partition_signoff_extraction
+$(1)/%.spef: FORCE
+	@test -f $(2)/parasitics/$$*.spef \
+	  || { echo "views: no sign-off extraction $(2)/parasitics/$$*.spef; run signoff/$(3).toml first"; exit 1; }
+	@mkdir -p $$(dir $$@)
+	@cmp -s $(2)/parasitics/$$*.spef $$@ || cp $(2)/parasitics/$$*.spef $$@
+endef
+
+# This build's partition. A grade names the copy of its sign-off extraction in PARTITION_VIEW_SPEF_DIR.
 PARTITION_VIEW_SPEF_DIR ?=
-view_inputs := $(PARTITION)/final.odb flow/partition/views.tcl flow/backend.tcl $(PARTITION_VIEW_SDC) \
-  $(if $(PARTITION_VIEW_SPEF_DIR),$(addprefix $(PARTITION_VIEW_SPEF_DIR)/,SS.spef TT.spef FF.spef))
-
-$(PARTITION)/partition_%.lib: export VIEW_SPEF_DIR := $(PARTITION_VIEW_SPEF_DIR)
-
-$(PARTITION)/partition_ss.lib: export VIEW_CORNER := ss
-$(PARTITION)/partition_tt.lib: export VIEW_CORNER := tt
-$(PARTITION)/partition_ff.lib: export VIEW_CORNER := ff
-
-$(PARTITION)/partition_%.lib: $(view_inputs)
-	$(call run_stage,flow/partition/views.tcl,$(PARTITION)/logs/views_$*.log)
-
-$(PARTITION)/partition.lef: $(PARTITION)/partition_ss.lib
-$(addprefix $(PARTITION)/partition_,ss.latency tt.latency ff.latency): $(PARTITION)/partition_%.latency: \
-  $(PARTITION)/partition_%.lib ;
+$(eval $(call partition_views,$(PARTITION),$(PARTITION_SETTINGS),$(PNR_HOOKS),$(PARTITION_VIEW_SPEF_DIR)))
 
 # Early views from the placed partition, for a top floorplan ahead of routing
 $(PARTITION)/early/%: export VIEW_DIR := $(PARTITION)/early
