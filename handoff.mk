@@ -1,7 +1,7 @@
 # Hand-off views and virus activity
 
 .PHONY: handoff handoff-views handoff-bad activity activity-bad resolver-abstract pin-table pin-table-bad
-.PHONY: handoff-eco handoff-eco-bad handoff-grade handoff-grade-bad handoff-grade-inputs activity-period-bad
+.PHONY: handoff-eco handoff-eco-bad handoff-grade handoff-grade-bad activity-period-bad
 
 HANDOFF := build/handoff
 ACTIVITY := build/activity
@@ -36,6 +36,20 @@ HANDOFF_RESOLVER_SETTINGS ?= flow/resolver/settings.tcl
 # layout. Such a level is timed in a folder of each corner that links its database with that SPEF.
 HANDOFF_EXTRACTION_PARTITION ?=
 HANDOFF_EXTRACTION_RESOLVER ?=
+
+# A level handed off from its sign-off run: HANDOFF_SIGNOFF_PARTITION or HANDOFF_SIGNOFF_RESOLVER
+# names the run's folder. The level's SPEF is then that run's extraction, its DEF is handed off
+# and its netlists are written from that DEF, and the manifest stops unless the DEF and GDS are
+# the files that the run's report names, the SPEF is its extraction, and the run passed. This is
+# the recipe of releases 1.2.2 and 1.3.1; release 1.1's make handoff names no run.
+HANDOFF_SIGNOFF_PARTITION ?=
+HANDOFF_SIGNOFF_RESOLVER ?=
+ifneq ($(HANDOFF_SIGNOFF_PARTITION),)
+HANDOFF_EXTRACTION_PARTITION := $(HANDOFF_SIGNOFF_PARTITION)/parasitics
+endif
+ifneq ($(HANDOFF_SIGNOFF_RESOLVER),)
+HANDOFF_EXTRACTION_RESOLVER := $(HANDOFF_SIGNOFF_RESOLVER)/parasitics
+endif
 partition_timing = $(if $(HANDOFF_EXTRACTION_PARTITION),$(HANDOFF)/timing/partition_$(1),$(HANDOFF_PARTITION))
 resolver_timing = $(if $(HANDOFF_EXTRACTION_RESOLVER),$(HANDOFF)/timing/resolver_$(1),$(HANDOFF_RESOLVER))
 corner_spef = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1)))).spef
@@ -57,11 +71,32 @@ handoff:
 write_final_netlist = @mkdir -p $(HANDOFF)/logs && DB=$< NETLIST=$@ $(PNR) scripts/write_netlist.tcl \
   > $(HANDOFF)/logs/$(1)_netlist.log 2>&1 || { tail -5 $(HANDOFF)/logs/$(1)_netlist.log; exit 1; }
 
+# A level handed off from its sign-off run: the DEF that the run judged, and the netlist of it
+write_def_netlist = @mkdir -p $(HANDOFF)/logs && KIT_DIR=$(KIT_DIR) MACRO_LEFS='$(2)' DEF=$< NETLIST=$@ \
+  $(PNR) scripts/write_netlist.tcl > $(HANDOFF)/logs/$(1)_netlist.log 2>&1 \
+  || { tail -5 $(HANDOFF)/logs/$(1)_netlist.log; exit 1; }
+
+ifneq ($(HANDOFF_SIGNOFF_PARTITION),)
+$(HANDOFF)/partition.def: $(HANDOFF_PARTITION)/final.def
+	$(copy_view)
+
+$(HANDOFF)/partition_physical.v: $(HANDOFF)/partition.def scripts/write_netlist.tcl $(SRAM_LEF)
+	$(call write_def_netlist,partition,$(SRAM_LEF))
+else
 $(HANDOFF)/partition_physical.v: $(HANDOFF_PARTITION)/final.odb scripts/write_netlist.tcl
 	$(call write_final_netlist,partition)
+endif
 
+ifneq ($(HANDOFF_SIGNOFF_RESOLVER),)
+$(HANDOFF)/resolver.def: $(HANDOFF_RESOLVER)/final.def
+	$(copy_view)
+
+$(HANDOFF)/resolver_physical.v: $(HANDOFF)/resolver.def scripts/write_netlist.tcl $(HANDOFF_PARTITION)/partition.lef
+	$(call write_def_netlist,resolver,$(SRAM_LEF) $(HANDOFF_PARTITION)/partition.lef)
+else
 $(HANDOFF)/resolver_physical.v: $(HANDOFF_RESOLVER)/final.odb scripts/write_netlist.tcl
 	$(call write_final_netlist,resolver)
+endif
 
 $(HANDOFF)/partition.v $(HANDOFF)/resolver.v: $(HANDOFF)/%.v: $(HANDOFF)/%_physical.v scripts/strip_netlist.py
 	scripts/strip_netlist.py $< $@
@@ -301,8 +336,12 @@ $(HANDOFF)/resolver_virus.saif: $(ACTIVITY)/resolver.saif $(ACTIVITY)/resolver_r
 # step of a level's SPEF where it is one.
 partition_extraction = $(if $(HANDOFF_EXTRACTION_PARTITION),$(space)--extraction 'partition=sign-off extraction')
 resolver_extraction = $(if $(HANDOFF_EXTRACTION_RESOLVER),$(space)--extraction 'resolver=sign-off extraction')
+signed_levels := $(if $(HANDOFF_SIGNOFF_PARTITION),partition) $(if $(HANDOFF_SIGNOFF_RESOLVER),resolver)
+signoff_manifest = $(if $(HANDOFF_SIGNOFF_PARTITION),$(space)--signoff \
+  partition=signoff/$(HANDOFF_CONFIG_PARTITION).toml$(comma)$(HANDOFF_SIGNOFF_PARTITION))$(if \
+  $(HANDOFF_SIGNOFF_RESOLVER),$(space)--signoff resolver=signoff/$(HANDOFF_CONFIG_RESOLVER).toml$(comma)$(HANDOFF_SIGNOFF_RESOLVER))
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
-  $(addprefix $(HANDOFF)/$(level),.gds .lef .v _physical.v _virus.saif \
+  $(addprefix $(HANDOFF)/$(level),.gds .lef .v _physical.v _virus.saif $(if $(filter $(level),$(signed_levels)),.def) \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 
 handoff-views: $(HANDOFF_FILES) $(HANDOFF)/liberty_check.txt
@@ -312,7 +351,7 @@ handoff-views: $(HANDOFF_FILES) $(HANDOFF)/liberty_check.txt
 	  --scope partition=$(PARTITION_SCOPE) --scope resolver=$(RESOLVER_SCOPE) \
 	  --workload "$(VIRUS_RUN) $(VIRUS_WORKLOAD) from $(call bench_figure,$(VIRUS_FROM)) to $(call bench_figure,$(VIRUS_TO)) ns" \
 	  --target '$(HANDOFF_TARGET)' --title '$(HANDOFF_TITLE)' --stage '$(HANDOFF_STAGE)' \
-	  $(foreach note,$(HANDOFF_NOTES),--note '$($(note))')$(partition_extraction)$(resolver_extraction)
+	  $(foreach note,$(HANDOFF_NOTES),--note '$($(note))')$(partition_extraction)$(resolver_extraction)$(signoff_manifest)
 
 # Show that the manifest stops on an empty view, and the Liberty check on swapped corners
 handoff-bad: $(HANDOFF_FILES)
@@ -331,35 +370,114 @@ handoff-bad: $(HANDOFF_FILES)
 	grep -q "liberty: FAIL, clk max: .* not in order" $(HANDOFF)_bad/liberty.log
 	@echo "handoff-bad: the manifest failed the empty view and the Liberty check the swapped corners, as they must"
 
-# Release 1.2: the views of the ECO partition and of the top around it, from the ECO's layouts,
-# into a folder of their own. The ECO reads release 1.1's databases and partition views but
-# not its GDS, so only those are brought up to date first. The virus run takes the patched bench.
+# Views of a release whose two levels are signed off, from those runs, into a folder of its own:
+# releases 1.2.2 (make handoff-eco) and 1.3.1 (make handoff-grade), by one recipe. Nothing is laid
+# out or signed off here. Each level's SPEF of each corner is its sign-off run's extraction, on
+# which the top's Liberty views, the SDC files and the activity read are timed; the partition's
+# Liberty views were made from its run's extraction when its layout was built; each DEF and GDS is
+# the file that its run's report names, and the netlists are written from that DEF. The virus run
+# takes the patched bench.
+#
+# The input check stops before any view is written unless the layouts of both levels, the
+# partition's views and a finished sign-off run of each level are in place; each run's report
+# names the DEF and GDS as they are now (the top's run the partition's GDS and views too); and the
+# partition's views are newer than its database and were made from its run's extraction. The SDC
+# writer reads one SPEF at both corners, so each run's SS and FF files must be the same extraction.
+# The manifest then checks each handed-off file against the runs again and stops on a mismatch.
+signed_partition_views := partition.lef partition_ss.lib partition_tt.lib partition_ff.lib
+signed_run_files = $(addprefix $(1)/,report.json parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef)
+signoff_names = for file in $(2); do \
+    sum=$$(sha256sum $$file | cut -d' ' -f1); \
+    grep -qF "\"$$file\": \"$$sum\"" $(1) || { echo "handoff: FAIL, $(1) does not name $$file as it is now"; exit 1; }; \
+  done; echo "handoff: $(1) names $(words $(2)) files as they are now"
+
+.PHONY: handoff-inputs handoff-signed-bad
+handoff-inputs:
+	@test -n "$(HANDOFF_SIGNOFF_PARTITION)" -a -n "$(HANDOFF_SIGNOFF_RESOLVER)" \
+	  || { echo "handoff: FAIL, name both levels' sign-off runs (HANDOFF_SIGNOFF_PARTITION, HANDOFF_SIGNOFF_RESOLVER)"; exit 1; }
+	@for file in $(addprefix $(HANDOFF_PARTITION)/,final.odb final.def final.gds $(signed_partition_views)) \
+	  $(addprefix $(HANDOFF_RESOLVER)/,final.odb final.def final.gds) \
+	  $(call signed_run_files,$(HANDOFF_SIGNOFF_PARTITION)) $(call signed_run_files,$(HANDOFF_SIGNOFF_RESOLVER)); do \
+	  test -s $$file || { echo "handoff: FAIL, no $$file; build and sign off both levels first"; exit 1; }; \
+	done
+	@$(call signoff_names,$(HANDOFF_SIGNOFF_PARTITION)/report.json,$(HANDOFF_PARTITION)/final.def $(HANDOFF_PARTITION)/final.gds)
+	@$(call signoff_names,$(HANDOFF_SIGNOFF_RESOLVER)/report.json,$(HANDOFF_RESOLVER)/final.def $(HANDOFF_RESOLVER)/final.gds \
+	  $(HANDOFF_PARTITION)/final.gds $(addprefix $(HANDOFF_PARTITION)/,$(signed_partition_views)))
+	@for corner in SS TT FF; do \
+	  cmp -s $(HANDOFF_PARTITION)/signoff_spef/$$corner.spef $(HANDOFF_SIGNOFF_PARTITION)/parasitics/$$corner.spef || { \
+	    echo "handoff: FAIL, the partition's views were not made from $(HANDOFF_SIGNOFF_PARTITION)/parasitics/$$corner.spef"; \
+	    exit 1; }; \
+	done
+	@for view in $(signed_partition_views); do \
+	  for input in final.odb signoff_spef/SS.spef signoff_spef/TT.spef signoff_spef/FF.spef; do \
+	    test $(HANDOFF_PARTITION)/$$view -nt $(HANDOFF_PARTITION)/$$input \
+	      || { echo "handoff: FAIL, $(HANDOFF_PARTITION)/$$view is older than $$input"; exit 1; }; \
+	  done; \
+	done
+	@for folder in $(HANDOFF_SIGNOFF_PARTITION) $(HANDOFF_SIGNOFF_RESOLVER); do \
+	  cmp -s $$folder/parasitics/SS.spef $$folder/parasitics/FF.spef || { \
+	    echo "handoff: FAIL, $$folder/parasitics/SS.spef and FF.spef differ, and the SDC writer reads one"; \
+	    exit 1; }; \
+	done
+	@echo "handoff: the layouts, the partition's views and the sign-off runs of both levels are in place"
+
+# Show the manifest's provenance check failing on a copy of the folder once with the partition's
+# SS SPEF replaced by the flow's own extraction of the same layout, and once with the top's DEF
+# replaced by one with a cell moved by a site, which the top's run does not name
+signed_bad = $(HANDOFF)_bad/signed
+signed_manifest = $(KLAYOUT_PYTHON) scripts/handoff_manifest.py --folder $(signed_bad) --commit $(HANDOFF_COMMIT) \
+  --level partition=bad --level resolver=bad --workload "no run"$(signoff_manifest)
+
+handoff-signed-bad: $(HANDOFF_FILES)
+	@test -s $(HANDOFF_PARTITION)/final.spef || { echo "handoff-signed-bad: FAIL, no flow extraction $(HANDOFF_PARTITION)/final.spef"; exit 1; }
+	rm -rf $(signed_bad) && mkdir -p $(signed_bad)
+	ln -s $(abspath $(HANDOFF_FILES)) $(signed_bad)/
+	ln -sfn $(abspath $(HANDOFF_PARTITION)/final.spef) $(signed_bad)/partition_ss.spef
+	! cmp -s $(signed_bad)/partition_ss.spef $(HANDOFF)/partition_ss.spef
+	! $(signed_manifest) > $(signed_bad)/spef.log
+	@grep FAIL $(signed_bad)/spef.log
+	grep -q "manifest: FAIL, partition_ss.spef differs from the sign-off extraction $(HANDOFF_SIGNOFF_PARTITION)/parasitics/SS.spef" \
+	  $(signed_bad)/spef.log
+	ln -sfn $(abspath $(HANDOFF)/partition_ss.spef) $(signed_bad)/partition_ss.spef
+	rm $(signed_bad)/resolver.def
+	awk '!done && match($$0, /PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 9, RLENGTH - 10); \
+	  sub(/PLACED \( [0-9]+ /, "PLACED ( " x + 54 " "); done = 1 } { print }' $(HANDOFF)/resolver.def > $(signed_bad)/resolver.def
+	! cmp -s $(signed_bad)/resolver.def $(HANDOFF)/resolver.def
+	! $(signed_manifest) > $(signed_bad)/def.log
+	@grep FAIL $(signed_bad)/def.log
+	grep -q "manifest: FAIL, resolver.def is not .* as $(HANDOFF_SIGNOFF_RESOLVER)/report.json names it" $(signed_bad)/def.log
+	@echo "handoff-signed-bad: the manifest stopped on the SPEF that is not sign-off's and on the DEF that the run does not name, as it must"
+
+# Release 1.2.2: the ECO partition (R16) and the top around it, signed off against the ECO
+# partition's views made from R16's extraction
 HANDOFF_ECO := build/handoff_eco
-HANDOFF_ECO_NOTE := ``resolver.gds`` holds the top layout of release 1.1 unchanged, with the GDS of the ECO partition merged in.
+HANDOFF_ECO_NOTE := ``resolver.gds`` holds the top layout signed off as release 1.2.2, with the GDS of the ECO partition merged in.
 handoff_eco = HANDOFF=$(HANDOFF_ECO) ACTIVITY=build/activity_eco HANDOFF_PARTITION=$(ECO_PARTITION) \
   HANDOFF_RESOLVER=$(ECO_RESOLVER) HANDOFF_CONFIG_PARTITION=partition_eco HANDOFF_CONFIG_RESOLVER=resolver_eco \
+  HANDOFF_SIGNOFF_PARTITION=$(ECO_PARTITION_SIGNOFF) HANDOFF_SIGNOFF_RESOLVER=$(ECO_RESOLVER_SIGNOFF) \
   ACTIVITY_SOURCES=$(ECO_SRC) VIRUS_RUN="the patched bench's run" HANDOFF_TARGET="make handoff-eco" \
-  HANDOFF_TITLE="Hand-off views of release 1.2" HANDOFF_STAGE="bank minimum ECO" HANDOFF_NOTES=HANDOFF_ECO_NOTE
+  HANDOFF_TITLE="Hand-off views of release 1.2.2" HANDOFF_STAGE="bank minimum ECO" HANDOFF_NOTES=HANDOFF_ECO_NOTE
 
 handoff-eco:
-	$(MAKE) synth-partition $(PARTITION)/final.odb partition-views
-	$(MAKE) synth-resolver $(RESOLVER)/final.odb
-	$(MAKE) eco
+	$(MAKE) handoff-inputs $(handoff_eco)
+	$(MAKE) eco-sources
 	$(MAKE) handoff-views $(handoff_eco)
 
-# Show the same failures on release 1.2's views
+# Show the manifest, Liberty and provenance checks failing on release 1.2.2's views, and the input
+# check on a missing sign-off run
 handoff-eco-bad:
+	$(MAKE) handoff-inputs $(handoff_eco)
 	$(MAKE) handoff-bad $(handoff_eco)
+	$(MAKE) handoff-signed-bad $(handoff_eco)
+	! $(MAKE) -s handoff-inputs $(handoff_eco) HANDOFF_SIGNOFF_PARTITION=$(HANDOFF_ECO)_bad/no_signoff \
+	  > $(HANDOFF_ECO)_bad/inputs_missing.log 2>&1
+	@grep FAIL $(HANDOFF_ECO)_bad/inputs_missing.log
+	grep -q "handoff: FAIL, no $(HANDOFF_ECO)_bad/no_signoff/report.json" $(HANDOFF_ECO)_bad/inputs_missing.log
+	@echo "handoff-eco-bad: the manifest, the Liberty check, the provenance check and the input check failed, as they must"
 
-# Release 1.3: the views of the 1.1 GHz grade, from the grade's layouts and the partition views
-# that its build made, into a folder of their own. Nothing is laid out here. Each level's SPEF is
-# its sign-off run's extraction, on which the top's Liberty views, the SDC files and the activity
-# read are timed as well, and every session reads the constraints at the grade's period and
-# partition input window. The virus run takes the patched bench.
+# Releases 1.3 and 1.3.1: the 1.1 GHz grade (R28, R29). Every session reads the constraints at the
+# grade's period and partition input window.
 HANDOFF_GRADE := build/handoff_grade
-HANDOFF_GRADE_SPEF_NOTE = The SPEF files of both levels are the extraction of their sign-off runs, from \
-  ``$(GRADE_PARTITION_SIGNOFF)/parasitics`` and ``$(GRADE_RESOLVER_SIGNOFF)/parasitics``. The Liberty views of the \
-  partition were made from it, and those of the top, the SDC files and the activity read were timed on it.
 HANDOFF_GRADE_PERIOD_NOTE = The Liberty views, the SDC files and the activity read are timed at the core period of the \
   grade, $(GRADE_PERIOD_PS) ps, with the partition keeping $(GRADE_INPUT_PS) ps from input pin to register, which the \
   constraints read from ``CORE_PERIOD_PS`` and ``PARTITION_INPUT_PS``. The virus run clocks the bench at that period.
@@ -368,79 +486,41 @@ handoff_grade = HANDOFF=$(HANDOFF_GRADE) ACTIVITY=build/activity_grade CORE_PERI
   HANDOFF_PARTITION=$(GRADE_PARTITION) HANDOFF_RESOLVER=$(GRADE_RESOLVER) \
   HANDOFF_CONFIG_PARTITION=partition_1100mhz HANDOFF_CONFIG_RESOLVER=resolver_1100mhz \
   HANDOFF_PARTITION_SETTINGS=$(GRADE_PARTITION_SETTINGS) HANDOFF_RESOLVER_SETTINGS=$(GRADE_RESOLVER_SETTINGS) \
-  HANDOFF_EXTRACTION_PARTITION=$(GRADE_PARTITION_SIGNOFF)/parasitics \
-  HANDOFF_EXTRACTION_RESOLVER=$(GRADE_RESOLVER_SIGNOFF)/parasitics PNR_HOOKS=$(GRADE_HOOKS) \
+  HANDOFF_SIGNOFF_PARTITION=$(GRADE_PARTITION_SIGNOFF) HANDOFF_SIGNOFF_RESOLVER=$(GRADE_RESOLVER_SIGNOFF) \
+  PNR_HOOKS=$(GRADE_HOOKS) \
   ACTIVITY_SOURCES=$(ECO_SRC) VIRUS_RUN="the patched bench's run" HANDOFF_TARGET="make handoff-grade" \
   HANDOFF_TITLE="Hand-off views of releases 1.3 and 1.3.1" HANDOFF_STAGE="1.1 GHz grade" \
-  HANDOFF_NOTES="HANDOFF_GRADE_SPEF_NOTE HANDOFF_GRADE_PERIOD_NOTE"
+  HANDOFF_NOTES="HANDOFF_GRADE_PERIOD_NOTE"
 
 handoff-grade:
-	$(MAKE) handoff-grade-inputs
+	$(MAKE) handoff-inputs $(handoff_grade)
 	$(MAKE) eco-sources
 	$(MAKE) handoff-views $(handoff_grade)
 
-# Stop before any view is written unless the layouts of both levels, the partition's views and a
-# finished sign-off run of each level are in place. Each run's report must name the files that
-# are handed off as they are now (the top's run those of the partition too), and the partition's
-# views must be newer than its database and made from its run's extraction. The SDC writer reads
-# one SPEF at both corners, so each run's SS and FF files must be the same extraction.
-grade_partition_views := partition.lef partition_ss.lib partition_tt.lib partition_ff.lib
-grade_signoff_files = $(addprefix $(1)/,report.json parasitics/SS.spef parasitics/TT.spef parasitics/FF.spef)
-signoff_names = for file in $(2); do \
-    sum=$$(sha256sum $$file | cut -d' ' -f1); \
-    grep -qF "\"$$file\": \"$$sum\"" $(1) || { echo "handoff-grade: FAIL, $(1) does not name $$file as it is now"; exit 1; }; \
-  done; echo "handoff-grade: $(1) names $(words $(2)) files as they are now"
-
-handoff-grade-inputs:
-	@for file in $(addprefix $(GRADE_PARTITION)/,final.odb final.def final.gds $(grade_partition_views)) \
-	  $(addprefix $(GRADE_RESOLVER)/,final.odb final.def final.gds) \
-	  $(call grade_signoff_files,$(GRADE_PARTITION_SIGNOFF)) $(call grade_signoff_files,$(GRADE_RESOLVER_SIGNOFF)); do \
-	  test -s $$file || { echo "handoff-grade: FAIL, no $$file; build and sign off both levels of the grade first"; exit 1; }; \
-	done
-	@$(call signoff_names,$(GRADE_PARTITION_SIGNOFF)/report.json,$(GRADE_PARTITION)/final.def $(GRADE_PARTITION)/final.gds)
-	@$(call signoff_names,$(GRADE_RESOLVER_SIGNOFF)/report.json,$(GRADE_RESOLVER)/final.def $(GRADE_RESOLVER)/final.gds \
-	  $(GRADE_PARTITION)/final.gds $(addprefix $(GRADE_PARTITION)/,$(grade_partition_views)))
-	@for corner in SS TT FF; do \
-	  cmp -s $(GRADE_PARTITION)/signoff_spef/$$corner.spef $(GRADE_PARTITION_SIGNOFF)/parasitics/$$corner.spef || { \
-	    echo "handoff-grade: FAIL, the partition's views were not made from $(GRADE_PARTITION_SIGNOFF)/parasitics/$$corner.spef"; \
-	    exit 1; }; \
-	done
-	@for view in $(grade_partition_views); do \
-	  for input in final.odb signoff_spef/SS.spef signoff_spef/TT.spef signoff_spef/FF.spef; do \
-	    test $(GRADE_PARTITION)/$$view -nt $(GRADE_PARTITION)/$$input \
-	      || { echo "handoff-grade: FAIL, $(GRADE_PARTITION)/$$view is older than $$input"; exit 1; }; \
-	  done; \
-	done
-	@for folder in $(GRADE_PARTITION_SIGNOFF) $(GRADE_RESOLVER_SIGNOFF); do \
-	  cmp -s $$folder/parasitics/SS.spef $$folder/parasitics/FF.spef || { \
-	    echo "handoff-grade: FAIL, $$folder/parasitics/SS.spef and FF.spef differ, and the SDC writer reads one"; \
-	    exit 1; }; \
-	done
-	@echo "handoff-grade: the layouts, the partition's views and the sign-off runs of the grade are in place"
-
-# Show the manifest and Liberty checks failing on the grade's views, the input check on a missing
-# sign-off run and on a top run whose report names another layout, and the period check on the
-# virus run's log with the bench at 1 ns
+# Show the manifest, Liberty and provenance checks failing on the grade's views, the input check
+# on a missing sign-off run and on a top run whose report names another layout, and the period
+# check on the virus run's log with the bench at 1 ns
 handoff-grade-bad:
-	$(MAKE) handoff-grade-inputs
+	$(MAKE) handoff-inputs $(handoff_grade)
 	$(MAKE) handoff-bad $(handoff_grade)
+	$(MAKE) handoff-signed-bad $(handoff_grade)
 	rm -rf $(HANDOFF_GRADE)_bad/stale_signoff
 	mkdir -p $(HANDOFF_GRADE)_bad/stale_signoff/parasitics
 	ln -s $(abspath $(addprefix $(GRADE_RESOLVER_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef)) \
 	  $(HANDOFF_GRADE)_bad/stale_signoff/parasitics/
 	sed 's|"$(GRADE_RESOLVER)/final.def": "[0-9a-f]*"|"$(GRADE_RESOLVER)/final.def": "0000"|' \
 	  $(GRADE_RESOLVER_SIGNOFF)/report.json > $(HANDOFF_GRADE)_bad/stale_signoff/report.json
-	! $(MAKE) -s handoff-grade-inputs GRADE_PARTITION_SIGNOFF=$(HANDOFF_GRADE)_bad/no_signoff \
+	! $(MAKE) -s handoff-inputs $(handoff_grade) HANDOFF_SIGNOFF_PARTITION=$(HANDOFF_GRADE)_bad/no_signoff \
 	  > $(HANDOFF_GRADE)_bad/inputs_missing.log 2>&1
 	@grep FAIL $(HANDOFF_GRADE)_bad/inputs_missing.log
-	grep -q "handoff-grade: FAIL, no $(HANDOFF_GRADE)_bad/no_signoff/report.json" $(HANDOFF_GRADE)_bad/inputs_missing.log
-	! $(MAKE) -s handoff-grade-inputs GRADE_RESOLVER_SIGNOFF=$(HANDOFF_GRADE)_bad/stale_signoff \
+	grep -q "handoff: FAIL, no $(HANDOFF_GRADE)_bad/no_signoff/report.json" $(HANDOFF_GRADE)_bad/inputs_missing.log
+	! $(MAKE) -s handoff-inputs $(handoff_grade) HANDOFF_SIGNOFF_RESOLVER=$(HANDOFF_GRADE)_bad/stale_signoff \
 	  > $(HANDOFF_GRADE)_bad/inputs_stale.log 2>&1
 	@grep FAIL $(HANDOFF_GRADE)_bad/inputs_stale.log
-	grep -q "handoff-grade: FAIL, .*stale_signoff/report.json does not name $(GRADE_RESOLVER)/final.def" \
+	grep -q "handoff: FAIL, .*stale_signoff/report.json does not name $(GRADE_RESOLVER)/final.def" \
 	  $(HANDOFF_GRADE)_bad/inputs_stale.log
 	$(MAKE) activity-period-bad $(handoff_grade)
-	@echo "handoff-grade-bad: the manifest, the Liberty check, the input check and the period check failed, as they must"
+	@echo "handoff-grade-bad: the manifest, the Liberty check, the provenance check, the input check and the period check failed, as they must"
 
 # Show that the virus run's period check fails on its log with the bench clocked at 1 ns
 activity-period-bad: $(ACTIVITY)/virus_nets.saif

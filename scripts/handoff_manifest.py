@@ -3,8 +3,10 @@
 
 import argparse
 import hashlib
+import json
 import os
 import sys
+import tomllib
 
 SRAM = "fakeregfile_128x64"
 
@@ -13,17 +15,21 @@ class ViewError(Exception):
     pass
 
 
-def expected_views(level, corners, modes, stage="final", extraction="extraction"):
-    """(file, view, corner or mode, step, signature) of every view of one level"""
+def expected_views(level, corners, modes, stage="final", extraction="extraction", signed=False):
+    """(file, view, corner or mode, step, signature) of every view of one level; a level handed off
+    from its sign-off run has its DEF too, from which its netlists are written"""
     views = [
         (f"{level}.gds", "GDS, merged", "", f"{stage}, GDS merge", None),
         (f"{level}.lef", "LEF abstract", "", f"{stage}, abstract", f"MACRO {level}"),
     ]
+    if signed:
+        views += [(f"{level}.def", "DEF", "", f"{stage}, layout as signed off", f"DESIGN {level} ;")]
     views += [(f"{level}_{corner}.lib", "Liberty", corner.upper(), f"{stage}, timing model of one corner",
                f"library ({level}_{corner})") for corner in corners]
     views += [
         (f"{level}.v", "netlist, logic only", "", f"{stage}, netlist without taps and fill", f"module {level}"),
-        (f"{level}_physical.v", "netlist with taps and fill", "", f"{stage}, netlist", f"module {level}"),
+        (f"{level}_physical.v", "netlist with taps and fill", "",
+         f"{stage}, netlist{f' of {level}.def' if signed else ''}", f"module {level}"),
     ]
     views += [(f"{level}_{corner}.spef", "SPEF", corner.upper(), f"{stage}, {extraction}",
                f'*DESIGN "{level}"') for corner in corners]
@@ -72,6 +78,60 @@ def empty_cells(path, level):
     return shapes, cell.child_instances()
 
 
+def signed_off(folder, level, config_path, run_folder, corners, shas):
+    """Stop unless the level's DEF, GDS and SPEF are the files of its sign-off run, which must have
+    passed, and, where the run read macro views of another handed-off level, those views too.
+    Returns the lines that the manifest gives on it."""
+    report_path = os.path.join(run_folder, "report.json")
+    if not os.path.isfile(report_path):
+        raise ViewError(f"no sign-off report {report_path} for {level}")
+    with open(report_path) as stream:
+        report = json.load(stream)
+    with open(config_path, "rb") as stream:
+        config = tomllib.load(stream)
+    name = os.path.splitext(os.path.basename(config_path))[0]
+    if report.get("name") != name or report.get("top") != level:
+        raise ViewError(f"{report_path} is a run of {report.get('name')} with top {report.get('top')}, "
+                        f"not of {name} with top {level}")
+    if report.get("verdict") != "PASS":
+        raise ViewError(f"{report_path} ends in {report.get('verdict')}, not PASS")
+    inputs = report.get("inputs", {})
+    files = config.get("files", {})
+    named = [(f"{level}.def", files.get("def")), (f"{level}.gds", files.get("gds"))]
+    for macro in config.get("macro", []):
+        if os.path.isfile(os.path.join(folder, f"{macro['name']}.lef")):
+            named.append((f"{macro['name']}.lef", macro.get("lef")))
+            named.append((f"{macro['name']}.gds", macro.get("gds")))
+            libs = macro.get("lib", {})
+            for corner, key in (("ss", "slow"), ("tt", "typical"), ("ff", "fast")):
+                if corner in corners:
+                    named.append((f"{macro['name']}_{corner}.lib", libs.get(key) if isinstance(libs, dict) else None))
+    for view, path in named:
+        if not path:
+            raise ViewError(f"{config_path} names no file for {view}")
+        if path not in inputs:
+            raise ViewError(f"{report_path} does not name {path}, the file of {view}")
+        if shas[view] != inputs[path]:
+            raise ViewError(f"{view} is not {path} as {report_path} names it (sha256 {shas[view][:16]} "
+                            f"against {inputs[path][:16]})")
+        print(f"manifest: {view} is {path} as the sign-off report names it")
+    for corner in corners:
+        spef = os.path.join(run_folder, "parasitics", f"{corner.upper()}.spef")
+        if not os.path.isfile(spef):
+            raise ViewError(f"no sign-off extraction {spef}")
+        if shas[f"{level}_{corner}.spef"] != checksum(spef):
+            raise ViewError(f"{level}_{corner}.spef differs from the sign-off extraction {spef}")
+        print(f"manifest: {level}_{corner}.spef is the sign-off extraction {spef}")
+    release = " with its release bars" if report.get("release") else ""
+    return [f"{level}: ``{level}.def``, ``{level}.gds`` and the SPEF of each corner are the files of the sign-off "
+            f"run of ``{config_path}`` in ``{run_folder}``, which ended in SIGNOFF PASS{release}; the report "
+            f"names the DEF and GDS by their SHA-256 and the SPEF are its extraction. The netlists were written "
+            f"from ``{level}.def``."] + \
+           ([f"{level}: the run timed and merged the handed-off "
+             + ", ".join(f"``{view}``" for view, _ in others) + ", as its report names them."]
+            if (others := [(view, path) for view, path in named if not view.startswith(f"{level}.")]) else [])
+
+
 def table(header, rows):
     """A reStructuredText simple table"""
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
@@ -97,27 +157,42 @@ def main():
     parser.add_argument("--note", action="append", default=[], help="a further note on the views")
     parser.add_argument("--extraction", action="append", default=[],
                         help="LEVEL=STEP of a level whose SPEF is not the flow's extraction")
+    parser.add_argument("--signoff", action="append", default=[],
+                        help="LEVEL=CONFIG,RUN_FOLDER of a level handed off from its sign-off run")
     args = parser.parse_args()
 
     corners = args.corners.split(",")
     modes = args.modes.split(",")
     scopes = dict(scope.split("=", 1) for scope in args.scope)
     extractions = dict(extraction.split("=", 1) for extraction in args.extraction)
-    unknown = set(extractions) - {level_run.split("=", 1)[0] for level_run in args.level}
+    signoffs = {}
+    for entry in args.signoff:
+        level, _, paths = entry.partition("=")
+        config, _, run_folder = paths.partition(",")
+        if not config or not run_folder:
+            print(f"manifest: FAIL, --signoff {entry} is not LEVEL=CONFIG,RUN_FOLDER")
+            sys.exit(1)
+        signoffs[level] = (config, run_folder)
+        extractions.setdefault(level, "sign-off extraction")
+    levels = {level_run.split("=", 1)[0] for level_run in args.level}
+    unknown = (set(extractions) | set(signoffs)) - levels
     if unknown:
-        print(f"manifest: FAIL, --extraction names no level of the views: {', '.join(sorted(unknown))}")
+        print(f"manifest: FAIL, --extraction or --signoff names no level of the views: {', '.join(sorted(unknown))}")
         sys.exit(1)
     rows = []
     notes = []
+    shas = {}
     try:
         for level_run in args.level:
             level, run = level_run.split("=", 1)
             spefs = set()
-            views = expected_views(level, corners, modes, args.stage, extractions.get(level, "extraction"))
+            views = expected_views(level, corners, modes, args.stage, extractions.get(level, "extraction"),
+                                   level in signoffs)
             for name, view, setting, step, signature in views:
                 path = os.path.join(args.folder, name)
                 check_view(path, signature)
                 digest = checksum(path)
+                shas[name] = digest
                 if name.endswith(".spef"):
                     spefs.add(digest)
                 rows.append((name, level, view, setting, step, run, digest))
@@ -140,6 +215,11 @@ def main():
             if level in scopes:
                 notes.append(f"``{level}_virus.saif`` is the activity of ``{scopes[level]}`` in {args.workload}, "
                              f"read with ``read_saif -scope {scopes[level]}``.")
+        # Each level handed off from its sign-off run, once every level's views are read
+        for level_run in args.level:
+            level = level_run.split("=", 1)[0]
+            if level in signoffs:
+                notes += signed_off(args.folder, level, *signoffs[level], corners, shas)
     except ViewError as error:
         print(f"manifest: FAIL, {error}")
         sys.exit(1)
