@@ -113,3 +113,62 @@ eco-ir-maps:
 	@mkdir -p $(ECO_CHECKS)/power
 	$(CHECK_PYTHON) scripts/ir_maps.py --level partition=$(ECO_PARTITION_SIGNOFF) --level resolver=$(ECO_RESOLVER_SIGNOFF) \
 	  $(IR_SUM_LIMITS) --out $(ECO_CHECKS)/power
+
+# Release 1.2.2: the top's slack at each partition pin, on its sign-off run, with the ECO
+# partition's views made from the flow's extraction (those of release 1.2.1, R18) beside those
+# made from the partition's sign-off extraction. Setup at SS and hold at FF, in each mode.
+.PHONY: eco-view-shift eco-view-shift-bad
+ECO_FLOW_VIEWS := $(ECO)/flow_views
+VIEW_SHIFT := $(ECO_CHECKS)/view_shift
+VIEW_SHIFT_MODES := func shift
+view_shift_sdc = constraints/resolver_$(1).sdc
+
+$(ECO_FLOW_VIEWS)/final.odb: $(ECO_PARTITION)/final.odb
+	@mkdir -p $(@D) && ln -sfn $(abspath $<) $@
+$(ECO_FLOW_VIEWS)/final.spef: $(ECO_PARTITION)/final.odb
+	@mkdir -p $(@D) && ln -sfn $(abspath $(ECO_PARTITION)/final.spef) $@
+$(ECO_FLOW_VIEWS)/partition_ss.lib $(ECO_FLOW_VIEWS)/partition_tt.lib $(ECO_FLOW_VIEWS)/partition_ff.lib: \
+  $(ECO_FLOW_VIEWS)/final.spef
+$(eval $(call partition_views,$(ECO_FLOW_VIEWS),flow/partition/settings.tcl,$(PNR_HOOKS),))
+
+# $(1) corner, $(2) mode, $(3) views folder, $(4) file
+view_slack = CORNER=$(1) MODE=$(2) LIBS='$(call flat_libs,$(1))' \
+  PARTITION_LIB=$(3)/partition_$(shell echo $(1) | tr A-Z a-z).lib TOP_OUT=$(ECO_RESOLVER_SIGNOFF) \
+  SDC=$(call view_shift_sdc,$(2)) SLACK_OUT=$(4) $(PNR) scripts/view_slack.tcl > $(4).log 2>&1 \
+  || { tail -5 $(4).log; exit 1; }; grep "^view slack" $(4).log
+
+view_shift_pairs = $(foreach mode,$(VIEW_SHIFT_MODES),$(foreach corner,SS FF,\
+  --pair $(mode)/$(corner)=$(VIEW_SHIFT)/flow_$(mode)_$(corner).tsv,$(VIEW_SHIFT)/signoff_$(mode)_$(corner).tsv))
+
+eco-view-shift: $(addprefix $(ECO_FLOW_VIEWS)/,partition_ss.lib partition_ff.lib) \
+  $(addprefix $(ECO_PARTITION)/,partition_ss.lib partition_ff.lib) $(SRAM_LIB)
+	@test -s $(ECO_RESOLVER_SIGNOFF)/report.json || { echo "view shift: FAIL, no sign-off run $(ECO_RESOLVER_SIGNOFF)"; exit 1; }
+	@mkdir -p $(VIEW_SHIFT)
+	@$(foreach mode,$(VIEW_SHIFT_MODES),$(foreach corner,SS FF,\
+	  $(call view_slack,$(corner),$(mode),$(ECO_FLOW_VIEWS),$(VIEW_SHIFT)/flow_$(mode)_$(corner).tsv) && \
+	  $(call view_slack,$(corner),$(mode),$(ECO_PARTITION),$(VIEW_SHIFT)/signoff_$(mode)_$(corner).tsv) &&)) true
+	scripts/view_shift.py --count 10 $(view_shift_pairs) | tee $(VIEW_SHIFT)/view_shift.txt
+
+# Show that the comparison stops on a slack file that lacks one pin of the other
+eco-view-shift-bad:
+	@test -s $(VIEW_SHIFT)/flow_func_SS.tsv || { echo "eco-view-shift-bad: run eco-view-shift first"; exit 1; }
+	@mkdir -p $(VIEW_SHIFT)/bad
+	sed '3d' $(VIEW_SHIFT)/signoff_func_SS.tsv > $(VIEW_SHIFT)/bad/signoff_func_SS.tsv
+	! scripts/view_shift.py --pair func/SS=$(VIEW_SHIFT)/flow_func_SS.tsv,$(VIEW_SHIFT)/bad/signoff_func_SS.tsv \
+	  > $(VIEW_SHIFT)/bad/view_shift.log
+	@cat $(VIEW_SHIFT)/bad/view_shift.log
+	grep -q "view shift: FAIL, func/SS: 1 pins are timed with one set of views only" $(VIEW_SHIFT)/bad/view_shift.log
+	@echo "eco-view-shift-bad: the comparison stopped on the missing pin as it must"
+
+# The top's sign-off timing with the flow's views of the ECO partition, as R18 timed it: a copy
+# of the top's configuration, written here, that names those views instead, run for its slack
+# check alone with a folder of its own. The copy keeps every other file and limit.
+ECO_FLOW_VIEWS_CONFIG := $(VIEW_SHIFT)/resolver_eco_flow_views.toml
+.PHONY: eco-flow-views-timing
+eco-flow-views-timing: $(addprefix $(ECO_FLOW_VIEWS)/,partition_ss.lib partition_tt.lib partition_ff.lib)
+	@mkdir -p $(VIEW_SHIFT)
+	sed 's|"$(ECO_PARTITION)/partition_\(ss\|tt\|ff\)\.lib"|"$(ECO_FLOW_VIEWS)/partition_\1.lib"|g' \
+	  signoff/resolver_eco.toml > $(ECO_FLOW_VIEWS_CONFIG)
+	test $$(grep -o '"$(ECO_FLOW_VIEWS)/partition_[a-z]*\.lib"' $(ECO_FLOW_VIEWS_CONFIG) | wc -l) = 3 \
+	  || { echo "eco-flow-views-timing: FAIL, the copy does not name the three flow views"; exit 1; }
+	signoff run $(ECO_FLOW_VIEWS_CONFIG) --only slack --out $(VIEW_SHIFT)/flow_views_signoff
