@@ -167,7 +167,7 @@ ECO_FLOW_VIEWS_CONFIG := $(VIEW_SHIFT)/resolver_eco_flow_views.toml
 .PHONY: eco-flow-views-timing
 eco-flow-views-timing: $(addprefix $(ECO_FLOW_VIEWS)/,partition_ss.lib partition_tt.lib partition_ff.lib)
 	@mkdir -p $(VIEW_SHIFT)
-	sed 's|"$(ECO_PARTITION)/partition_\(ss\|tt\|ff\)\.lib"|"$(ECO_FLOW_VIEWS)/partition_\1.lib"|g' \
+	sed 's#"$(ECO_PARTITION)/partition_\(ss\|tt\|ff\)\.lib"#"$(ECO_FLOW_VIEWS)/partition_\1.lib"#g' \
 	  signoff/resolver_eco.toml > $(ECO_FLOW_VIEWS_CONFIG)
 	test $$(grep -o '"$(ECO_FLOW_VIEWS)/partition_[a-z]*\.lib"' $(ECO_FLOW_VIEWS_CONFIG) | wc -l) = 3 \
 	  || { echo "eco-flow-views-timing: FAIL, the copy does not name the three flow views"; exit 1; }
