@@ -147,6 +147,30 @@ ECO-5  The top takes no ECO, so its start DEF and final   medium   The start is 
                                                                    check reads (``build/eco/resolver/start.odb``).
 ====== ================================================== ======== ======================================================== ============================
 
+Release 1.2.2
+-------------
+
+Found in the plan's section on release 1.2.2 rather than by a run: release
+1.2.1's top was signed off against partition views that the layout flow
+wrote from its own extraction, and its hand-off gave the flow's SPEF and
+Liberty under a manifest that named the open run R17.
+
+====== ================================================== ======== ======================================================== ============================
+ID     Failing case                                       Severity Fix                                                      Covered by
+====== ================================================== ======== ======================================================== ============================
+ECO-6  The flow reads the partition's setup pessimistic   medium   The ECO partition's views are made from its sign-off     R30 (``resolver_eco`` sign-
+       and its FF hold optimistic against sign-off (R19),          extraction, one corner a session, by the template that   off and ``--release``);
+       so a top timed through the flow's views can pass            makes the grade's; the top is signed off against them;   ``make eco-view-shift``;
+       hold at a partition output that the sign-off                the hand-off of both releases comes from the sign-off    ``make handoff-eco`` and
+       extraction would fail, and an integrator timing             runs and its manifest stops on any file those runs did   ``handoff-eco-bad``
+       with the handed-off views does not reproduce the            not judge.
+       sign-off.
+====== ================================================== ======== ======================================================== ============================
+
+R30 found the top's worst paths inside the top, so its worst slack did not
+move; the partitions' drain outputs lost up to 4.0 ps of hold at FF and
+gained up to 10.2 ps of setup at SS with the sign-off extraction's views.
+
 Release 1.3
 -----------
 

@@ -172,7 +172,9 @@ Check (``make``)                           What it shows                        
                                            and the compare outputs found carry the new rule   follows the new rule
                                            to every result bit
 ``eco-latency``                            the ECO partition's mean clock latency at SS and   a view 2.1 ps later at
-                                           FF is within 1 ps of release 1.1's                 FF
+                                           FF is within 1 ps of release 1.1's (since release  FF
+                                           1.2.2 the ECO's views come from the sign-off
+                                           extraction and release 1.1's from the flow's)
 ``eco-top-kept``                           release 1.2's top layout is release 1.1's, file    a layout with one cell
                                            for file                                           moved by one site
 ``grade-correlation``                      every one of sign-off's worst endpoints has the    an endpoint file without
@@ -184,6 +186,14 @@ Check (``make``)                           What it shows                        
 ``grade-sweep``                            the ``idle_update`` run passes at 0.909 ns and     the locked bench, which
                                            1.0 ns, at a second ``pclk`` phase and at 0.8 ns,  fails at 0.909 ns
                                            with each run's outcome counts
+``handoff-eco``, ``handoff-grade``         each level's DEF and GDS are the files that its    a missing sign-off run;
+(``handoff-eco-bad``,                      sign-off report names, its SPEF are the run's      a report naming another
+``handoff-grade-bad``)                     extraction, the run passed, and the partition's    DEF; the flow's SPEF in
+                                           views were made from that extraction               place of sign-off's; a
+                                                                                              DEF with a cell moved
+``eco-view-shift``                         the top's slack at every partition pin is read     a slack file without
+                                           with both sets of the ECO partition's views, for   one pin
+                                           the same pins
 ========================================== ================================================== ========================
 
 The run records in ``runs/`` say which of these ran on which layout.

@@ -41,6 +41,7 @@ R26   bench     RTL simulation  n/a      n/a      n/a      n/a       n/a   n/a  
 R27   bench     RTL simulation  n/a      n/a      n/a      n/a       n/a   n/a        `r27-idle-update-sweep.rst`_
 R28   partition sign-off        +6.5     0        +8.6     0         0     5,994      `r28-partition-1100mhz.rst`_
 R29   resolver  sign-off        +21.7    0        +5.4     0         0     85,048     `r29-resolver-1100mhz.rst`_
+R30   resolver  ECO sign-off    +67.1    0        +5.2     0         0     85,050     `r30-resolver-eco.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -54,6 +55,9 @@ its area is that of the cells at global route and the four SRAMs.
 R16 and R17 are release 1.2, the bank minimum patched into the layouts of
 R14 and R15. R17's verdict is SIGNOFF OPEN, with the frozen check open for
 a reason of the sign-off command, and its layout is R15's.
+
+R30 is release 1.2.2: R18's layout signed off again against the ECO
+partition's views made from its sign-off extraction (R16's).
 
 R26 and R27 are simulations of the testbench's ``idle_update`` run, not of
 the flow: R26 diagnoses the locked sweep at 0.909 ns, R27 runs the grade's
@@ -94,3 +98,4 @@ R09 are recorded in `hotspots.rst`_.
 .. _r27-idle-update-sweep.rst: r27-idle-update-sweep.rst
 .. _r28-partition-1100mhz.rst: r28-partition-1100mhz.rst
 .. _r29-resolver-1100mhz.rst: r29-resolver-1100mhz.rst
+.. _r30-resolver-eco.rst: r30-resolver-eco.rst

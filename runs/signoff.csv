@@ -99,7 +99,7 @@ resolver_eco,exceptions,9
 resolver_eco,hold_slack_ns,0.005177
 resolver_eco,max_delays_ns,38
 resolver_eco,period_ns,1
-resolver_eco,power_mw,190.155
+resolver_eco,power_mw,190.15
 resolver_eco,setup_slack_ns,0.067121
 resolver_eco,synth_cells,17057
 resolver_eco,timed_endpoints,38461
