@@ -239,9 +239,11 @@ at FF.
 The kit has one set of extraction rules, so the SS, TT and FF parasitics of
 a level are the same extraction, and the hand-off gives the same file under
 each corner's name. The sign-off extracts each level again with the same
-rules, and its three corners are the same file too. The hand-off's SPEF is
-the one that the timing views were written on, not the one that the
-sign-off timed with.
+rules, and its three corners are the same file too. In release 1.1's
+hand-off (``make handoff``) the SPEF is the layout flow's extraction, on
+which its timing views were written, not the one that the sign-off timed
+with; releases 1.2.2 and 1.3.1 hand off the sign-off extraction (their
+sections below).
 
 Each mode's constraints are written whole from the final layout, with every
 port budget referred to the register at the block's mean clock arrival, and
@@ -299,11 +301,51 @@ The latency moved by +0.4 ps at SS and +0.2 ps at FF, within the 1 ps that
 registers stays 471 ps at SS and 294 ps at FF (R17), so balance the cluster
 clock as above.
 
-``make handoff-eco HANDOFF_RUN_PARTITION=R16 HANDOFF_RUN_RESOLVER=R17``
-writes release 1.2's views into ``build/handoff_eco``, with the same file
-names as release 1.1's and a manifest of its own, and ``make handoff-eco-bad``
-shows its checks failing on broken views. ``make handoff`` still writes
+Release 1.2's views were written from the flow's extraction under a
+manifest that named R17; release 1.2.2 (below) replaces them, and ``make
+handoff-eco`` now writes release 1.2.2's. ``make handoff`` still writes
 release 1.1's views into ``build/handoff``.
+
+Release 1.2.2: views from the sign-off extraction
+-------------------------------------------------
+
+Release 1.2.2 is the 1.0 GHz release to integrate. Its layouts are release
+1.2's, so the outline, pins, bumps, scan chains, clocks and port budgets
+above hold unchanged, and so does the GDS. What changes is where the
+timing views and parasitics come from:
+
+- The partition's Liberty view of each corner is made from its sign-off
+  run's extraction (R16), one corner a session, and the top was signed
+  off against those views (R30). Release 1.2.1's views came from the
+  layout flow's own extraction, which reads the partition's clock-to-output
+  slower at both corners.
+- ``make handoff-eco`` hands off each level's sign-off extraction as its
+  SPEF, the DEF and GDS that its sign-off report names, netlists written
+  from that DEF, and the top's Liberty, SDC and activity timed on the
+  sign-off extraction. Give ``HANDOFF_RUN_PARTITION=R16
+  HANDOFF_RUN_RESOLVER=R30``. Both levels must be signed off first; the
+  manifest stops on a file that the runs did not judge, and ``make
+  handoff-eco-bad`` shows it doing so. Each level's DEF is now part of
+  the hand-off.
+
+============================================== ============= ============= ========
+Figure                                         Release 1.2.1 Release 1.2.2 Runs
+============================================== ============= ============= ========
+mean clock latency of the partition's view, SS 198.6 ps      197.3 ps      R16, R30
+mean clock latency of the partition's view, TT 148.5 ps      147.8 ps      R16, R30
+mean clock latency of the partition's view, FF 120.7 ps      120.3 ps      R16, R30
+top's worst setup at SS                        +67.1 ps      +67.1 ps      R18, R30
+top's worst hold at FF                         +5.2 ps       +5.2 ps       R18, R30
+worst hold at a partition pin, FF              +17.6 ps      +14.9 ps      R30
+virus power of the whole block                 190.155 mW    190.15 mW     R18, R30
+============================================== ============= ============= ========
+
+The mean arrival at the top's registers stays 471.0 ps at SS and 293.7 ps
+at FF (R30), so balance the cluster clock as before. The hold at a
+partition pin is the project's own timing of the top on R30's extraction
+with each set of views (``make eco-view-shift``); the sign-off command's
+worst paths of the top lie inside it and did not move. Flat timing across
+both levels is unchanged: setup +24.2 ps at SS, hold +3.2 ps at FF.
 
 Estimates and limits
 --------------------
@@ -327,9 +369,9 @@ Sources of the figures
 The sign-off reports are ``build/signoff/partition/report.json`` (R14) and
 ``build/signoff/resolver/report.json`` (R15), and those of release 1.2 are
 ``build/signoff/partition_eco/report.json`` (R16) and
-``build/signoff/resolver_eco/report.json`` (R17). The other figures come from
-the project's checks on those runs' outputs, or from ``make handoff`` and
-``make handoff-eco`` on their layouts.
+``build/signoff/resolver_eco/report.json`` (R17; R30 for release 1.2.2).
+The other figures come from the project's checks on those runs' outputs, or
+from ``make handoff`` and ``make handoff-eco`` on their layouts.
 
 ====================================== ==================================================================
 Figure                                 Report and field
@@ -395,4 +437,6 @@ What an integrator changes:
 - Hand-off: ``make handoff-grade`` writes the grade's views into
   ``build/handoff_grade``; give the runs as ``HANDOFF_RUN_PARTITION=R28
   HANDOFF_RUN_RESOLVER=R29``, the signed-off runs of release 1.3.1 on the
-  layouts of R22 and R25.
+  layouts of R22 and R25. It follows release 1.2.2's recipe: each level's DEF
+  is handed off, the netlists are written from it, and the manifest checks
+  every DEF, GDS and SPEF against R28 and R29.
