@@ -3,8 +3,131 @@ Releases
 
 Each release is named by the commit that adds its section to this note;
 the repository carries no tags. Every result of a release can be rebuilt
-with ``make signoff`` from a clean clone of that commit, and its hand-off
-views with ``make handoff``.
+with ``make signoff`` from a clean clone of that commit. Its hand-off views
+come from ``make handoff`` (release 1.1), ``make handoff-eco`` (releases 1.2
+to 1.2.2) or ``make handoff-grade`` (releases 1.3 and 1.3.1).
+
+The RTL of release 1.1 is frozen at commit ``877c760``. Releases 1.2 and
+later change it only through ``eco/rtl.patch``, which make applies to a
+copy; the testbench in ``tb/`` and ``eco/tb.patch`` are locked, and the
+grade adds ``eco/tb_grade.patch``, locked too, for its bench only. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing
+test, named in its commit. The top synthesizes to about 17,000 cells with
+``LANES`` at 4, which the plan takes as its size.
+
+Release 1.2.2
+-------------
+
+Release 1.2.2 is the 1.0 GHz release signed off and handed off from the
+partition's sign-off extraction, as of the commit that completed this
+section (named in the README). Its layouts are release 1.2.1's: the ECO partition
+of R16 and release 1.1's top, unchanged (R30). It supersedes releases 1.1,
+1.2 and 1.2.1 at 1.0 GHz.
+
+What changed
+~~~~~~~~~~~~
+
+- The ECO partition's Liberty view of each corner is made from
+  ``partition_eco``'s sign-off extraction, one corner a session, by the
+  same make template as the grade's and release 1.1's views; ``make eco``
+  signs the ECO partition off before it writes them. Their mean clock
+  latency reads 197.3, 147.8 and 120.3 ps at SS, TT and FF, against 198.6,
+  148.5 and 120.7 ps from the flow's extraction (R30).
+- ``resolver_eco`` is signed off against those views (R30). The top's flow
+  timing with them kept setup +69.1 ps and hold +6.3 ps, so the top took
+  no timing ECO and its layout is release 1.1's byte for byte.
+- ``make handoff-eco`` and ``make handoff-grade`` share one recipe: each
+  level's SPEF is its sign-off run's extraction, its DEF and GDS are the
+  files that its run's report names, its netlists are written from that
+  DEF, and the manifest stops on any mismatch or on a run that did not
+  pass. Both hand-offs now give each level's DEF.
+  ``make handoff-eco`` names R16 and R30 and no longer builds the layouts.
+- ``make eco-view-shift`` compares the top's slack at every partition pin
+  with the flow's and the sign-off extraction's views; ``make
+  eco-flow-views-timing`` times the top with the flow's views in the
+  sign-off command, as R18 did.
+- The README is written for the integrator; the history of earlier
+  releases is in this note.
+
+Verdicts
+~~~~~~~~
+
+- ``resolver_eco`` (R30): SIGNOFF PASS with 30 checks; frozen 5 of 5 items
+  with 0 changes; ``levels`` on ``partition_eco``; goals 2 of 2.
+  ``--release``: SIGNOFF PASS with 31 checks, record 20 of 20.
+- ``partition_eco``: R16 stands. Its inputs did not change; on the build
+  machine of R30 its configuration ran whole again (its sign-off folder was
+  empty) and ended in SIGNOFF PASS with record 19 of 19, every figure equal
+  to R16's.
+- Of the figures in ``runs/signoff.csv`` only ``resolver_eco``'s power moved,
+  from 190.155 to 190.15 mW. Release 1.1's and the grade's configurations
+  and figures did not move.
+- ``signoff/pending`` is empty and ``signoff lock`` passes.
+- ``make eco-signoff-checks`` on R16 and R30, ``make handoff-eco
+  HANDOFF_RUN_PARTITION=R16 HANDOFF_RUN_RESOLVER=R30``, ``make
+  handoff-eco-bad``, ``make handoff-grade`` with R28 and R29 and ``make
+  handoff-grade-bad`` pass.
+- A clean clone of commit ``dc3a618`` (the records of R30; the later
+  commits change documents only) ran ``make signoff`` in 2 h 15 min
+  (8,079 s): it rebuilt release 1.1, the ECO and the grade from synthesis,
+  signed off the ECO partition inside ``make eco`` before the top's views
+  were made, and signed off all six configurations. Each ended in SIGNOFF
+  PASS with its record check passing (19 or 20 figures), every recorded
+  figure equals ``runs/signoff.csv`` (R14, R15, R16, R30, R28, R29), and the
+  project's checks gave this note's and the README's figures (flat timing
+  of release 1.2.2 +24.17 / +235.95 ps setup and +10.15 / +3.20 ps hold,
+  summed drop 1.531% at a cell and at a clock buffer; the grade's +12.58 /
+  +172.61, +17.29 / +5.36 ps, 1.619% and 1.618%).
+- CI (``.ci/run``) on a fresh clone of ``dc3a618`` with an empty HOME
+  passed in 854 s, beside that ``make signoff``.
+
+Timing of the top with each set of views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's worst slack, in ps; the flow's views as R18 timed them (``make
+eco-flow-views-timing``), the sign-off extraction's as R30 did:
+
+=============== ============= ============= ======
+Mode, check     Release 1.2.1 Release 1.2.2 Change
+=============== ============= ============= ======
+func, setup SS  +67.1         +67.1         0
+func, hold FF   +5.2          +5.2          0
+func, hold SS   +18.7         +18.7         0
+func, setup FF  +257.8        +257.8        0
+shift, setup SS +4,104.2      +4,107.5      +3.3
+shift, setup FF +4,488.8      +4,488.2      -0.6
+shift, hold SS  +18.7         +18.7         0
+shift, hold FF  +5.2          +5.2          0
+=============== ============= ============= ======
+
+The worst paths lie inside the top. At the partitions' pins the drain
+outputs moved most: ``drain_data[55]`` of every copy gained up to 10.2 ps
+of setup at SS and lost up to 4.0 ps of hold at FF, and the worst partition
+pin at FF, ``u_partition2/drain_data[175]``, went from +17.6 to +14.9 ps
+(the project's own timing, R30). Across both levels (``make
+eco-flat-timing``) setup keeps +24.2 ps at SS and +236.0 ps at FF and hold
++10.2 ps and +3.2 ps, as with R18: flat timing reads both levels' sign-off
+netlists and extraction and no view.
+
+What is open or unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing is open at either level.
+- ``make eco-latency`` now compares views made from two extractions (the
+  ECO's from sign-off's, release 1.1's from the flow's); it passes with
+  -0.9 ps at SS against its 1 ps bound, of which about 1.3 ps is the
+  extraction's share.
+- The virus activity, drop maps and hot spots of release 1.2.2 are release
+  1.2's, since the top did not change (R17's drop maps, R14 beside R16 for
+  the bank loops); the hand-off's activity was simulated again on the
+  netlists written from the signed-off DEF files.
+- Release 1.1's ``make handoff`` is kept as released: its SPEF and
+  Liberty rest on the flow's extraction, and release 1.2.2 supersedes it at
+  1.0 GHz. Release 1.2's hand-off manifest named R17, the open run; release
+  1.2.2's names R16 and R30.
+- Release 1.0's limits stand: five surviving mutants, typical-only SRAM
+  views, DRC on drawn windows, LVS without device extraction, one set of
+  extraction rules.
 
 Release 1.3.1
 -------------
