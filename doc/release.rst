@@ -19,8 +19,8 @@ Release 1.2.2
 -------------
 
 Release 1.2.2 is the 1.0 GHz release signed off and handed off from the
-partition's sign-off extraction, as of the commit that completed this
-section (named in the README). Its layouts are release 1.2.1's: the ECO partition
+partition's sign-off extraction, as of commit ``ee40c55``, which
+completed this section. Its layouts are release 1.2.1's: the ECO partition
 of R16 and release 1.1's top, unchanged (R30). It supersedes releases 1.1,
 1.2 and 1.2.1 at 1.0 GHz.
 
