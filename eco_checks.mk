@@ -150,8 +150,7 @@ eco-view-shift: $(addprefix $(ECO_FLOW_VIEWS)/,partition_ss.lib partition_ff.lib
 	scripts/view_shift.py --count 10 $(view_shift_pairs) | tee $(VIEW_SHIFT)/view_shift.txt
 
 # Show that the comparison stops on a slack file that lacks one pin of the other
-eco-view-shift-bad:
-	@test -s $(VIEW_SHIFT)/flow_func_SS.tsv || { echo "eco-view-shift-bad: run eco-view-shift first"; exit 1; }
+eco-view-shift-bad: eco-view-shift
 	@mkdir -p $(VIEW_SHIFT)/bad
 	sed '3d' $(VIEW_SHIFT)/signoff_func_SS.tsv > $(VIEW_SHIFT)/bad/signoff_func_SS.tsv
 	! scripts/view_shift.py --pair func/SS=$(VIEW_SHIFT)/flow_func_SS.tsv,$(VIEW_SHIFT)/bad/signoff_func_SS.tsv \
