@@ -113,6 +113,13 @@ What is open or unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Nothing is open at either level.
+- In the clean clone, after ``make signoff`` and ``make grade-correlation``,
+  ``make -k checks-bad`` passed every bad-input check but one:
+  ``eco-view-shift-bad`` stopped because no run of ``eco-view-shift`` had
+  written the slack files it breaks. Commit ``cf69dd5``, after this
+  release's commit, makes it run ``eco-view-shift`` first; it then passed
+  in that clone with the figures of R30. ``grade-correlation-bad`` still
+  needs ``make grade-correlation`` first.
 - ``make eco-latency`` now compares views made from two extractions (the
   ECO's from sign-off's, release 1.1's from the flow's); it passes with
   -0.9 ps at SS against its 1 ps bound, of which about 1.3 ps is the
