@@ -2,6 +2,15 @@
 
 set kit_dir $::env(KIT_DIR)
 set build_dir $::env(BUILD_DIR)
+
+# The stage's settings file: the one that the build names in SETTINGS (a derivative's or a grade's,
+# which read the released ones first), else the level's released settings beside the script
+proc settings_file {flow_dir} {
+  if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
+    return $::env(SETTINGS)
+  }
+  return [file join $flow_dir settings.tcl]
+}
 set_thread_count 4
 
 # Read the kit's views, every threshold flavour at the slow corner

@@ -180,9 +180,12 @@ partition-abstract: partition-views
 partition-early-abstract: $(PARTITION)/early/partition.lef
 FORCE:
 
+# Outline bounds of a derivative, such as --aspect LOW HIGH or --die-max WIDTH HEIGHT
+PARTITION_CHECK_OPTIONS ?=
 partition-check: $(PARTITION)/9_placed.odb
-	scripts/check_floorplan.py --level partition --settings flow/partition/settings.tcl \
-	  --floorplan $(PARTITION)/1_floorplan.def --placed $(PARTITION)/9_placed.def --lef $(SRAM_LEF) --kit $(KIT_DIR)
+	scripts/check_floorplan.py --level partition --settings $(PARTITION_SETTINGS) \
+	  --floorplan $(PARTITION)/1_floorplan.def --placed $(PARTITION)/9_placed.def \
+	  --lef $(SRAM_LEF) --kit $(KIT_DIR) $(PARTITION_CHECK_OPTIONS)
 
 # Top
 
@@ -295,7 +298,7 @@ $(RESOLVER)/final.gds: $(RESOLVER)/final.odb $(RESOLVER)/final.def $(PARTITION)/
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(RESOLVER)/final.def --out $@ --kit $(KIT_DIR) \
 	  --lef $(RESOLVER_PARTITION_LEF) --gds $(PARTITION)/final.gds
 
-$(RESOLVER)/power_sources.toml: $(RESOLVER)/5_grid.odb flow/resolver/bumps.tcl
+$(RESOLVER)/power_sources.toml: $(RESOLVER)/5_grid.odb flow/resolver/bumps.tcl $(resolver_settings_files)
 	$(call run_stage,flow/resolver/bumps.tcl,$(RESOLVER)/logs/bumps.log)
 
 $(RESOLVER)/placed.png: $(RESOLVER)/9_placed.odb flow/picture.tcl
@@ -354,13 +357,15 @@ resolver-pins-bad: $(RESOLVER)/2_macros.odb
 	grep -qF "leaves out 1 side ports ({tri_data[5]})" $(RESOLVER)/pins_bad/pins.log
 	@echo "resolver-pins-bad: the pin stage stopped on the short pin map as it must"
 
+RESOLVER_CHECK_OPTIONS ?=
 resolver-check: $(RESOLVER)/9_placed.odb
-	scripts/check_floorplan.py --level resolver --settings flow/resolver/settings.tcl \
-	  --placed $(RESOLVER)/9_placed.def --lef $(RESOLVER_PARTITION_LEF) --kit $(KIT_DIR)
+	scripts/check_floorplan.py --level resolver --settings $(RESOLVER_SETTINGS) \
+	  --placed $(RESOLVER)/9_placed.def --lef $(RESOLVER_PARTITION_LEF) --kit $(KIT_DIR) $(RESOLVER_CHECK_OPTIONS)
 
 # Show that the check fails on a placed partition with a turned SRAM, a pin on M4 and a cut chain
 partition-check-bad: $(PARTITION)/9_placed.odb
 	tests/cases/bad_floorplan.py $(PARTITION)/9_placed.def $(PARTITION)/bad_placed.def
-	! scripts/check_floorplan.py --level partition --settings flow/partition/settings.tcl \
-	  --floorplan $(PARTITION)/1_floorplan.def --placed $(PARTITION)/bad_placed.def --lef $(SRAM_LEF) --kit $(KIT_DIR)
+	! scripts/check_floorplan.py --level partition --settings $(PARTITION_SETTINGS) \
+	  --floorplan $(PARTITION)/1_floorplan.def --placed $(PARTITION)/bad_placed.def \
+	  --lef $(SRAM_LEF) --kit $(KIT_DIR) $(PARTITION_CHECK_OPTIONS)
 	@echo "check_floorplan: failed on the bad input as it must"

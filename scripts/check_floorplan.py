@@ -8,13 +8,34 @@ import re
 import sys
 
 
-def read_settings(path):
-    settings = {}
+SOURCE_BESIDE = re.compile(
+    r"\s*source\s+\[file join \[file dirname \[file normalize \[info script\]\]\] ([\w.]+)\]\s*$")
+
+
+def read_settings(path, settings=None):
+    settings = {} if settings is None else settings
     with open(path) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}")
+                continue
+
+            # Settings of a derivative start from a file beside them
+            if re.match(r"\s*source\b", line):
+                beside = SOURCE_BESIDE.match(line)
+                if not beside:
+                    sys.exit(f"check_floorplan: {path}:{number}: cannot follow {line.strip()}")
+                read_settings(os.path.join(os.path.dirname(path), beside.group(1)), settings)
+                continue
+
+            if re.match(r"\s*unset\b", line):
+                words = line.split()[1:]
+                quiet = words[:1] == ["-nocomplain"]
+                for name in words[1:] if quiet else words:
+                    if name not in settings and not quiet:
+                        sys.exit(f"check_floorplan: {path}:{number}: unset of {name}, which is not set")
+                    settings.pop(name, None)
     return settings
 
 
@@ -102,6 +123,27 @@ class Checks:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         if not passed:
             self.failures += 1
+
+
+def check_outline(checks, design, aspect, die_max):
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = design["die"]
+    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
+    problems = []
+    limits = []
+    if aspect:
+        ratio = width / height
+        limits.append(f"aspect {ratio:.3f}, target {aspect[0]:g} to {aspect[1]:g}")
+        if not aspect[0] <= ratio <= aspect[1]:
+            problems.append(f"aspect {ratio:.3f} outside {aspect[0]:g} to {aspect[1]:g}")
+    if die_max:
+        limits.append(f"slot {die_max[0]:g} x {die_max[1]:g} um")
+        if x1 - x0 > round(die_max[0] * dbu):
+            problems.append(f"{width - die_max[0]:.3f} um wider than the slot")
+        if y1 - y0 > round(die_max[1] * dbu):
+            problems.append(f"{height - die_max[1]:.3f} um taller than the slot")
+    checks.report("outline", not problems, f"die {width:.3f} x {height:.3f} um ({width * height:,.1f} um2), "
+                  + ", ".join(problems or limits))
 
 
 def core_box(design):
@@ -224,7 +266,7 @@ def check_top_pins(checks, design, settings):
         actual = {die[0]: "west"}.get(box[0]) or {die[2]: "east"}.get(box[2]) or \
             {die[1]: "south"}.get(box[1]) or {die[3]: "north"}.get(box[3])
         if expected != actual:
-            bad.append(f"{name} on {actual}, wants {expected}")
+            bad.append(f"{name} on {actual or 'no edge'}, wants {expected}")
         elif actual in ("north", "south") and pin["layers"] != [settings["bus_pin_layer"]]:
             bad.append(f"{name} on {pin['layers']}")
     aligned = 0
@@ -358,6 +400,10 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="LEF of each macro")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms", "asap7"))
+    parser.add_argument("--aspect", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="bounds of the die's width over its height")
+    parser.add_argument("--die-max", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="largest die, in um")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -366,6 +412,8 @@ def main():
     print(f"check_floorplan: {args.level}, reading {args.placed}")
     placed = read_def(args.placed)
     checks = Checks()
+    if args.aspect or args.die_max:
+        check_outline(checks, placed, args.aspect, args.die_max)
 
     if args.level == "partition":
         check_utilization(checks, read_def(args.floorplan), sizes, settings, row_height)

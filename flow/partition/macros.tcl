@@ -2,7 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common.tcl
-source $flow_dir/settings.tcl
+# The build's settings for the stage, the released ones by default
+source [settings_file $flow_dir]
 
 read_db $build_dir/1_floorplan.odb
 set block [ord::get_db_block]

@@ -2,8 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common.tcl
-# The stage's settings, which for a grade of the design read the released ones first
-source [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "$flow_dir/settings.tcl"}]
+# The build's settings for the stage, the released ones by default
+source [settings_file $flow_dir]
 source $flow_dir/straps.tcl
 
 read_db $build_dir/3_pins.odb

@@ -2,7 +2,8 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common.tcl
-source $flow_dir/settings.tcl
+# The build's settings for the stage, the released ones by default
+source [settings_file $flow_dir]
 source $flow_dir/straps.tcl
 
 read_db $build_dir/2_macros.odb
@@ -177,11 +178,63 @@ if {[info exists side_pin_file]} {
   }
   puts "pins: [llength $listed] side pins placed from $side_pin_file"
 } else {
-  set_io_pin_constraint -pin_names $west -region left:*
-  set_io_pin_constraint -pin_names $east -region right:*
+  # Where the settings ask for it, keep the side pins within the spine's span, clear of the
+  # partitions' halos, where the logic that they meet stands
+  set span *
+  if {[info exists side_pins_in_spine] && $side_pins_in_spine} {
+    set span [format "%.3f-%.3f" [ord::dbu_to_microns [expr {$spine_bottom + $halo}]] \
+      [ord::dbu_to_microns [expr {$spine_top - $halo}]]]
+  }
+  set_io_pin_constraint -pin_names $west -region left:$span
+  set_io_pin_constraint -pin_names $east -region right:$span
   place_pins -hor_layers $side_layers -ver_layers $bus_pin_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks \
     -exclude top:* -exclude bottom:*
+  puts "pins: side pins placed afresh over y $span um"
 }
 puts "pins: [llength $west] on the west edge, [llength $east] on the east edge"
+
+# Stop on any signal pin that is not on its die edge: west and east pins on those edges, the
+# pass-through pins on the north and south edges, every shape inside the die
+set sides {}
+foreach name $west { lappend sides $name west }
+foreach name $east { lappend sides $name east }
+foreach name $north { lappend sides $name north [string map {l2_north_ l2_south_} $name] south }
+array set side_of $sides
+# A pin map gives each shape's centre to 1 nm, and a 69 nm shape centred between two database
+# units lands 1 nm to either side, so the check allows that much
+set tolerance 1
+set off {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {![info exists side_of($name)]} {
+    lappend off "$name (on no side)"
+    continue
+  }
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  if {[llength $boxes] == 0} {
+    lappend off "$name (not placed)"
+    continue
+  }
+  foreach box $boxes {
+    set inside [expr {[$box xMin] >= [$die xMin] - $tolerance && [$box xMax] <= [$die xMax] + $tolerance
+      && [$box yMin] >= [$die yMin] - $tolerance && [$box yMax] <= [$die yMax] + $tolerance}]
+    set edge [dict get {west xMin east xMax north yMax south yMin} $side_of($name)]
+    if {!$inside || abs([$box $edge] - [$die $edge]) > $tolerance} {
+      lappend off [format "%s (%s pin at %.3f %.3f um)" $name $side_of($name) \
+        [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      break
+    }
+  }
+}
+if {[llength $off] > 0} {
+  stop "[llength $off] pins are not on their die edge of [ord::dbu_to_microns [$die dx]] x [ord::dbu_to_microns [$die dy]] um: [lrange $off 0 4]"
+}
+puts "pins: every signal pin lies on its die edge"
 
 save_stage 3_pins
