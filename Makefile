@@ -110,6 +110,7 @@ include handoff.mk
 include hotspots.mk
 include eco.mk
 include grade.mk
+include narrow.mk
 
 # Testbench on the simulator
 .PHONY: bench
@@ -117,8 +118,8 @@ bench:
 	SIM_COMMAND='$(SIM)' tb/run.sh
 
 # Continuous integration
-.PHONY: ci ci-function ci-flow ci-early ci-grade
-ci: ci-function ci-flow ci-early ci-grade
+.PHONY: ci ci-function ci-flow ci-early ci-grade ci-narrow
+ci: ci-function ci-flow ci-early ci-grade ci-narrow
 
 ci-function: srams eco-sources
 	signoff run signoff/resolver.toml --only lock,design,bench,coverage,mutants --out build/ci/resolver-function
@@ -149,11 +150,21 @@ ci-grade: eco-sources
 	signoff run signoff/resolver_1100mhz.toml --early build/grade/resolver/synth.v \
 	  --out build/ci/resolver-1100mhz-early
 
-# Every level from the RTL to GDS, then the ECO of release 1.2 and the 1.1 GHz grade, then
-# sign-off of all six configurations and the project's own checks on each. The partition is built
-# in a make of its own, so that the top reads its final views; the tops of the ECO and the grade
-# read views made from their partition's sign-off extraction, so those partitions are signed off
-# inside make eco and make grade.
+# The narrow derivative: its partition through placement with the floorplan check of its own
+# outline and that check's bad inputs, and the early sign-off of the placed partition and the
+# top's netlist
+ci-narrow: eco-sources srams
+	$(MAKE) narrow-synth
+	$(MAKE) narrow-floorplan-partition narrow-floorplan-aspect-bad
+	signoff run signoff/partition_narrow.toml --early build/narrow/partition/9_placed.def \
+	  --out build/ci/partition-narrow-early
+	signoff run signoff/resolver_narrow.toml --early build/resolver/synth.v --out build/ci/resolver-narrow-early
+
+# Every level from the RTL to GDS, then the ECO of release 1.2, the 1.1 GHz grade and the narrow
+# derivative, then sign-off of all eight configurations and the project's own checks on each. The
+# partition is built in a make of its own, so that the top reads its final views; the tops of the
+# ECO, the grade and the derivative read views made from their partition's sign-off extraction,
+# so those partitions are signed off inside make eco, make grade and make narrow.
 # SIGNOFF_OPTIONS passes options to every sign-off run, such as --release.
 SIGNOFF_OPTIONS ?=
 .PHONY: signoff signoff-checks
@@ -162,6 +173,7 @@ signoff:
 	$(MAKE) synth-resolver resolver-final resolver-gds resolver-sources
 	$(MAKE) eco
 	$(MAKE) grade
+	$(MAKE) narrow
 	signoff run signoff/partition.toml $(SIGNOFF_OPTIONS)
 	signoff run signoff/resolver.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) signoff-checks
@@ -170,6 +182,8 @@ signoff:
 	$(MAKE) eco-signoff-checks
 	signoff run signoff/resolver_1100mhz.toml $(SIGNOFF_OPTIONS)
 	$(MAKE) grade-signoff-checks
+	signoff run signoff/resolver_narrow.toml $(SIGNOFF_OPTIONS)
+	$(MAKE) narrow-signoff-checks
 
 signoff-checks:
 	$(MAKE) scan-partition scan-resolver vt-share CHECK_STAGE=final

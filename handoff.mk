@@ -532,11 +532,76 @@ activity-period-bad: $(ACTIVITY)/virus_nets.saif
 	grep -q "activity: FAIL, $(HANDOFF)_bad/bench.log does not clock the bench at $(VIRUS_PERIOD_NS) ns" \
 	  $(HANDOFF)_bad/period.log
 
+# Release 1.4: the narrow derivative, both levels laid out anew for the cluster's slot at 1.0 GHz.
+# Every session reads the constraints with the partition's input window of the derivative. Its top
+# has bump feed points of its own, which its sign-off configuration includes. The pin and bump
+# tables are written beside the views from that file, so that every feed point is checked against
+# the derivative's bumps before any view is written.
+HANDOFF_NARROW := build/handoff_narrow
+HANDOFF_NARROW_NOTE := ``resolver.gds`` holds the top layout of the narrow derivative signed off as release 1.4, \
+  with the GDS of its square partition merged in.
+HANDOFF_NARROW_SOURCES_NOTE = The drop analysis of the top in its sign-off run feeds the bumps at the points of \
+  ``$(NARROW_SOURCES)``, which the bump stage of the narrow derivative writes for its outline. \
+  ``integration_pins.rst`` and ``integration_bumps.rst`` in this folder give the pins and bumps of the top.
+HANDOFF_NARROW_WINDOW_NOTE = The partition keeps $(NARROW_INPUT_PS) ps from input pin to register, against 200 ps in \
+  release 1.2.2, in its Liberty views, its SDC files and its activity read, which the constraints read from \
+  ``PARTITION_INPUT_PS``.
+handoff_narrow = HANDOFF=$(HANDOFF_NARROW) ACTIVITY=build/activity_narrow PARTITION_INPUT_PS=$(NARROW_INPUT_PS) \
+  HANDOFF_PARTITION=$(NARROW_PARTITION) HANDOFF_RESOLVER=$(NARROW_RESOLVER) \
+  HANDOFF_CONFIG_PARTITION=partition_narrow HANDOFF_CONFIG_RESOLVER=resolver_narrow \
+  HANDOFF_PARTITION_SETTINGS=$(NARROW_PARTITION_SETTINGS) HANDOFF_RESOLVER_SETTINGS=$(NARROW_RESOLVER_SETTINGS) \
+  HANDOFF_SIGNOFF_PARTITION=$(NARROW_PARTITION_SIGNOFF) HANDOFF_SIGNOFF_RESOLVER=$(NARROW_RESOLVER_SIGNOFF) \
+  HANDOFF_SOURCES=$(NARROW_SOURCES) PIN_TABLES=$(HANDOFF_NARROW)/integration \
+  ACTIVITY_SOURCES=$(ECO_SRC) VIRUS_RUN="the patched bench's run" HANDOFF_TARGET="make handoff-narrow" \
+  HANDOFF_TITLE="Hand-off views of release 1.4" HANDOFF_STAGE="narrow derivative" \
+  HANDOFF_NOTES="HANDOFF_NARROW_NOTE HANDOFF_NARROW_WINDOW_NOTE HANDOFF_NARROW_SOURCES_NOTE"
+
+.PHONY: handoff-narrow handoff-narrow-bad
+handoff-narrow:
+	$(MAKE) handoff-inputs $(handoff_narrow)
+	$(MAKE) pin-table $(handoff_narrow)
+	$(MAKE) eco-sources
+	$(MAKE) handoff-views $(handoff_narrow)
+
+# Show the manifest, Liberty and provenance checks failing on the derivative's views, the input
+# check on a missing sign-off run and on a top run whose report names another layout, and the
+# pin table on the released feed points, which lie off the derivative's bumps
+handoff-narrow-bad:
+	$(MAKE) handoff-inputs $(handoff_narrow)
+	$(MAKE) handoff-bad $(handoff_narrow)
+	$(MAKE) handoff-signed-bad $(handoff_narrow)
+	rm -rf $(HANDOFF_NARROW)_bad/stale_signoff
+	mkdir -p $(HANDOFF_NARROW)_bad/stale_signoff/parasitics
+	ln -s $(abspath $(addprefix $(NARROW_RESOLVER_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef)) \
+	  $(HANDOFF_NARROW)_bad/stale_signoff/parasitics/
+	sed 's|"$(NARROW_RESOLVER)/final.def": "[0-9a-f]*"|"$(NARROW_RESOLVER)/final.def": "0000"|' \
+	  $(NARROW_RESOLVER_SIGNOFF)/report.json > $(HANDOFF_NARROW)_bad/stale_signoff/report.json
+	! $(MAKE) -s handoff-inputs $(handoff_narrow) HANDOFF_SIGNOFF_PARTITION=$(HANDOFF_NARROW)_bad/no_signoff \
+	  > $(HANDOFF_NARROW)_bad/inputs_missing.log 2>&1
+	@grep FAIL $(HANDOFF_NARROW)_bad/inputs_missing.log
+	grep -q "handoff: FAIL, no $(HANDOFF_NARROW)_bad/no_signoff/report.json" $(HANDOFF_NARROW)_bad/inputs_missing.log
+	! $(MAKE) -s handoff-inputs $(handoff_narrow) HANDOFF_SIGNOFF_RESOLVER=$(HANDOFF_NARROW)_bad/stale_signoff \
+	  > $(HANDOFF_NARROW)_bad/inputs_stale.log 2>&1
+	@grep FAIL $(HANDOFF_NARROW)_bad/inputs_stale.log
+	grep -q "handoff: FAIL, .*stale_signoff/report.json does not name $(NARROW_RESOLVER)/final.def" \
+	  $(HANDOFF_NARROW)_bad/inputs_stale.log
+	! $(MAKE) -s pin-table $(handoff_narrow) HANDOFF_SOURCES=signoff/resolver.sources.toml \
+	  PIN_TABLES=$(HANDOFF_NARROW)_bad/integration > $(HANDOFF_NARROW)_bad/pins.log 2>&1
+	@cat $(HANDOFF_NARROW)_bad/pins.log
+	grep -q "pin table: FAIL, VDD feed point M9 .* lies in no VDD bump square" $(HANDOFF_NARROW)_bad/pins.log
+	@echo "handoff-narrow-bad: the manifest, the Liberty check, the provenance check, the input check and the pin table failed, as they must"
+
 # Pin and bump tables of the integration notes, from the top's final layout of run HANDOFF_RUN_RESOLVER
-pin-table: $(RESOLVER)/final.def
-	scripts/pin_table.py --def $(RESOLVER)/final.def --settings flow/resolver/settings.tcl \
-	  --sources signoff/resolver.sources.toml --run $(HANDOFF_RUN_RESOLVER) \
-	  --pins-out doc/integration_pins.rst --bumps-out doc/integration_bumps.rst
+# and the bump feed points of its sign-off configuration. A top of another outline names its own
+# feed points and writes its tables beside its views. Its bump pitch and size are the released
+# settings', which a derivative's settings file reads unchanged.
+HANDOFF_SOURCES ?= signoff/resolver.sources.toml
+PIN_TABLES ?= doc/integration
+
+pin-table: $(HANDOFF_RESOLVER)/final.def
+	scripts/pin_table.py --def $(HANDOFF_RESOLVER)/final.def --settings flow/resolver/settings.tcl \
+	  --sources $(HANDOFF_SOURCES) --run $(HANDOFF_RUN_RESOLVER) \
+	  --pins-out $(PIN_TABLES)_pins.rst --bumps-out $(PIN_TABLES)_bumps.rst
 
 # Show that the tables stop on a feed point outside the bumps of its supply
 pin-table-bad: $(RESOLVER)/final.def

@@ -1,6 +1,7 @@
 # Static drop hot spots
 
-.PHONY: hotspots hotspots-partition hotspots-resolver hotspots-compare hotspots-bad hotspots-eco hotspots-grade
+.PHONY: hotspots hotspots-partition hotspots-resolver hotspots-compare hotspots-bad hotspots-eco hotspots-grade \
+  hotspots-narrow
 
 HOTSPOT_OUT ?= build/hotspots
 HOTSPOT_TABLES ?= runs
@@ -108,18 +109,18 @@ HOTSPOT_GRADE_BEFORE_RUN ?= R16
 HOTSPOT_GRADE_BEFORE_TOP ?= R18
 HOTSPOT_GRADE_AFTER_RUN ?= unrecorded
 HOTSPOT_GRADE_AFTER_TOP ?= unrecorded
-hotspot_grade_north := HOTSPOT_RESOLVER_EXTRA_AREAS="--area 'north pass-through stage=u_passthrough\.(data_stage|sideband_stage)'"
+hotspot_north := HOTSPOT_RESOLVER_EXTRA_AREAS="--area 'north pass-through stage=u_passthrough\.(data_stage|sideband_stage)'"
 hotspots-grade:
 	$(MAKE) hotspots-partition hotspots-resolver HOTSPOT_OUT=$(HOTSPOT_GRADE_OUT)/before \
 	  HOTSPOT_TABLES=$(HOTSPOT_GRADE_OUT)/before HOTSPOT_PARTITION_SIGNOFF=$(ECO_PARTITION_SIGNOFF) \
 	  HOTSPOT_RESOLVER_SIGNOFF=$(ECO_RESOLVER_SIGNOFF) HOTSPOT_VIEWS=$(ECO_PARTITION) \
 	  HOTSPOT_PARTITION_RUN=$(HOTSPOT_GRADE_BEFORE_RUN) HOTSPOT_RESOLVER_RUN=$(HOTSPOT_GRADE_BEFORE_TOP) \
-	  $(hotspot_grade_north)
+	  $(hotspot_north)
 	$(MAKE) hotspots-partition hotspots-resolver HOTSPOT_OUT=$(HOTSPOT_GRADE_OUT)/after \
 	  HOTSPOT_TABLES=$(HOTSPOT_GRADE_OUT)/after HOTSPOT_PARTITION_SIGNOFF=$(GRADE_PARTITION_SIGNOFF) \
 	  HOTSPOT_RESOLVER_SIGNOFF=$(GRADE_RESOLVER_SIGNOFF) HOTSPOT_VIEWS=$(GRADE_PARTITION) \
 	  HOTSPOT_PARTITION_RUN=$(HOTSPOT_GRADE_AFTER_RUN) HOTSPOT_RESOLVER_RUN=$(HOTSPOT_GRADE_AFTER_TOP) \
-	  CORE_PERIOD_PS=$(GRADE_PERIOD_PS) PARTITION_INPUT_PS=$(GRADE_INPUT_PS) $(hotspot_grade_north)
+	  CORE_PERIOD_PS=$(GRADE_PERIOD_PS) PARTITION_INPUT_PS=$(GRADE_INPUT_PS) $(hotspot_north)
 	$(CHECK_PYTHON) scripts/hotspots.py areas --title '(bank loop \d+|SRAM clock buffers .*)' \
 	  --before $(HOTSPOT_GRADE_OUT)/before/partition --before-run $(HOTSPOT_GRADE_BEFORE_RUN) \
 	  --before-top $(HOTSPOT_GRADE_BEFORE_TOP) --after $(HOTSPOT_GRADE_OUT)/after/partition \
@@ -130,3 +131,37 @@ hotspots-grade:
 	  --before-top $(HOTSPOT_GRADE_BEFORE_TOP) --after $(HOTSPOT_GRADE_OUT)/after/resolver \
 	  --after-run $(HOTSPOT_GRADE_AFTER_TOP) --after-top $(HOTSPOT_GRADE_AFTER_TOP) \
 	  --box-tolerance 1000 --out $(HOTSPOT_TABLES)/hotspots-resolver-grade.inc
+
+# Release 1.4: the derivative's regions beside release 1.2.2's, each level found and timed on its
+# own sign-off runs (the derivative's partition with its own input window), and each top fed at the
+# bump points of its own outline: the bank loops and the clock buffers at the SRAM pins of the
+# partition, and the north pass-through stage, whose port buffers were the released top's hot spot
+# and stand at a north edge 17% shorter in the derivative. The derivative is laid out anew in other
+# outlines, so the boxes are not held to each other.
+HOTSPOT_NARROW_OUT ?= build/hotspots_narrow
+HOTSPOT_NARROW_BEFORE_RUN ?= R16
+HOTSPOT_NARROW_BEFORE_TOP ?= R30
+HOTSPOT_NARROW_AFTER_RUN ?= unrecorded
+HOTSPOT_NARROW_AFTER_TOP ?= unrecorded
+hotspots-narrow:
+	$(MAKE) hotspots-partition hotspots-resolver HOTSPOT_OUT=$(HOTSPOT_NARROW_OUT)/before \
+	  HOTSPOT_TABLES=$(HOTSPOT_NARROW_OUT)/before HOTSPOT_PARTITION_SIGNOFF=$(ECO_PARTITION_SIGNOFF) \
+	  HOTSPOT_RESOLVER_SIGNOFF=$(ECO_RESOLVER_SIGNOFF) HOTSPOT_VIEWS=$(ECO_PARTITION) \
+	  HOTSPOT_PARTITION_RUN=$(HOTSPOT_NARROW_BEFORE_RUN) HOTSPOT_RESOLVER_RUN=$(HOTSPOT_NARROW_BEFORE_TOP) \
+	  $(hotspot_north)
+	$(MAKE) hotspots-partition hotspots-resolver HOTSPOT_OUT=$(HOTSPOT_NARROW_OUT)/after \
+	  HOTSPOT_TABLES=$(HOTSPOT_NARROW_OUT)/after HOTSPOT_PARTITION_SIGNOFF=$(NARROW_PARTITION_SIGNOFF) \
+	  HOTSPOT_RESOLVER_SIGNOFF=$(NARROW_RESOLVER_SIGNOFF) HOTSPOT_VIEWS=$(NARROW_PARTITION) \
+	  HOTSPOT_SOURCES=$(NARROW_SOURCES) \
+	  HOTSPOT_PARTITION_RUN=$(HOTSPOT_NARROW_AFTER_RUN) HOTSPOT_RESOLVER_RUN=$(HOTSPOT_NARROW_AFTER_TOP) \
+	  PARTITION_INPUT_PS=$(NARROW_INPUT_PS) $(hotspot_north)
+	$(CHECK_PYTHON) scripts/hotspots.py areas --title '(bank loop \d+|SRAM clock buffers .*)' \
+	  --before $(HOTSPOT_NARROW_OUT)/before/partition --before-run $(HOTSPOT_NARROW_BEFORE_RUN) \
+	  --before-top $(HOTSPOT_NARROW_BEFORE_TOP) --after $(HOTSPOT_NARROW_OUT)/after/partition \
+	  --after-run $(HOTSPOT_NARROW_AFTER_RUN) --after-top $(HOTSPOT_NARROW_AFTER_TOP) \
+	  --box-tolerance 1000 --out $(HOTSPOT_TABLES)/hotspots-partition-narrow.inc
+	$(CHECK_PYTHON) scripts/hotspots.py areas --title 'north pass-through stage .*' \
+	  --before $(HOTSPOT_NARROW_OUT)/before/resolver --before-run $(HOTSPOT_NARROW_BEFORE_TOP) \
+	  --before-top $(HOTSPOT_NARROW_BEFORE_TOP) --after $(HOTSPOT_NARROW_OUT)/after/resolver \
+	  --after-run $(HOTSPOT_NARROW_AFTER_TOP) --after-top $(HOTSPOT_NARROW_AFTER_TOP) \
+	  --box-tolerance 1000 --out $(HOTSPOT_TABLES)/hotspots-resolver-narrow.inc

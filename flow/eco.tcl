@@ -153,6 +153,74 @@ if {$round == 0} {
   puts "eco: nothing to repair"
 }
 
+# Swap each hold cell on a path short of the setup margin at SS for the next faster one of the
+# settings' list, while every end behind it keeps the hold margin at FF, and return the nets of
+# the swapped cells. Hold repair before extraction put up to 105 ps of delay cells on input paths
+# of the derivative partition that were later short of setup with 15 ps of hold to spare, and
+# repair may not size the cells that it bars.
+proc trim_hold_cells {setup_margin hold_margin order} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped {}
+  foreach path [find_timing_paths -path_delay max -scene ss -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_property $pin instance]
+      if {$cell eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $order $master]
+      if {$inst in $swapped || $index < 0 || $index == [llength $order] - 1} {
+        continue
+      }
+      $inst swapMaster [$db findMaster [lindex $order [expr {$index + 1}]]]
+      set hold [get_property [lindex [find_timing_paths -path_delay min -scene ff -through $pin] 0] slack]
+      if {$hold eq "" || $hold < $hold_margin} {
+        $inst swapMaster [$db findMaster $master]
+        continue
+      }
+      lappend swapped $inst
+    }
+  }
+  set nets {}
+  foreach inst $swapped {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  puts "eco: [llength $swapped] hold cells swapped for faster ones on paths short of setup"
+  return [lsort -unique $nets]
+}
+
+if {[info exists eco_trim_hold_cells]} {
+  for {set pass 1} {$pass <= 3 && [sta::worst_slack -max] < $eco_setup_margin} {incr pass} {
+    set touched [trim_hold_cells $eco_setup_margin $eco_hold_margin $eco_trim_hold_cells]
+    if {[llength $touched] == 0} {
+      break
+    }
+    global_route -start_incremental
+    foreach name $touched {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $route_signal_layers -] 0] \
+      -top_routing_layer [lindex [split $route_signal_layers -] 1] -verbose 1
+    detailed_route -check_only -output_drc $build_dir/eco_drc.rpt
+    set count [count_markers $build_dir/eco_drc.rpt]
+    puts "eco: $count markers left after trim pass $pass"
+    extract_routed
+    report_figures eco_trim_$pass
+  }
+}
+
 # Where the settings name mode ports (the grade's), repair slew, capacitance and fanout on their
 # nets too. Functional timing holds these ports constant and reads no slew on their nets, but
 # sign-off holds the limits on every net: R21 failed 11 pins of the scan enable's tree at 325.5 ps.

@@ -1,0 +1,27 @@
+# Top settings of the narrow derivative (release 1.4): release 1.2.2's, and what its outline
+# changes. The specification's section on the narrow derivative gives the outline.
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+# The west and east pins are placed afresh on the derivative's edges, within the spine's span,
+# where the logic that they meet stands. Release 1.0's map puts the 316 east pins at x = 530.9 um,
+# 89.8 um beyond this die, and clk beside a partition; the pin stage stops on any pin off its edge.
+unset side_pin_file
+set side_pins_in_spine 1
+
+# The column step is 110.16 um (a 100.008 um partition, a 10 um channel, on 0.432 um steps)
+# where it was 132.48 um. Ten VDD and VSS pairs a step keep the released strap pitch nearly as
+# it was (11.016 um against 11.04 um with twelve), and ten divide the step in whole database
+# units, as the strap layout requires.
+set m7_pairs_per_column 10
+
+# Spread the edge rows' cells from the clock tree on, as the 1.1 GHz grade does. The 528
+# pass-through bits put their port buffers along north and south edges 17% shorter than
+# released, where the released top's own drop peaked (R15, R17) and where the grade's top went
+# over its share until the rows were spread (R24, R25).
+set edge_row_padding 4
+set edge_row_band 4.6
+
+# Keep 1.5 ps more hold than the goal at the routed ECO: sign-off read the released top's hold
+# 1.1 ps worse than the flow (R17), and release 1.2.2 ended at +5.2 ps against +5 ps.
+set eco_hold_margin 6.5

@@ -1,0 +1,69 @@
+# Release 1.4 checks
+
+# The project's checks on both derivative levels: scan shift through every chain, Vt share of each
+# level and of the whole block, equivalence of both derivative netlists with the patched RTL, flat
+# timing at SS and FF with skew and insertion, the summed drop and each level's own share, SRAM
+# power, drop maps and the four-state reset run on the patched RTL. The derivative runs at the
+# released period with the released drop shares and SRAM power, so the release's limits stand
+# (IR_LIMITS, SRAM_MW). The release's targets run in a make of their own with the derivative's
+# folders and settings, so that no stage is remade.
+narrow_check_vars = $(narrow_resolver_vars) CHECKS=$(NARROW_CHECKS) CHECK_STAGE=final \
+  PARTITION_SIGNOFF=$(NARROW_PARTITION_SIGNOFF) RESOLVER_SIGNOFF=$(NARROW_RESOLVER_SIGNOFF)
+
+.PHONY: narrow-signoff-checks narrow-scan narrow-vt-share narrow-equiv narrow-equiv-partition \
+  narrow-equiv-resolver narrow-equiv-bad narrow-flat-timing narrow-ir-check narrow-sram-power-check narrow-ir-maps
+
+narrow-scan:
+	$(MAKE) $(narrow_check_vars) scan-partition scan-resolver
+narrow-vt-share:
+	$(MAKE) $(narrow_check_vars) vt-share
+narrow-equiv: narrow-equiv-partition narrow-equiv-resolver
+narrow-flat-timing:
+	$(MAKE) $(narrow_check_vars) flat-timing
+narrow-ir-check:
+	$(MAKE) $(narrow_check_vars) ir-check
+narrow-sram-power-check:
+	$(MAKE) $(narrow_check_vars) sram-power-check
+narrow-ir-maps:
+	$(MAKE) $(narrow_check_vars) ir-maps
+
+narrow-signoff-checks:
+	$(MAKE) narrow-scan narrow-vt-share narrow-equiv eco-four-state
+	$(MAKE) narrow-flat-timing narrow-ir-check narrow-sram-power-check narrow-ir-maps
+
+# Equivalence of the derivative partition, scan stitched, with the patched RTL
+# Its layout starts from the ECO's synthesis, so the proof reads that synthesis's stage hints,
+# not those of the layout's folder, which has none. The release's rule writes the netlist.
+NARROW_PARTITION_CHECK_NETLIST = $(NARROW_CHECKS)/partition_final.v
+narrow_partition_proof = EQUIV_THREADS=$(EQUIV_THREADS) tools/equiv_scan.sh partition $(NARROW_PARTITION_CHECK_NETLIST) \
+  $(1) $(ECO_PARTITION)/stages '$(PLACED_LIBS)' '$(MACROS)' $(2)
+
+narrow-equiv-partition: $(SRAM_LIB)
+	$(MAKE) $(narrow_check_vars) $(NARROW_PARTITION_CHECK_NETLIST)
+	$(call narrow_partition_proof,$(NARROW_CHECKS)/equiv_partition_placed,$(ECO_PARTITION_RTL))
+
+# Show that the proof fails against release 1.1's RTL, whose bank compare the patch replaces
+narrow-equiv-bad: $(SRAM_LIB)
+	$(MAKE) $(narrow_check_vars) $(NARROW_PARTITION_CHECK_NETLIST)
+	! $(call narrow_partition_proof,$(NARROW_CHECKS)/equiv_bad,$(PARTITION_RTL)) > $(NARROW_CHECKS)/equiv_bad.log 2>&1
+	@tail -5 $(NARROW_CHECKS)/equiv_bad.log
+	grep -q "NOT-EQUIVALENT (exit 1)" $(NARROW_CHECKS)/equiv_bad/run.log
+	@echo "narrow-equiv-bad: failed against release 1.1's RTL as it must"
+
+# Equivalence of the derivative top's netlist, the released top synthesis, with the patched RTL
+# The proof works in a copy of the netlist and its stage hints, so that the released proof of the
+# same netlist against rtl/ (make equiv-resolver) keeps its folder.
+NARROW_EQUIV_RESOLVER := $(NARROW_CHECKS)/equiv_resolver
+
+$(NARROW_EQUIV_RESOLVER)/synth.v: $(NARROW_RESOLVER_NETLIST)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(dir $<)stages $(@D)/stages
+	cp $< $@
+
+narrow-equiv-resolver: private SYNTH_TOP := resolver
+narrow-equiv-resolver: private SYNTH_OUT := $(NARROW_EQUIV_RESOLVER)
+narrow-equiv-resolver: private SYNTH_RTL = $(ECO_RESOLVER_RTL)
+narrow-equiv-resolver: private SYNTH_BLACKBOX := partition
+narrow-equiv-resolver: private EQUIV_CLOCKS := clk pclk
+narrow-equiv-resolver: $(NARROW_EQUIV_RESOLVER)/synth.v $(ECO_SRC)/applied.stamp $(SRAM_LIB)
+	$(prove_equal)
