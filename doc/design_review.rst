@@ -220,3 +220,57 @@ release 1.3 (R19, R22, R25), whose ``idle_update`` run missed the edge case.
 R26 proved the cause on the unchanged bench and found no fault of the
 design; the fix is the grade's test patch (the verification notes' section
 on release 1.3.1).
+
+Release 1.4
+-----------
+
+The plan's section on the narrow derivative was reviewed once, by reading
+the released flow scripts, settings, sign-off configurations and run
+records, and by calculation, looking for faults across the outlines, the
+flow's settings, the budgets and the IR check. Each finding came with a
+failing case, and the plan was changed as stated. The last column names the
+check, make target or sign-off configuration that covers the finding.
+
+====== ================================================== ======== ======================================================== ============================
+ID     Failing case                                       Severity Fix                                                      Covered by
+====== ================================================== ======== ======================================================== ============================
+N-1    The top's floorplan, macros, pins and bump stages  high     Every stage script of both levels reads the settings     the derivative top's pin
+       read the released settings file directly, and only          file that the build names, the released one by default.  stage and floorplan check;
+       the grid reads the one that the build names. The            The derivative's settings name no side pin map, and the  ``make narrow-pins-bad``
+       released settings name release 1.0's side pin map,          top's pin stage stops on any pin that is not on its die  (one east pin off its edge);
+       which on the derivative's 441.072 um die puts the           edge.                                                    ``resolver_narrow`` sign-off
+       316 east pins at x = 530.9 um, 89.8 um outside the                                                                   (layout)
+       die, and ``clk`` at y = 103.5 um beside
+       ``u_partition4`` instead of in the spine. The pin
+       stage reports no error. The derivative can't set
+       its spine height or M7 pair count either, and the
+       pin stage would clear pass-through tracks for a
+       pair count that the grid does not draw.
+N-2    Every top configuration includes                   high     One bump-source file per outline. The derivative's bump  ``resolver_narrow`` sign-off
+       ``signoff/resolver.sources.toml``, the 537 M9 feed          stage writes its own                                     (ir); the released
+       points of the released die, which the hot-spot              (``signoff/resolver_narrow.sources.toml``), which its    configurations' figures
+       runs and the hand-off also name. 86 of them lie             configuration, its hot-spot runs and its hand-off name.  unchanged in the clean-clone
+       beyond the derivative's die and none lies on one            The released file stays as it is.                        ``make signoff``
+       of its M9 straps, so the derivative's IR check
+       can't run. Writing the file again for the
+       derivative breaks the three released
+       configurations.
+N-3    The plan's partition core of 98.9 x 99.4 um is     medium   A fixed core of 98.928 x 99.360 um (229 steps, 368 rows) ``partition_narrow``
+       228.94 M5 steps by 368.15 rows, which the                   in the derivative's settings gives a die of 100.008 x    sign-off (goals: die area);
+       floorplan refuses. Sized from the ECO's                     100.440 um and 10,044.8 um2. The patched netlist's       the floorplan check
+       synthesized netlist (26,454 cells) instead, the             utilization at the floorplan (53.4%) is reported.
+       core takes 230 steps by 370 rows, a die of 100.440
+       x 100.980 um and 10,142 um2, over the
+       specification's 10,053 um2.
+N-4    The requirements ask for a partition of about 3:2  medium   The specification's section on the derivative states     the floorplan check (aspect
+       at 53%. Four columns within 450 um allow at most            that, for this derivative only, the slot and a square of 0.95 to 1.05); the
+       102.5 um of partition width, and a 3:2 partition            the released area replace the top's released outline and specification's section on
+       of that width is about 68 um tall, about 76%                the partition's 3:2 outline, and that every other        the narrow derivative
+       utilization. No floorplan meets both, and the plan          requirement holds. The floorplan check holds the
+       dropped the 3:2 rule without saying so.                     derivative to its own outline.
+N-5    The plan let the spine grow to 38.9 um, but the    low      The spine grows to 38.34 um at most, a die 249.48 um     the floorplan check; ``make
+       floorplan snaps the spine and the die height up to          tall. The project's check holds the die's width and      narrow-floorplan-bad`` (a
+       0.54 um. A spine of 38.9 um gives a die 250.56 um           height, not its area alone.                              die one row over the slot)
+       tall, over the slot, while the area goal still
+       passes (110,515 um2).
+====== ================================================== ======== ======================================================== ============================

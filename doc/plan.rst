@@ -813,3 +813,171 @@ configurations      release 1.2.1 stays buildable from its commit; release
 README              short and for the integrator; the history of earlier
                     releases moves to the release note
 =================== =========================================================
+
+Release 1.4: the narrow derivative
+----------------------------------
+
+Release 1.4 is a derivative of release 1.2.2 for a smaller shader cluster,
+which leaves the resolver a slot of at most 450 um from east to west and
+250 um from north to south. Release 1.2.2's top is 530.928 um wide, so it
+does not fit. The derivative keeps release 1.2.2's design and changes its
+outlines, so that four partition columns fit the slot's width. The released
+builds keep their settings, configurations and figures.
+
+Outline
+~~~~~~~
+
+No partition of about 3:2 at 53% fits the slot. Four columns within 450 um
+leave at most 102.5 um for the width of each partition. A 3:2 partition of
+that width is about 68 um tall, which holds the released cells and SRAMs
+only at about 76% utilization.
+
+For this derivative only, its specification therefore replaces two
+outlines. The partition's outline of about 3:2 in the block's requirements
+becomes a square of the released partition area, and the top's released
+outline becomes the slot. Every other requirement stays as released: the
+function, the ports and their edges, both clocks, every budget, the IR
+limits and their shares, the Vt mix, skew and insertion, the bump pitch and
+the layer rules.
+
+Levels and build
+~~~~~~~~~~~~~~~~
+
+The derivative has two levels of its own, ``partition_narrow`` and
+``resolver_narrow``. Each has its own locked limits and its own sign-off
+configuration. Both are built in ``build/narrow/`` from the ECO's
+synthesized netlists, because synthesis takes nothing from the outline. The
+flow's own stage scripts build them with the derivative's settings files,
+``flow/partition/settings_narrow.tcl`` and
+``flow/resolver/settings_narrow.tcl``, which read the released settings
+first and then change what the outlines need. Every stage script reads the
+settings file that the build names, and the released one by default.
+
+Partition
+~~~~~~~~~
+
+==================== ============================= ==================================================
+Item                 Derivative                    Derivation
+==================== ============================= ==================================================
+core                 98.928 x 99.360 um            229 M5 steps of 0.432 um by 368 rows of 0.27 um,
+                                                   fixed in the derivative's settings
+die                  100.008 x 100.440 um,         0.54 um margin at each side, within the
+                     10,044.8 um2                  specification's 10,053 um2
+core from netlist    230 steps by 370 rows,        what sizing from the 26,454 synthesized cells
+                     10,142 um2                    would give, over the limit, so the core is fixed
+utilization          53.4%                         cells 4,120.9 um2 and SRAMs 1,123.6 um2 over the
+                                                   core, from the derivative's floorplan stage
+aspect               0.996                         the project's check holds it between 0.95 and 1.05
+signal pins          618 on the south edge on M5,  two tracks apart, centred on ``clk`` at 50.028 um,
+                     20.36 to 79.69 um (59.3 um    from the derivative's pin stage. No released pin
+                     of the 100 um edge)           map is used
+SRAMs                four, flush with the north    two back-to-back pairs (R0 and MY) at the borders
+                     core edge, the pairs at       of the four bank columns. A column is 24.7 um
+                     x = 25.164 and 74.844 um      (was 30.3 um), an SRAM 8.36 x 33.6 um
+logic depth          about 65.8 um (was 47.4 um)   from the pins to the SRAMs
+==================== ============================= ==================================================
+
+The deeper logic makes the paths from the lanes to the banks and from the
+SRAMs' read data to the drain registers about 18 um longer.
+
+Top
+~~~
+
+==================== ============================= ==================================================
+Item                 Derivative                    Derivation
+==================== ============================= ==================================================
+rows                 two rows of four              north row R0 and south row MX, spine between them
+column step          110.16 um (was 132.48 um)     partition 100.008 um and channel 10 um, on steps
+                                                   of 0.432 um
+channels             10 um                         plain channels, within the requirements' 12 um
+edges                5.184 um (x), 5.13 um (y)     die margin outside the partitions
+spine                35.1 um                       35 um snapped to 0.54 um
+die                  441.072 x 246.240 um,         within the 450 x 250 um slot and the goal of
+                     108,610 um2                   112,500 um2
+spine at most        38.34 um (die 249.48 um tall) a spine of 38.9 um gives a die 250.56 um tall
+==================== ============================= ==================================================
+
+The project's check holds the die's width and height to the slot, not its
+area alone, since an area within the goal can still come with a die over
+250 um tall.
+
+The spine holds the same top logic, about 25,100 placed cells in release
+1.2.2, but is about 17% shorter, so its cell density rises by about a fifth.
+The register stage of each partition column stays.
+
+The pass-through bus keeps its two flop stages at the spine's edges, and
+each bit runs straight down on M7 at its own x. Each boundary segment is
+about 107.5 um of M7 (about 89 um as released), within
+1,000 - 550 - 30 = 420 ps.
+
+The top's pins keep the product's edges. The triangle input, the APB, the
+clocks, the resets and the scan inputs are on the west edge, the visibility
+output and the scan outputs on the east edge, and the pass-through bus
+comes in at the north edge and leaves at the south edge. The west and east
+pins are placed afresh within the spine's span. Release 1.0's side pin map
+would put the 316 east pins at x = 530.9 um, 89.8 um outside the die, and
+``clk`` beside a partition. The pin stage stops on any pin that is not on
+its die edge.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+==================== ============================= ==================================================
+Item                 Derivative                    Derivation
+==================== ============================= ==================================================
+bump lines           10 rows and 18 columns        50 um pitch, the VDD and VSS grids offset by
+                                                   25 um and centred on the die, which is 246.24 um
+                                                   tall and 441 um wide
+bumps                about 45 VDD and 45 VSS       release 1.2.2 had 44 VDD and 40 VSS
+M7 straps            ten VDD and VSS pairs per     pitch 11.016 um, where the release has twelve per
+                     column step of 110.16 um      132.48 um (11.04 um). Ten divide the step in
+                                                   whole database units
+==================== ============================= ==================================================
+
+The pin stage and the grid read the same settings, so the M7 tracks that
+the pin stage chooses for the pass-through bits keep clear of the straps
+that the grid draws. Each outline has its own bump-source file. The
+derivative's bump stage writes ``signoff/resolver_narrow.sources.toml``,
+and the released configurations keep theirs.
+
+The IR shares are those of release 1.2.2 (`Power grid and IR drop`_). The
+top takes 1.0% and the partition 1.4%. The partition's clock buffers take
+0.6% of their own, 1.6% in all. Summed at 1.25 times the virus power, the
+limits are 3% at a cell and 2% at a clock buffer.
+
+Clock and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the west end of the spine, as released. The partition's
+clock latency is measured again on the derivative's partition and carried
+in its views. Insertion stays within 590 ps and skew within 100 ps across
+both levels at SS and FF.
+
+=================== ================== ==============================
+Partition port      Kept in partition  Delay at the pin at 1,000 ps
+=================== ================== ==============================
+input to register   240 ps             730 ps
+register to output  250 ps             720 ps
+=================== ================== ==============================
+
+The spine's wire to a column's partition pins is no longer than released,
+because the pin span is the same 59.3 um, the column step is shorter and the
+spine is as tall, so the output budget stays. The input budget moves 40 ps
+into the partition. Its clock sinks lie up to 100 um from the clock pin
+(82 um released), and the mean arrival that the port budgets follow scales
+from SS to FF otherwise than the FIFO's input registers at the pins. The
+derivative's first layout clocked those registers up to 32 ps before the
+mean at SS and up to 25 ps after it at FF, so their window shrank from both
+sides, and 200 ps and then 220 ps left their setup at about +1 ps. The top is
+timed against the partition's views, which carry the paths behind the pins
+as laid out, and flat timing checks the sum, so the 40 ps leave the spine's
+budget only on paper. The longer paths of the square partition lie between
+its registers, from the lanes to the banks and from the SRAMs' read data to
+the drain registers, and the partition's own timing covers them.
+
+Goals at both levels
+~~~~~~~~~~~~~~~~~~~~
+
+Each level's configuration has goals of setup at SS of at least +4.5 ps and
+hold at FF of at least +5 ps. Flat setup and hold across both levels at SS
+and FF must be at least 0.

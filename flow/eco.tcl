@@ -185,6 +185,19 @@ proc trim_hold_cells {setup_margin hold_margin order} {
       lappend swapped $inst
     }
   }
+  # Legalize the swapped cells, a faster one may be wider, with every other cell held in place
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $swapped} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
   set nets {}
   foreach inst $swapped {
     foreach iterm [$inst getITerms] {

@@ -42,6 +42,10 @@ R27   bench     RTL simulation  n/a      n/a      n/a      n/a       n/a   n/a  
 R28   partition sign-off        +6.5     0        +8.6     0         0     5,994      `r28-partition-1100mhz.rst`_
 R29   resolver  sign-off        +21.7    0        +5.4     0         0     85,048     `r29-resolver-1100mhz.rst`_
 R30   resolver  ECO sign-off    +67.1    0        +5.2     0         0     85,050     `r30-resolver-eco.rst`_
+R31   partition sign-off        +0.9     0        +4.9     0         0     6,034      `r31-partition-narrow.rst`_
+R32   partition sign-off        +4.7     0        +5.5     0         0     6,034      `r32-partition-narrow.rst`_
+R33   partition sign-off        +4.7     0        +5.4     0         0     6,034      `r33-partition-narrow.rst`_
+R34   resolver  sign-off        +29.4    0        +4.7     0         0     84,681     `r34-resolver-narrow.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -55,6 +59,9 @@ its area is that of the cells at global route and the four SRAMs.
 R16 and R17 are release 1.2, the bank minimum patched into the layouts of
 R14 and R15. R17's verdict is SIGNOFF OPEN, with the frozen check open for
 a reason of the sign-off command, and its layout is R15's.
+
+R31 to R34 are the narrow derivative (release 1.4): R33 is its signed-off
+partition and R34 its first top, open on the hold goal.
 
 R30 is release 1.2.2: R18's layout signed off again against the ECO
 partition's views made from its sign-off extraction (R16's).
@@ -99,3 +106,7 @@ R09 are recorded in `hotspots.rst`_.
 .. _r28-partition-1100mhz.rst: r28-partition-1100mhz.rst
 .. _r29-resolver-1100mhz.rst: r29-resolver-1100mhz.rst
 .. _r30-resolver-eco.rst: r30-resolver-eco.rst
+.. _r31-partition-narrow.rst: r31-partition-narrow.rst
+.. _r32-partition-narrow.rst: r32-partition-narrow.rst
+.. _r33-partition-narrow.rst: r33-partition-narrow.rst
+.. _r34-resolver-narrow.rst: r34-resolver-narrow.rst

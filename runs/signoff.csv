@@ -50,6 +50,23 @@ partition_eco,setup_slack_ns,0.006532
 partition_eco,synth_cells,26450
 partition_eco,timed_endpoints,26318
 partition_eco,wire_length_um,229090
+partition_narrow,bench_cycles,4477
+partition_narrow,bench_drain_cycles,1024
+partition_narrow,bench_records_per_cycle,1
+partition_narrow,bench_virus_end_ns,3281.5
+partition_narrow,bench_virus_start_ns,282.5
+partition_narrow,cell_area_um2,4910.56
+partition_narrow,core_area_um2,9829.49
+partition_narrow,die_area_um2,10044.8
+partition_narrow,excepted_endpoints,0
+partition_narrow,exceptions,2
+partition_narrow,hold_slack_ns,0.005431
+partition_narrow,period_ns,1
+partition_narrow,power_mw,20.6826
+partition_narrow,setup_slack_ns,0.00474
+partition_narrow,synth_cells,26450
+partition_narrow,timed_endpoints,26318
+partition_narrow,wire_length_um,216779
 resolver,bench_cycles,4477
 resolver,bench_drain_cycles,1024
 resolver,bench_records_per_cycle,1
@@ -104,3 +121,21 @@ resolver_eco,setup_slack_ns,0.067121
 resolver_eco,synth_cells,17057
 resolver_eco,timed_endpoints,38461
 resolver_eco,wire_length_um,748420
+resolver_narrow,bench_cycles,4477
+resolver_narrow,bench_drain_cycles,1024
+resolver_narrow,bench_records_per_cycle,1
+resolver_narrow,bench_virus_end_ns,3281.5
+resolver_narrow,bench_virus_start_ns,282.5
+resolver_narrow,cell_area_um2,4323.01
+resolver_narrow,core_area_um2,107868
+resolver_narrow,die_area_um2,108610
+resolver_narrow,excepted_endpoints,676
+resolver_narrow,exceptions,9
+resolver_narrow,hold_slack_ns,0.004749
+resolver_narrow,max_delays_ns,38
+resolver_narrow,period_ns,1
+resolver_narrow,power_mw,187.869
+resolver_narrow,setup_slack_ns,0.029444
+resolver_narrow,synth_cells,17057
+resolver_narrow,timed_endpoints,38461
+resolver_narrow,wire_length_um,774676

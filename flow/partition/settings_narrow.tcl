@@ -42,3 +42,8 @@ set eco_rounds 6
 # Put a delay cell in front of an end short of hold where 40 ps of setup are left, not 50: an
 # HB1xp67 takes 30.6 ps at SS, and the ECO keeps 7 ps of setup
 set hold_mend_setup_room 40
+
+# Slew bound at register clock pins, at SS, for the routed ECO, as in the 1.1 GHz grade: the
+# derivative's second sign-off run read 62.6 ps at TT at four register clock pins against its
+# 60 ps limit, while the flow reads no slew limit on the tree
+set clock_sink_slew_limit 60
