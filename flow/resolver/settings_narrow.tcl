@@ -22,6 +22,7 @@ set m7_pairs_per_column 10
 set edge_row_padding 4
 set edge_row_band 4.6
 
-# Keep 1.5 ps more hold than the goal at the routed ECO: sign-off read the released top's hold
-# 1.1 ps worse than the flow (R17), and release 1.2.2 ended at +5.2 ps against +5 ps.
-set eco_hold_margin 6.5
+# Keep 2.5 ps more hold than the goal at the routed ECO: sign-off read this top's hold 2.1 ps
+# worse than the flow (R34: +4.7 ps against the flow's +6.8 ps, on a scan path between two of the
+# output buffer's registers), where it read the released top's 1.1 ps worse (R17).
+set eco_hold_margin 7.5
