@@ -67,3 +67,33 @@ narrow-equiv-resolver: private SYNTH_BLACKBOX := partition
 narrow-equiv-resolver: private EQUIV_CLOCKS := clk pclk
 narrow-equiv-resolver: $(NARROW_EQUIV_RESOLVER)/synth.v $(ECO_SRC)/applied.stamp $(SRAM_LIB)
 	$(prove_equal)
+
+# The square partition's longer paths beside release 1.2.2's: from the lanes' registers to the banks
+# (their registers and SRAMs), and from the SRAMs' read data to the drain registers, worst setup at
+# SS and hold at FF on a sign-off run's netlist and extraction. PATH_GROUPS_SIGNOFF names the run's
+# folder and PATH_GROUPS_INPUT_PS its input window (the constraints read it; no group starts at an
+# input). A group that matches no cell or no path stops the target.
+PATH_GROUPS_SIGNOFF ?= $(NARROW_PARTITION_SIGNOFF)
+PATH_GROUPS_INPUT_PS ?= $(NARROW_INPUT_PS)
+PATH_GROUPS_OUT ?= $(NARROW_CHECKS)/path_groups
+PATH_GROUPS_LANES ?= g_lane*.u_lane.*
+PATH_GROUPS := "lanes to banks|$(PATH_GROUPS_LANES)|g_bank*.u_bank.*" \
+  "SRAM read data to drain|g_bank*.u_bank.u_sram.u_sram|u_output.drain_data*"
+path_groups_run = mkdir -p $(PATH_GROUPS_OUT) && CORNER=$(1) SIGNOFF_OUT=$(PATH_GROUPS_SIGNOFF) \
+  LIBS='$(call flat_libs,$(1))' SDC='$(PARTITION_SDC)' PARTITION_INPUT_PS=$(PATH_GROUPS_INPUT_PS) \
+  GROUPS='$(PATH_GROUPS)' OUT=$(PATH_GROUPS_OUT)/$(1).tsv \
+  $(HOTSPOT_STA) scripts/path_groups.tcl > $(PATH_GROUPS_OUT)/$(1).log 2>&1; \
+  status=$$?; grep "path groups" $(PATH_GROUPS_OUT)/$(1).log; \
+  if [ $$status -ne 0 ] || ! grep -q "path groups $(1): wrote" $(PATH_GROUPS_OUT)/$(1).log; then \
+    tail -3 $(PATH_GROUPS_OUT)/$(1).log; exit 1; fi
+
+.PHONY: path-groups path-groups-bad
+path-groups: $(SRAM_LIB)
+	@$(call path_groups_run,SS)
+	@$(call path_groups_run,FF)
+
+# Show the target stopping on a group whose cells do not exist
+path-groups-bad: $(SRAM_LIB)
+	! $(MAKE) -s path-groups PATH_GROUPS_LANES='g_lanes*.u_lane.*' PATH_GROUPS_OUT=$(NARROW_CHECKS)/path_groups_bad
+	grep -q "path groups SS: FAIL, no cell matches g_lanes\*.u_lane.\*" $(NARROW_CHECKS)/path_groups_bad/SS.log
+	@echo "path-groups-bad: stopped on a group that matches no cell, as it must"
