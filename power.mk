@@ -60,12 +60,17 @@ FLAT_PARTITION = $(PARTITION_SIGNOFF)
 FLAT_RESOLVER = $(RESOLVER_SIGNOFF)
 FLAT_LOGS = $(POWER_CHECKS)
 
+# The timer of the flat check: the layout tool's, which takes half a minute a corner, by default.
+# FLAT_TIMER=$(FLAT_STA) times in OpenSTA, the timer that sign-off runs, in about six minutes.
+FLAT_STA := sta -no_splash -exit
+FLAT_TIMER ?= $(PNR)
+
 # Time one corner; $(1) corner, $(2) log, $(3) extra constraints
 flat_corner = { echo "flat timing: $(1), log in $(2)"; \
   CORNER=$(1) PARTITION_OUT=$(FLAT_PARTITION) RESOLVER_OUT=$(FLAT_RESOLVER) \
   LIBS='$(call flat_libs,$(1))' SDC=$(RESOLVER_SDC) EXTRA_SDC='$(3)' PARTITION_COPIES=8 SRAM=$(MACROS) \
   INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
-  $(PNR) scripts/flat_timing.tcl > $(2) 2>&1; result=$$?; \
+  $(FLAT_TIMER) scripts/flat_timing.tcl > $(2) 2>&1; result=$$?; \
   grep "^flat timing" $(2); test $$result = 0; }
 
 # Time every corner, going on past a failing one

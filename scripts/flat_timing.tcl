@@ -71,16 +71,15 @@ if {abs($period - $expected) > 0.01} {
   exit 1
 }
 
-# Worst slack among the paths that report_checks prints, one a path group
-proc worst_reported {side from to} {
-  with_output_to_variable text {
-    report_checks -path_delay $side -from $from -to $to -digits 2
+# Worst slack of the paths between two sets of pins, to 0.01 ps; none where no path joins them.
+# find_timing_paths answers alike in the layout tool and in OpenSTA, whose report_checks output
+# with_output_to_variable does not catch.
+proc worst_between {side from to} {
+  set paths [find_timing_paths -path_delay $side -from $from -to $to -group_path_count 1]
+  if {![llength $paths]} {
+    return none
   }
-  set slacks [lmap {line value} [regexp -all -inline {(-?[0-9.]+)\s+slack} $text] { set value }]
-  if {![llength $slacks]} {
-    return [list none $text]
-  }
-  return [list [tcl::mathfunc::min {*}$slacks] $text]
+  return [format %.2f [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]]
 }
 
 # Split the register pins between the top and the partitions
@@ -105,19 +104,27 @@ foreach pin [all_registers -data_pins] {
 
 # Report setup and hold, over all paths, between registers, and across the partition boundary
 foreach {check side} {setup max hold min} {
-  with_output_to_variable text {report_worst_slack -$side -digits 2}
-  if {![regexp {worst slack \S+ (\S+)} $text -> slack]} {
-    puts "flat timing $corner: FAIL, can't read the $check slack from '$text'"
+  # worst_slack answers in the libraries' unit, ps, in the layout tool and in OpenSTA alike
+  set slack [worst_slack -$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    puts "flat timing $corner: FAIL, can't read the $check slack from '$slack'"
     exit 1
   }
-  lassign [worst_reported $side [all_registers -clock_pins] [all_registers -data_pins]] internal internal_paths
-  lassign [worst_reported $side $top_clock_pins $block_data_pins] inward inward_paths
-  lassign [worst_reported $side $block_clock_pins $top_data_pins] outward outward_paths
+  set slack [format %.2f $slack]
+  set internal [worst_between $side [all_registers -clock_pins] [all_registers -data_pins]]
+  set inward [worst_between $side $top_clock_pins $block_data_pins]
+  set outward [worst_between $side $block_clock_pins $top_data_pins]
   puts [format "flat timing %s: %s WNS %.2f ps, register to register %s ps, top to partition %s ps, partition to top %s ps" \
     $corner $check $slack $internal $inward $outward]
-  foreach value [list $internal $inward $outward] paths [list $internal_paths $inward_paths $outward_paths] {
-    if {$value ne "none" && $value < 0} {
-      puts $paths
+  foreach value [list $internal $inward $outward] group {"register to register" "top to partition" "partition to top"} \
+    from [list [all_registers -clock_pins] $top_clock_pins $block_clock_pins] \
+    to [list [all_registers -data_pins] $block_data_pins $top_data_pins] {
+    if {$value eq "none"} {
+      puts "flat timing $corner: FAIL, no $check path $group"
+      exit 1
+    }
+    if {$value < 0} {
+      report_checks -path_delay $side -from $from -to $to -digits 2
     }
   }
   if {$slack < 0} {
@@ -142,9 +149,14 @@ puts "flat timing $corner: [dict size $sinks] clk sinks"
 # The skew takes the middle of early and late, so that the 5% derate does not count as skew.
 set arrivals {}
 set unread {}
+# The pin's rising arrivals, to 0.001 ps as report_arrival prints them, from properties that the
+# layout tool and OpenSTA both give
 dict for {name pin} $sinks {
-  with_output_to_variable text {report_arrival -digits 3 $pin}
-  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {[string is double -strict $early] && [string is double -strict $late] && abs($early) < 1e6 && abs($late) < 1e6} {
+    set early [format %.3f $early]
+    set late [format %.3f $late]
     lappend arrivals [list $name $early $late [expr {($early + $late) / 2.0}]]
   } else {
     lappend unread $name
