@@ -1,7 +1,7 @@
 # Static drop hot spots
 
 .PHONY: hotspots hotspots-partition hotspots-resolver hotspots-compare hotspots-bad hotspots-eco hotspots-grade \
-  hotspots-narrow
+  hotspots-narrow hotspots-narrow-fix
 
 HOTSPOT_OUT ?= build/hotspots
 HOTSPOT_TABLES ?= runs
@@ -165,3 +165,33 @@ hotspots-narrow:
 	  --before-top $(HOTSPOT_NARROW_BEFORE_TOP) --after $(HOTSPOT_NARROW_OUT)/after/resolver \
 	  --after-run $(HOTSPOT_NARROW_AFTER_TOP) --after-top $(HOTSPOT_NARROW_AFTER_TOP) \
 	  --box-tolerance 1000 --out $(HOTSPOT_TABLES)/hotspots-resolver-narrow.inc
+
+# Release 1.4: the derivative's own hot spot, the clock buffers at its fourth SRAM, before the grid
+# stage shared a core strap with that SRAM's flank (R33 with the top of R35, on R33's views) and
+# after it (HOTSPOT_NARROW_FIX_AFTER_RUN with its top). The layouts before the fix come from an
+# earlier commit, so their sign-off folders and views are given by path. The partition is placed
+# again from its grid stage on, so the buffers' boxes are not held to each other.
+HOTSPOT_NARROW_FIX_OUT ?= build/hotspots_narrow_fix
+HOTSPOT_NARROW_FIX_BEFORE_PARTITION ?= build/signoff_release/partition_narrow
+HOTSPOT_NARROW_FIX_BEFORE_RESOLVER ?= build/signoff/resolver_narrow
+HOTSPOT_NARROW_FIX_BEFORE_VIEWS ?= $(NARROW_PARTITION)
+HOTSPOT_NARROW_FIX_BEFORE_RUN ?= R33
+HOTSPOT_NARROW_FIX_BEFORE_TOP ?= R35
+HOTSPOT_NARROW_FIX_AFTER_RUN ?= unrecorded
+HOTSPOT_NARROW_FIX_AFTER_TOP ?= unrecorded
+hotspots-narrow-fix:
+	$(MAKE) hotspots-partition hotspots-resolver HOTSPOT_OUT=$(HOTSPOT_NARROW_FIX_OUT)/before \
+	  HOTSPOT_TABLES=$(HOTSPOT_NARROW_FIX_OUT)/before HOTSPOT_PARTITION_SIGNOFF=$(HOTSPOT_NARROW_FIX_BEFORE_PARTITION) \
+	  HOTSPOT_RESOLVER_SIGNOFF=$(HOTSPOT_NARROW_FIX_BEFORE_RESOLVER) HOTSPOT_VIEWS=$(HOTSPOT_NARROW_FIX_BEFORE_VIEWS) \
+	  HOTSPOT_SOURCES=$(NARROW_SOURCES) PARTITION_INPUT_PS=$(NARROW_INPUT_PS) \
+	  HOTSPOT_PARTITION_RUN=$(HOTSPOT_NARROW_FIX_BEFORE_RUN) HOTSPOT_RESOLVER_RUN=$(HOTSPOT_NARROW_FIX_BEFORE_TOP)
+	$(MAKE) hotspots-partition hotspots-resolver HOTSPOT_OUT=$(HOTSPOT_NARROW_FIX_OUT)/after \
+	  HOTSPOT_TABLES=$(HOTSPOT_NARROW_FIX_OUT)/after HOTSPOT_PARTITION_SIGNOFF=$(NARROW_PARTITION_SIGNOFF) \
+	  HOTSPOT_RESOLVER_SIGNOFF=$(NARROW_RESOLVER_SIGNOFF) HOTSPOT_VIEWS=$(NARROW_PARTITION) \
+	  HOTSPOT_SOURCES=$(NARROW_SOURCES) PARTITION_INPUT_PS=$(NARROW_INPUT_PS) \
+	  HOTSPOT_PARTITION_RUN=$(HOTSPOT_NARROW_FIX_AFTER_RUN) HOTSPOT_RESOLVER_RUN=$(HOTSPOT_NARROW_FIX_AFTER_TOP)
+	$(CHECK_PYTHON) scripts/hotspots.py areas --title 'SRAM clock buffers .*' \
+	  --before $(HOTSPOT_NARROW_FIX_OUT)/before/partition --before-run $(HOTSPOT_NARROW_FIX_BEFORE_RUN) \
+	  --before-top $(HOTSPOT_NARROW_FIX_BEFORE_TOP) --after $(HOTSPOT_NARROW_FIX_OUT)/after/partition \
+	  --after-run $(HOTSPOT_NARROW_FIX_AFTER_RUN) --after-top $(HOTSPOT_NARROW_FIX_AFTER_TOP) \
+	  --box-tolerance 1000 --out $(HOTSPOT_TABLES)/hotspots-partition-narrow-fix.inc

@@ -55,18 +55,18 @@ partition_narrow,bench_drain_cycles,1024
 partition_narrow,bench_records_per_cycle,1
 partition_narrow,bench_virus_end_ns,3281.5
 partition_narrow,bench_virus_start_ns,282.5
-partition_narrow,cell_area_um2,4910.56
+partition_narrow,cell_area_um2,4903.91
 partition_narrow,core_area_um2,9829.49
 partition_narrow,die_area_um2,10044.8
 partition_narrow,excepted_endpoints,0
 partition_narrow,exceptions,2
-partition_narrow,hold_slack_ns,0.005431
+partition_narrow,hold_slack_ns,0.005716
 partition_narrow,period_ns,1
-partition_narrow,power_mw,20.6826
-partition_narrow,setup_slack_ns,0.00474
+partition_narrow,power_mw,20.5367
+partition_narrow,setup_slack_ns,0.012093
 partition_narrow,synth_cells,26450
 partition_narrow,timed_endpoints,26318
-partition_narrow,wire_length_um,216779
+partition_narrow,wire_length_um,219475
 resolver,bench_cycles,4477
 resolver,bench_drain_cycles,1024
 resolver,bench_records_per_cycle,1
