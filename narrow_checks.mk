@@ -69,7 +69,8 @@ narrow-equiv-resolver: $(NARROW_EQUIV_RESOLVER)/synth.v $(ECO_SRC)/applied.stamp
 	$(prove_equal)
 
 # The square partition's longer paths beside release 1.2.2's: from the lanes' registers to the banks
-# (their registers and SRAMs), and from the SRAMs' read data to the drain registers, worst setup at
+# (their registers and SRAMs), from the SRAMs' read data to the drain registers, and each bank's
+# loop (every path between its own registers and SRAM, through the compare), worst setup at
 # SS and hold at FF on a sign-off run's netlist and extraction. PATH_GROUPS_SIGNOFF names the run's
 # folder and PATH_GROUPS_INPUT_PS its input window (the constraints read it; no group starts at an
 # input). A group that matches no cell or no path stops the target.
@@ -78,7 +79,8 @@ PATH_GROUPS_INPUT_PS ?= $(NARROW_INPUT_PS)
 PATH_GROUPS_OUT ?= $(NARROW_CHECKS)/path_groups
 PATH_GROUPS_LANES ?= g_lane*.u_lane.*
 PATH_GROUPS := "lanes to banks|$(PATH_GROUPS_LANES)|g_bank*.u_bank.*" \
-  "SRAM read data to drain|g_bank*.u_bank.u_sram.u_sram|u_output.drain_data*"
+  "SRAM read data to drain|g_bank*.u_bank.u_sram.u_sram|u_output.drain_data*" \
+  $(foreach bank,0 1 2 3,"bank loop $(bank)|g_bank[$(bank)].u_bank.*|g_bank[$(bank)].u_bank.*")
 path_groups_run = mkdir -p $(PATH_GROUPS_OUT) && CORNER=$(1) SIGNOFF_OUT=$(PATH_GROUPS_SIGNOFF) \
   LIBS='$(call flat_libs,$(1))' SDC='$(PARTITION_SDC)' PARTITION_INPUT_PS=$(PATH_GROUPS_INPUT_PS) \
   GROUPS='$(PATH_GROUPS)' OUT=$(PATH_GROUPS_OUT)/$(1).tsv \
