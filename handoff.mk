@@ -556,7 +556,13 @@ handoff_narrow = HANDOFF=$(HANDOFF_NARROW) ACTIVITY=build/activity_narrow PARTIT
   HANDOFF_TITLE="Hand-off views of release 1.4" HANDOFF_STAGE="narrow derivative" \
   HANDOFF_NOTES="HANDOFF_NARROW_NOTE HANDOFF_NARROW_WINDOW_NOTE HANDOFF_NARROW_SOURCES_NOTE"
 
-.PHONY: handoff-narrow handoff-narrow-bad
+.PHONY: handoff-narrow handoff-narrow-bad narrow-pin-table
+# The derivative's pin and bump tables of the integration notes, from its top's final layout of
+# run HANDOFF_RUN_RESOLVER and its own bump feed points
+narrow-pin-table:
+	$(MAKE) pin-table HANDOFF_RESOLVER=$(NARROW_RESOLVER) HANDOFF_SOURCES=$(NARROW_SOURCES) \
+	  PIN_TABLES=doc/integration_narrow
+
 handoff-narrow:
 	$(MAKE) handoff-inputs $(handoff_narrow)
 	$(MAKE) pin-table $(handoff_narrow)

@@ -22,7 +22,9 @@ set m7_pairs_per_column 10
 set edge_row_padding 4
 set edge_row_band 4.6
 
-# Keep 2.5 ps more hold than the goal at the routed ECO: sign-off read this top's hold 2.1 ps
-# worse than the flow (R34: +4.7 ps against the flow's +6.8 ps, on a scan path between two of the
-# output buffer's registers), where it read the released top's 1.1 ps worse (R17).
-set eco_hold_margin 7.5
+# Keep 4.5 ps more hold than the goal at the routed ECO. Sign-off read this top's hold 2.1 to
+# 3.4 ps worse than the flow after its ECO (R34: +4.7 against +6.8 ps; R35: +5.8 against +8.0 ps;
+# R37, on R36's views: +4.3 against +7.7 ps), on scan paths between the output buffer's entries
+# and on the issue register's paths into the first column's spine stage, where it read the
+# released top's 1.1 ps worse (R17).
+set eco_hold_margin 9.5
