@@ -440,3 +440,75 @@ What an integrator changes:
   layouts of R22 and R25. It follows release 1.2.2's recipe: each level's DEF
   is handed off, the netlists are written from it, and the manifest checks
   every DEF, GDS and SPEF against R28 and R29.
+
+Release 1.4: the narrow derivative
+----------------------------------
+
+Release 1.4 is release 1.2.2's design laid out again for a cluster that
+leaves the resolver a slot of at most 450 um from east to west and 250 um
+from north to south. The function, the ports and their edges, both clocks,
+the port budgets outside the block, the scan chains, the IR limits, the
+bump pitch and the layer rules are release 1.2.2's. What an integrator
+changes is the outline, the pin places, the bump places and the views;
+the figures below that differ from release 1.2.2 name their runs. The plan
+(Release 1.4: the narrow derivative) derives the outline.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block's die is 441.072 x 246.240 um (R@TOP@), which leaves 8.9 um of
+the slot's width and 3.8 um of its height. Its eight partitions are
+squares of 100.008 x 100.440 um (R36), in two rows of four at a column step
+of 110.16 um, with 10 um channels and a spine of 35.1 um between the rows.
+Signals use M2 to M7 and supplies M1 to M9, as released, and the abstract
+blocks M1 to M9 over the whole die.
+
+The west and east pins are placed afresh within the spine's span; no pin
+map of an earlier release is used. The north and south pins carry the
+pass-through bus straight through the block on M7, each bit at one x on
+both edges, over 3.6 to 437.2 um.
+
+.. include:: integration_narrow_pins.rst
+
+``make narrow-pin-table HANDOFF_RUN_RESOLVER=R@TOP@`` writes these tables
+and the bump table below from the derivative top's final layout.
+
+Bumps
+~~~~~
+
+The bumps are centred on the die: each rail's grid has a 50 um pitch, and
+the VSS grid is offset from the VDD grid by 25 um on both axes, as
+released. The block assumes that the cluster's bump grid has this phase
+relative to the die's south-west corner: VDD bumps at x = 8.036 + 50 i um
+and y = 10.620 + 50 j um, VSS bumps at x = 33.036 + 50 i um and
+y = 35.620 + 50 j um. Place the block so that these points fall on the
+cluster's bumps of the same rail.
+
+.. include:: integration_narrow_bumps.rst
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+@CLOCKS@
+
+Power and drop
+~~~~~~~~~~~~~~
+
+@POWER@
+
+Views and hand-off
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-narrow`` writes both levels' views into
+``build/handoff_narrow`` by release 1.2.2's recipe: each level's SPEF is its
+sign-off run's extraction, the partition's Liberty views are made from it,
+one corner a session, and the DEF and GDS are the files that the runs'
+reports name. Give ``HANDOFF_RUN_PARTITION=R36 HANDOFF_RUN_RESOLVER=R@TOP@``.
+The manifest stops on a file that the runs did not judge, and
+``make handoff-narrow-bad`` shows it doing so. The hand-off's folder also
+holds the pin and bump tables of this section.
+
+Figures that differ from release 1.2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+@DIFF@
