@@ -605,6 +605,7 @@ HANDOFF_SOURCES ?= signoff/resolver.sources.toml
 PIN_TABLES ?= doc/integration
 
 pin-table: $(HANDOFF_RESOLVER)/final.def
+	@mkdir -p $(dir $(PIN_TABLES)_pins.rst)
 	scripts/pin_table.py --def $(HANDOFF_RESOLVER)/final.def --settings flow/resolver/settings.tcl \
 	  --sources $(HANDOFF_SOURCES) --run $(HANDOFF_RUN_RESOLVER) \
 	  --pins-out $(PIN_TABLES)_pins.rst --bumps-out $(PIN_TABLES)_bumps.rst

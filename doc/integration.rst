@@ -456,7 +456,7 @@ the figures below that differ from release 1.2.2 name their runs. The plan
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The block's die is 441.072 x 246.240 um (R@TOP@), which leaves 8.9 um of
+The block's die is 441.072 x 246.240 um (R38), which leaves 8.9 um of
 the slot's width and 3.8 um of its height. Its eight partitions are
 squares of 100.008 x 100.440 um (R36), in two rows of four at a column step
 of 110.16 um, with 10 um channels and a spine of 35.1 um between the rows.
@@ -470,7 +470,7 @@ both edges, over 3.6 to 437.2 um.
 
 .. include:: integration_narrow_pins.rst
 
-``make narrow-pin-table HANDOFF_RUN_RESOLVER=R@TOP@`` writes these tables
+``make narrow-pin-table HANDOFF_RUN_RESOLVER=R38`` writes these tables
 and the bump table below from the derivative top's final layout.
 
 Bumps
@@ -489,12 +489,64 @@ cluster's bumps of the same rail.
 Clocks and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-@CLOCKS@
+The clocks, resets and the port budgets outside the block are release
+1.2.2's (Clocks and resets, Port budgets). Balance the cluster clock to the
+mean arrival at the top's registers, from which every port budget counts:
+
+====== ================================ =============================== ====================
+Corner Mean arrival at top registers    Partition's tree, from its pin  Partition view mean
+====== ================================ =============================== ====================
+SS     472.0 ps (R38; 471.0 in 1.2.2)   218.7 ps (R36)                  194.6 ps (R36)
+TT     348.5 ps (R38)                   160.9 ps (R36)                  147.2 ps (R36)
+FF     279.2 ps (R38; 293.7 in 1.2.2)   129.0 ps (R36)                  120.5 ps (R36)
+====== ================================ =============================== ====================
+
+``pclk`` reaches the APB registers after 185.5 ps at SS, 138.1 ps at TT and
+111.3 ps at FF (R38). Timed flat across both levels, the insertion delay
+reaches 535.3 ps at SS and 319.8 ps at FF, with a skew of 55.8 ps and
+36.5 ps (R36 with R38, limits 590 and 100 ps). Inside the block the square
+partition keeps 240 ps from its input pins to its registers, where release
+1.2.2's keeps 200 ps; the spine has that much less, which no port budget of
+the block sees.
+
+The block meets every port budget at each corner. Its worst port paths in
+the functional mode (R38):
+
+====== ============================== ============================== ==============================
+Corner Setup, input to register       Setup, register to output      Hold, register to output
+====== ============================== ============================== ==============================
+SS     +39.9 ps, ``vis_ready``        +93.2 ps, ``l2_south_data``    +103.8 ps, ``vis_data``
+TT     +176.5 ps, ``l2_north_data``   +193.2 ps, ``l2_south_data``   +62.7 ps, ``vis_data``
+FF     +241.7 ps, ``l2_north_data``   +245.5 ps, ``l2_south_data``   +38.2 ps, ``vis_data``
+====== ============================== ============================== ==============================
+
+Its worst hold on any path is +5.4 ps at FF, inside the top. Timed flat
+across both levels, setup is +16.8 ps at SS and hold +5.4 ps at FF (R36
+with R38).
 
 Power and drop
 ~~~~~~~~~~~~~~
 
-@POWER@
+At the virus run (the same test, seed and window as release 1.2.2) the
+block draws 187.1 mW (R38): 164.3 mW in the eight partitions and 22.8 mW in
+the top's own cells. One partition draws 20.54 mW (R36), of which its four
+SRAMs count 6.2 mW.
+
+============================================== ========== =========== ========
+Drop, worse rail                               Share      Measured    Run
+============================================== ========== =========== ========
+top, bump to any top cell                      1.0%       0.931% VDD  R38
+partition, pin to any cell                     1.4%       0.363% VDD  R36
+partition, pin to a clock buffer               0.6%       0.338% VDD  R36
+both levels at a partition cell, at 1.25x      3.0%       1.232% VDD  R36, R38
+both levels at a clock buffer, at 1.25x        2.0%       1.201% VDD  R36, R38
+============================================== ========== =========== ========
+
+The top's worst drop is at the pass-through stage's registers and port
+buffers along the spine's south edge (0.931% at 377 um, 107 um); it is
+within the top's share by 0.069 points, the thinnest drop margin of the
+derivative. ``make narrow-ir-check`` and ``make narrow-ir-maps`` give these
+figures and the maps. As released, the bumps are taken as ideal supplies.
 
 Views and hand-off
 ~~~~~~~~~~~~~~~~~~
@@ -503,7 +555,7 @@ Views and hand-off
 ``build/handoff_narrow`` by release 1.2.2's recipe: each level's SPEF is its
 sign-off run's extraction, the partition's Liberty views are made from it,
 one corner a session, and the DEF and GDS are the files that the runs'
-reports name. Give ``HANDOFF_RUN_PARTITION=R36 HANDOFF_RUN_RESOLVER=R@TOP@``.
+reports name. Give ``HANDOFF_RUN_PARTITION=R36 HANDOFF_RUN_RESOLVER=R38``.
 The manifest stops on a file that the runs did not judge, and
 ``make handoff-narrow-bad`` shows it doing so. The hand-off's folder also
 holds the pin and bump tables of this section.
@@ -511,4 +563,23 @@ holds the pin and bump tables of this section.
 Figures that differ from release 1.2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-@DIFF@
+================================================= ==================== ==================== ================
+Figure                                            Release 1.2.2        Release 1.4          Runs
+================================================= ==================== ==================== ================
+die of the block                                  530.928 x 209.520 um 441.072 x 246.240 um R30; R38
+die of a partition                                122.472 x 82.080 um  100.008 x 100.440 um R16; R36
+bumps, VDD and VSS                                44 and 40            45 and 45            R30; R38
+mean arrival at the top's registers, SS and FF    471.0, 293.7 ps      472.0, 279.2 ps      R30; R38
+partition view latency, SS, TT, FF                197.3, 147.8,        194.6, 147.2,        R30; R36
+                                                  120.3 ps             120.5 ps
+top's worst setup at SS, hold at FF               +67.1, +5.2 ps       +39.9, +5.4 ps       R30; R38
+flat setup at SS, hold at FF                      +24.2, +3.2 ps       +16.8, +5.4 ps       R30; R38
+flat insertion and skew at SS                     525.8, 45.4 ps       535.3, 55.8 ps       R30; R38
+virus power, block and one partition              190.15, 21.26 mW     187.1, 20.54 mW      R30, R16; R38,
+                                                                                            R36
+top's own drop                                    0.92% VDD            0.931% VDD           R30; R38
+summed drop at a cell, at a clock buffer          1.53%, 1.53%         1.232%, 1.201%       R30; R38
+================================================= ==================== ==================== ================
+
+Release 1.2.2's figures are those of its runs as this page gives them above;
+release 1.4's come from R36 and R38 and the project's checks on them.

@@ -625,3 +625,33 @@ written by the same comparison with ``HOTSPOT_GRADE_AFTER_TOP=R24``.
 .. include:: hotspots-partition-grade.inc
 
 .. include:: hotspots-resolver-grade.inc
+
+Release 1.4: the narrow derivative's SRAM clock buffers
+-------------------------------------------------------
+
+``make hotspots-narrow-fix HOTSPOT_NARROW_FIX_AFTER_RUN=R36
+HOTSPOT_NARROW_FIX_AFTER_TOP=R38`` finds and times each SRAM's clock buffers
+on the derivative's partition before the fix (R33, with the top of R35 and
+R33's views, given by path from the sign-off folders of those runs) and
+after it (R36 with R38). Setup and hold are the worst paths through each
+area's cells, at SS and FF.
+
+Cause: the grid stage flanks each SRAM's clock-pin edge with a VSS and a
+VDD strap on M5. At the fourth SRAM the flank fell 0.236 um from a VSS strap
+of the core's 5.4 um pitch, and the grid builder dropped the flank pair
+without a message. The top rows beside that SRAM were then fed from a VDD
+strap 3.7 um away, and the SRAM's clock buffers (a BUFx16f and a BUFx12 in
+the two top rows) read 0.609% of own drop on VDD against the partition's
+0.6% share at clock buffers (R33). Fix, from commit ``cd56835``: where a
+flank would meet a core strap, the core's VSS strap serves as the flank's
+and the flank's VDD strap goes beside it (R36 record). After it the area
+reads 0.184% on VDD, its summed drop falls from 1.547% to 1.066%, and its
+paths gain 17.3 ps of setup and 4.8 ps of hold. The other three SRAMs'
+flanks stood before and after.
+
+.. include:: hotspots-partition-narrow-fix.inc
+
+Not measured here: the derivative beside release 1.2.2 (``make
+hotspots-narrow``, its bank loops, SRAM clock buffers and north
+pass-through stage) needs release 1.2.2's sign-off folders of R16 and R30,
+which the build cache of R38 did not hold.

@@ -25,24 +25,25 @@ R34's hold miss, which this run no longer had; the row was removed and the
 Figure                     R30 (1.2.2)     R34             R35
 ========================== =============== =============== ===============
 setup at SS, func          +67.1 ps        +29.4 ps        +29.4 ps
-setup at SS, shift         n/a             n/a             +4,050.6 ps
 hold at FF, func and shift +5.2 ps         +4.7 ps         +5.8 ps
-hold at SS                 n/a             n/a             +17.4 ps
 die area                   111,240 um2     108,610 um2     108,610 um2
-cells synthesized, placed  17,057, 25,102  17,057          17,057, 24,348
-utilization                n/a             n/a             78.8%
+cells synthesized          17,057          17,057          17,057
+cells placed               25,102          n/a             24,348
 cell area                  4,392.6 um2     4,323.0 um2     4,323.8 um2
 wire length                748,420 um      774,680 um      774,685 um
 virus power                190.15 mW       187.87 mW       187.87 mW
 own drop, worse rail       0.92% VDD       n/a             0.948% VDD
-clock skew (sign-off)      n/a             n/a             48.5 ps
 ========================== =============== =============== ===============
+
+In R35 the hold at SS is +17.4 ps, the shift mode's setup at SS
++4,050.6 ps, the sign-off's clock skew 48.5 ps and its utilization 78.8%.
+R34's placed cells and drop were not read before its folder was reused.
 
 The mean clock arrival at the top's registers is 454.6 ps at SS,
 340.6 ps at TT and 275.8 ps at FF (R35's report, ``figures.clock_arrival_clk_func_*``).
 
 Project checks on R33 and R35 (``make narrow-signoff-checks``)
--------------------------------------------------------------
+--------------------------------------------------------------
 
 Scan shift through 6 and 58 chains, the Vt share (SLVT 0.0% in the
 partition, the top and the block), both equivalence proofs and the
@@ -58,7 +59,11 @@ four-state runs passed. Two checks failed:
   partition alone and than OpenSTA (CI to CON of ``_32625_``: 52.59 against
   41.73 ps). The cause in the tool was not found. Flat FF passed: setup
   +221.3 ps, hold +5.78 ps; SS hold +7.13 ps; insertion 507.9 and 317.6 ps,
-  skew 48.3 and 38.8 ps (limits 590 and 100).
+  skew 48.3 and 38.8 ps (limits 590 and 100). The same check in OpenSTA
+  (``FLAT_TIMER='sta -no_splash -exit'``, added for this) passed on the same
+  pair: setup +23.53 ps and hold +8.93 ps at SS, +239.30 and +5.78 ps at FF,
+  insertion 508.0 and 317.6 ps, skew 48.5 and 38.9 ps. The layout tool's
+  reading stands as this pair's result; R36 with R38 passes in both.
 * The partition's own drop at its clock buffers: 0.609% on VDD against the
   0.6% share, at ``clkbuf_g_bank_3_u_bank_u_sram_u_sram`` beside the fourth
   SRAM's clock-pin edge in the top row (84.29, 98.01 um). The drop along

@@ -46,6 +46,10 @@ R31   partition sign-off        +0.9     0        +4.9     0         0     6,034
 R32   partition sign-off        +4.7     0        +5.5     0         0     6,034      `r32-partition-narrow.rst`_
 R33   partition sign-off        +4.7     0        +5.4     0         0     6,034      `r33-partition-narrow.rst`_
 R34   resolver  sign-off        +29.4    0        +4.7     0         0     84,681     `r34-resolver-narrow.rst`_
+R35   resolver  sign-off        +29.4    0        +5.8     0         0     84,682     `r35-resolver-narrow.rst`_
+R36   partition sign-off        +12.1    0        +5.7     0         0     6,028      `r36-partition-narrow.rst`_
+R37   resolver  sign-off        +39.9    0        +4.3     0         0     84,695     `r37-resolver-narrow.rst`_
+R38   resolver  sign-off        +39.9    0        +5.4     0         0     84,696     `r38-resolver-narrow.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -60,8 +64,10 @@ R16 and R17 are release 1.2, the bank minimum patched into the layouts of
 R14 and R15. R17's verdict is SIGNOFF OPEN, with the frozen check open for
 a reason of the sign-off command, and its layout is R15's.
 
-R31 to R34 are the narrow derivative (release 1.4): R33 is its signed-off
-partition and R34 its first top, open on the hold goal.
+R31 to R38 are the narrow derivative (release 1.4). R33 and R35 signed off
+both levels first; the project's checks on them found the partition's clock
+buffer drop over its share, and R36 and R38 are the signed-off pair after
+the fix. R34 and R37 missed the top's hold goal.
 
 R30 is release 1.2.2: R18's layout signed off again against the ECO
 partition's views made from its sign-off extraction (R16's).
@@ -110,3 +116,7 @@ R09 are recorded in `hotspots.rst`_.
 .. _r32-partition-narrow.rst: r32-partition-narrow.rst
 .. _r33-partition-narrow.rst: r33-partition-narrow.rst
 .. _r34-resolver-narrow.rst: r34-resolver-narrow.rst
+.. _r35-resolver-narrow.rst: r35-resolver-narrow.rst
+.. _r36-partition-narrow.rst: r36-partition-narrow.rst
+.. _r37-resolver-narrow.rst: r37-resolver-narrow.rst
+.. _r38-resolver-narrow.rst: r38-resolver-narrow.rst
