@@ -15,6 +15,75 @@ change to ``rtl/`` needs a reason from a report, a review or a failing
 test, named in its commit. The top synthesizes to about 17,000 cells with
 ``LANES`` at 4, which the plan takes as its size.
 
+Release 1.4, the narrow derivative (not yet marked)
+---------------------------------------------------
+
+Release 1.4 lays release 1.2.2's design out again for a slot of at most
+450 x 250 um: a square partition of the released area (100.008 x
+100.440 um) and a top of 441.072 x 246.240 um, with the same function,
+ports and edges, clocks, budgets, IR limits, Vt mix, skew and insertion,
+bump pitch and layer rules. The plan's section on it gives the outline, and
+the integration notes a section for the integrator. Both levels are signed
+off; the release is not yet named by a commit, because a clean-clone
+``make signoff`` of all eight configurations has not been run with it.
+
+What changed
+~~~~~~~~~~~~
+
+- Levels ``partition_narrow`` and ``resolver_narrow`` with configurations
+  and locked limits of their own, built in ``build/narrow`` by
+  ``narrow.mk`` from the ECO's synthesized netlists with the derivative's
+  settings files; every stage script of both levels reads the settings file
+  that the build names (design review N-1).
+- The partition's input window is 240 ps (200 ps released), for the square
+  partition's clock sinks up to 100 um from its clock pin.
+- The grid stage shares a core strap where an SRAM's flank would meet it;
+  the grid builder had dropped one flank of the derivative's partition
+  without a message (R36). The released partition's grid is byte-identical,
+  and ``partition_eco`` signed off again with its frozen check 6 of 6 and
+  record 19 of 19.
+- The flat check can run in OpenSTA as well as in the layout tool
+  (``FLAT_TIMER``); ``make path-groups`` times the square partition's
+  longer paths.
+
+Verdicts
+~~~~~~~~
+
+- ``partition_narrow`` (R36): SIGNOFF PASS, 28 checks; ``--release`` 29
+  checks, record 19 of 19. Setup +12.1 ps at SS, hold +5.7 ps at FF (goals
+  +4.5 and +5 ps), die 10,044.8 um2.
+- ``resolver_narrow`` (R38, on R36's views): SIGNOFF PASS, 29 checks;
+  ``--release`` 30 checks, record 20 of 20. Setup +39.9 ps at SS, hold
+  +5.4 ps at FF, throughput 1 record a cycle, die 108,610 um2.
+- ``make narrow-signoff-checks`` on R36 and R38 passes: scan shift through
+  6 and 58 chains, SLVT 0.0%, both equivalence proofs, four-state runs,
+  flat timing (setup +16.8 ps at SS, hold +5.4 ps at FF; insertion 535.3
+  and 319.8 ps, skew 55.8 and 36.5 ps), drop (top 0.931%, partition 0.363%,
+  its clock buffers 0.338%, summed 1.232% and 1.201%), SRAM power, maps.
+- ``make handoff-narrow HANDOFF_RUN_PARTITION=R36 HANDOFF_RUN_RESOLVER=R38``
+  and ``make handoff-narrow-bad`` pass; the floorplan check and its bad
+  inputs (``make narrow-floorplan``, ``narrow-floorplan-bad``,
+  ``narrow-pins-bad``) pass.
+- ``signoff/pending`` is empty and ``signoff lock`` passes.
+
+What is open or unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A clean-clone ``make signoff`` with the derivative has not been run.
+- The top's clock tree is the tree builder's from the ``clk`` pin, not a
+  hand-built trunk along the spine with a tap per column; insertion and
+  skew are within their limits across both levels.
+- Thin margins: top hold +5.4 ps, partition hold +5.7 ps, flat hold at FF
+  +5.4 ps, top's own drop 0.931% against 1.0%. Sign-off read the top's hold
+  2.1 to 4.3 ps under the flow's after its ECO (R34 to R38), so the ECO
+  keeps 9.5 ps.
+- On the first signed-off pair (R33 with R35) the layout tool's flat timing
+  read -3.54 ps of setup at SS, where OpenSTA read +23.5 ps; the cause in
+  the tool was not found (R35 record).
+- Release 1.0's limits stand: five surviving mutants, typical-only SRAM
+  views, DRC on drawn windows, LVS without device extraction, one set of
+  extraction rules.
+
 Release 1.2.2
 -------------
 
