@@ -65,11 +65,21 @@ Verdicts
   inputs (``make narrow-floorplan``, ``narrow-floorplan-bad``,
   ``narrow-pins-bad``) pass.
 - ``signoff/pending`` is empty and ``signoff lock`` passes.
+- ``make hotspots-narrow`` compares the derivative's bank loops, SRAM clock
+  buffers and north pass-through stage with release 1.2.2's (R16 and R30
+  made again from this build: records 19 of 19 and 20 of 20), and
+  ``make hotspots-narrow-fix`` the fourth SRAM's clock buffers before and
+  after the fix (hot-spot records in ``runs/``).
+- CI (``.ci/run``) on a fresh clone of ``21d3d1a`` with an empty HOME
+  passed in 899 s.
 
 What is open or unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A clean-clone ``make signoff`` with the derivative has not been run.
+- The hand-off manifest written in this build names a working tree with
+  uncommitted changes; ``make handoff-narrow`` is to run again at the
+  release's commit.
 - The top's clock tree is the tree builder's from the ``clk`` pin, not a
   hand-built trunk along the spine with a tap per column; insertion and
   skew are within their limits across both levels.

@@ -651,7 +651,29 @@ flanks stood before and after.
 
 .. include:: hotspots-partition-narrow-fix.inc
 
-Not measured here: the derivative beside release 1.2.2 (``make
-hotspots-narrow``, its bank loops, SRAM clock buffers and north
-pass-through stage) needs release 1.2.2's sign-off folders of R16 and R30,
-which the build cache of R38 did not hold.
+Release 1.4 beside release 1.2.2
+--------------------------------
+
+``make hotspots-narrow HOTSPOT_NARROW_AFTER_RUN=R36
+HOTSPOT_NARROW_AFTER_TOP=R38`` finds and times each named area on release
+1.2.2's runs (R16 with R30, their sign-off folders made again from this
+commit's build, records 19 of 19 and 20 of 20) and on the derivative's (R36
+with R38, the partition with its 240 ps input window, the top fed at its own
+bump points). The derivative is placed anew in other outlines, so the boxes
+are not held to each other. Setup and hold are the worst paths through each
+area's cells.
+
+No area of the derivative exceeds its limit after the flank fix. Its bank
+loops and SRAM clock buffers read at most 0.273% of own drop (release
+1.2.2: 0.347%) and at most 1.146% summed (1.531%); the summed figures add the top's drop at
+each partition's supply pins, up to 0.623% in R38. The north pass-through stage, the released
+top's hot spot, reads 0.637% on VSS (R30: 0.795%) but 0.628% on VDD (R30:
+0.505%), and its setup at SS falls from +96.4 to +44.8 ps; why was not
+traced. The
+top's worst own drop lies elsewhere, at the south pass-through stage on the
+spine's south edge row (0.931% VDD, R38 record); it is within the top's
+1.0% share, and no fix was made for it.
+
+.. include:: hotspots-partition-narrow.inc
+
+.. include:: hotspots-resolver-narrow.inc
