@@ -61,7 +61,8 @@ Verdicts
   and 319.8 ps, skew 55.8 and 36.5 ps), drop (top 0.931%, partition 0.363%,
   its clock buffers 0.338%, summed 1.232% and 1.201%), SRAM power, maps.
 - ``make handoff-narrow HANDOFF_RUN_PARTITION=R36 HANDOFF_RUN_RESOLVER=R38``
-  and ``make handoff-narrow-bad`` pass; the floorplan check and its bad
+  passes on commit ``f5fddfc`` (its manifest names that commit, R36 and R38)
+  and ``make handoff-narrow-bad`` passes; the floorplan check and its bad
   inputs (``make narrow-floorplan``, ``narrow-floorplan-bad``,
   ``narrow-pins-bad``) pass.
 - ``signoff/pending`` is empty and ``signoff lock`` passes.
@@ -77,9 +78,6 @@ What is open or unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A clean-clone ``make signoff`` with the derivative has not been run.
-- The hand-off manifest written in this build names a working tree with
-  uncommitted changes; ``make handoff-narrow`` is to run again at the
-  release's commit.
 - The top's clock tree is the tree builder's from the ``clk`` pin, not a
   hand-built trunk along the spine with a tap per column; insertion and
   skew are within their limits across both levels.
