@@ -363,7 +363,7 @@ Run on R22 and R25's sign-off outputs:
   top's 58 on the final netlists. PASS.
 - ``make grade-equiv``: the grade partition's final netlist, scan stitched,
   and the grade top's synthesized netlist are equivalent to the patched RTL
-  (eqcheck, exit 0). PASS.
+  (the equivalence checker, exit 0). PASS.
 - ``make eco-four-state``: no unknown control output after either reset, on
   the patched RTL that the grade takes. PASS.
 - ``make handoff-grade`` wrote the grade's 26 views with a manifest into
