@@ -24,8 +24,7 @@ Release 1.4 lays release 1.2.2's design out again for a slot of at most
 ports and edges, clocks, budgets, IR limits, Vt mix, skew and insertion,
 bump pitch and layer rules. The plan's section on it gives the outline, and
 the integration notes a section for the integrator. Both levels are signed
-off; the release is not yet named by a commit, because a clean-clone
-``make signoff`` of all eight configurations has not been run with it.
+off, and a clean clone rebuilt and signed off all eight configurations.
 
 What changed
 ~~~~~~~~~~~~
@@ -72,12 +71,29 @@ Verdicts
   ``make hotspots-narrow-fix`` the fourth SRAM's clock buffers before and
   after the fix (hot-spot records in ``runs/``).
 - CI (``.ci/run``) on a fresh clone of ``21d3d1a`` with an empty HOME
-  passed in 899 s.
+  passed in 899 s; on a fresh clone of ``20f3040``, on a new build machine
+  and beside the clean-clone ``make signoff`` below, in 996 s.
+- A clean clone of commit ``20f3040`` (the later commits change documents
+  only), on a new build machine with an empty build folder, ran ``make
+  signoff`` in 2 h 47 min (10,029 s): it rebuilt release 1.1, the ECO, the
+  grade and the derivative from synthesis, signed off the ECO's, the
+  grade's and the derivative's partitions before their tops' views were
+  made, and signed off all eight configurations. Each
+  ended in SIGNOFF PASS with its record check passing (19 figures for a
+  partition, 20 for a top); every recorded figure of the eight reports
+  equals ``runs/signoff.csv`` (R14, R15, R16, R30, R28, R29, R36, R38), and
+  the project's checks gave this note's and the README's figures: the
+  derivative's flat setup +16.77 / +221.65 ps and hold +24.05 / +5.41 ps
+  at SS / FF, insertion 535.3 / 319.8 ps, skew 55.8 / 36.5 ps, own drop
+  0.931% (top) and 0.363% (partition; clock buffers 0.338%), summed 1.232%
+  at a cell and 1.201% at a clock buffer; flat setup at SS and hold at FF
+  of release 1.2.2 +24.17 / +3.20 ps (summed drop 1.531%), of the grade
+  +12.58 / +5.36 ps (1.619% / 1.618%) and of release 1.1 +24.14 /
+  +2.73 ps.
 
 What is open or unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A clean-clone ``make signoff`` with the derivative has not been run.
 - The top's clock tree is the tree builder's from the ``clk`` pin, not a
   hand-built trunk along the spine with a tap per column; insertion and
   skew are within their limits across both levels.
