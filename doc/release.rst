@@ -5,7 +5,8 @@ Each release is named by the commit that adds its section to this note;
 the repository carries no tags. Every result of a release can be rebuilt
 with ``make signoff`` from a clean clone of that commit. Its hand-off views
 come from ``make handoff`` (release 1.1), ``make handoff-eco`` (releases 1.2
-to 1.2.2) or ``make handoff-grade`` (releases 1.3 and 1.3.1).
+to 1.2.2), ``make handoff-grade`` (releases 1.3 and 1.3.1) or ``make
+handoff-narrow`` (release 1.4).
 
 The RTL of release 1.1 is frozen at commit ``877c760``. Releases 1.2 and
 later change it only through ``eco/rtl.patch``, which make applies to a
@@ -15,15 +16,16 @@ change to ``rtl/`` needs a reason from a report, a review or a failing
 test, named in its commit. The top synthesizes to about 17,000 cells with
 ``LANES`` at 4, which the plan takes as its size.
 
-Release 1.4, the narrow derivative (not yet marked)
----------------------------------------------------
+Release 1.4, the narrow derivative
+----------------------------------
 
 Release 1.4 lays release 1.2.2's design out again for a slot of at most
 450 x 250 um: a square partition of the released area (100.008 x
 100.440 um) and a top of 441.072 x 246.240 um, with the same function,
 ports and edges, clocks, budgets, IR limits, Vt mix, skew and insertion,
 bump pitch and layer rules. The plan's section on it gives the outline, and
-the integration notes a section for the integrator. Both levels are signed
+the integration notes a section for the integrator. Release 1.4 is as of
+commit ``458322a``, which completed this section. Both levels are signed
 off, and a clean clone rebuilt and signed off all eight configurations.
 
 What changed
@@ -60,8 +62,9 @@ Verdicts
   and 319.8 ps, skew 55.8 and 36.5 ps), drop (top 0.931%, partition 0.363%,
   its clock buffers 0.338%, summed 1.232% and 1.201%), SRAM power, maps.
 - ``make handoff-narrow HANDOFF_RUN_PARTITION=R36 HANDOFF_RUN_RESOLVER=R38``
-  passes on commit ``f5fddfc`` (its manifest names that commit, R36 and R38)
-  and ``make handoff-narrow-bad`` passes; the floorplan check and its bad
+  passes on commit ``458322a``, in the clean clone after its ``make
+  signoff`` (its manifest names that commit, R36 and R38, 28 views; earlier
+  on ``f5fddfc``), and ``make handoff-narrow-bad`` passes; the floorplan check and its bad
   inputs (``make narrow-floorplan``, ``narrow-floorplan-bad``,
   ``narrow-pins-bad``) pass.
 - ``signoff/pending`` is empty and ``signoff lock`` passes.
@@ -72,7 +75,8 @@ Verdicts
   after the fix (hot-spot records in ``runs/``).
 - CI (``.ci/run``) on a fresh clone of ``21d3d1a`` with an empty HOME
   passed in 899 s; on a fresh clone of ``20f3040``, on a new build machine
-  and beside the clean-clone ``make signoff`` below, in 996 s.
+  and beside the clean-clone ``make signoff`` below, in 996 s; on a fresh
+  clone of ``458322a``, beside the bad-input checks below, in 899 s.
 - A clean clone of commit ``20f3040`` (the later commits change documents
   only), on a new build machine with an empty build folder, ran ``make
   signoff`` in 2 h 47 min (10,029 s): it rebuilt release 1.1, the ECO, the
@@ -90,6 +94,9 @@ Verdicts
   of release 1.2.2 +24.17 / +3.20 ps (summed drop 1.531%), of the grade
   +12.58 / +5.36 ps (1.619% / 1.618%) and of release 1.1 +24.14 /
   +2.73 ps.
+- In that clone, after ``make signoff`` and ``make grade-correlation``,
+  ``make -k checks-bad`` passed every bad-input check of every release in
+  613 s (make's exit status 0).
 
 What is open or unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
