@@ -30,6 +30,31 @@ narrow-ir-maps:
 narrow-signoff-checks:
 	$(MAKE) narrow-scan narrow-vt-share narrow-equiv eco-four-state
 	$(MAKE) narrow-flat-timing narrow-ir-check narrow-sram-power-check narrow-ir-maps
+	$(MAKE) narrow-clock-trunk
+
+# The shape of the top's clock tree (the plan's section on clocking): from the clk port a trunk of
+# repeaters along the spine, with one tap per partition column that feeds both of its partitions'
+# clock pins and lies within the column. It reads the signed-off DEF and fails where the file is
+# missing. The bad input moves the west column's tap into the third column.
+NARROW_CLOCK_TRUNK_DEF ?= $(NARROW_RESOLVER)/final.def
+NARROW_CLOCK_TRUNK_BAD := $(NARROW_CHECKS)/clock_trunk_bad
+clock_trunk_run = scripts/clock_trunk.py --def $(1) --lef $(NARROW_PARTITION)/partition.lef
+
+.PHONY: narrow-clock-trunk narrow-clock-trunk-bad
+narrow-clock-trunk:
+	@mkdir -p $(NARROW_CHECKS)
+	$(call clock_trunk_run,$(NARROW_CLOCK_TRUNK_DEF)) > $(NARROW_CHECKS)/clock_trunk.log 2>&1; \
+	  status=$$?; cat $(NARROW_CHECKS)/clock_trunk.log; exit $$status
+
+narrow-clock-trunk-bad:
+	@rm -rf $(NARROW_CLOCK_TRUNK_BAD) && mkdir -p $(NARROW_CLOCK_TRUNK_BAD)
+	scripts/def_move_driver.py --def $(NARROW_CLOCK_TRUNK_DEF) --out $(NARROW_CLOCK_TRUNK_BAD)/moved_tap.def \
+	  --pin u_partition0/clk --to 277.0 123.12
+	! $(call clock_trunk_run,$(NARROW_CLOCK_TRUNK_BAD)/moved_tap.def) > $(NARROW_CLOCK_TRUNK_BAD)/check.log 2>&1
+	grep -q "clock trunk: tap .* at (277.000, 123.120) lies outside the column x 5.616" $(NARROW_CLOCK_TRUNK_BAD)/check.log
+	grep -q "clock trunk: FAIL" $(NARROW_CLOCK_TRUNK_BAD)/check.log
+	@rm -f $(NARROW_CLOCK_TRUNK_BAD)/moved_tap.def
+	@echo "narrow-clock-trunk-bad: a tap moved out of its column failed the check, as it must"
 
 # Equivalence of the derivative partition, scan stitched, with the patched RTL
 # Its layout starts from the ECO's synthesis, so the proof reads that synthesis's stage hints,

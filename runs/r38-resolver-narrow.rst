@@ -69,6 +69,24 @@ The check runs in the layout tool's timer (``make narrow-flat-timing``);
 ``FLAT_TIMER='sta -no_splash -exit'`` runs it in OpenSTA, the timer of
 sign-off. On R33 with R35 the two disagreed (R35 record).
 
+``make narrow-clock-trunk``, added after release 1.4's commit, reads the
+shape of R38's clock tree from its signed-off DEF (passes):
+
+.. code-block:: text
+
+   clock trunk: 8 partitions in 4 columns of two rows; spine from y 105.570 to 140.670 um
+   clock trunk: column x 5.616 to 105.624 um: tap clkbuf_leaf_0_clk at (55.026, 123.390), 5 repeaters from the port, feeds u_partition0, u_partition4 and 0 other pins
+   clock trunk: column x 115.776 to 215.784 um: tap clkbuf_leaf_1_clk at (163.566, 123.120), 5 repeaters from the port, feeds u_partition1, u_partition5 and 0 other pins
+   clock trunk: column x 225.936 to 325.944 um: tap clkbuf_leaf_2_clk at (277.344, 123.120), 5 repeaters from the port, feeds u_partition2, u_partition6 and 0 other pins
+   clock trunk: column x 336.096 to 436.104 um: tap clkbuf_leaf_4_clk at (385.668, 123.120), 5 repeaters from the port, feeds u_partition3, u_partition7 and 0 other pins
+   clock trunk: 9 repeaters from the port to the taps, x 0.648 to 385.668 um, y 118.260 to 124.740 um
+   clock trunk: 1981 top clock sinks (clock gates counted as sinks), 0 of them on a column's tap (reported, not judged)
+   clock trunk: PASS
+
+The tree builder's tree is a trunk along the spine with one tap per column
+for the two partitions' clock pins; the top's own registers hang from other
+branches of the trunk, not from the column's tap.
+
 ====================================== ========== ========== ============
 Drop, worse rail                       Share      R38 / R36  Where
 ====================================== ========== ========== ============
