@@ -101,9 +101,18 @@ Verdicts
 What is open or unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The top's clock tree is the tree builder's from the ``clk`` pin, not a
-  hand-built trunk along the spine with a tap per column; insertion and
-  skew are within their limits across both levels.
+- The top's clock tree is the tree builder's from the ``clk`` port.
+  Commit ``de0e939``, after this release's commit, adds ``make
+  narrow-clock-trunk`` (in ``make narrow-signoff-checks``) and its bad
+  input (in ``make checks-bad``); on R38's DEF it finds a trunk of nine
+  repeaters along the spine (y 118.3 to 124.7 um, inside the spine's 105.6
+  to 140.7 um) and one tap per column, five repeaters from the port, that
+  lies within its column and feeds that column's two partition clock pins
+  and nothing else. The top's own registers hang from other branches of
+  the trunk, not from the column's tap as the plan's section on clocking
+  draws it; insertion and skew are within their limits across both levels.
+  The same script, run once outside make on release 1.2.2's top, finds the
+  same shape (eleven repeaters, six from the port to each tap).
 - Thin margins: top hold +5.4 ps, partition hold +5.7 ps, flat hold at FF
   +5.4 ps, top's own drop 0.931% against 1.0%. Sign-off read the top's hold
   2.1 to 4.3 ps under the flow's after its ECO (R34 to R38), so the ECO
