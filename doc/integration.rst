@@ -504,7 +504,10 @@ FF     279.2 ps (R38; 293.7 in 1.2.2)   129.0 ps (R36)                  120.5 ps
 ``pclk`` reaches the APB registers after 185.5 ps at SS, 138.1 ps at TT and
 111.3 ps at FF (R38). Timed flat across both levels, the insertion delay
 reaches 535.3 ps at SS and 319.8 ps at FF, with a skew of 55.8 ps and
-36.5 ps (R36 with R38, limits 590 and 100 ps). Inside the block the square
+36.5 ps (R36 with R38, limits 590 and 100 ps). The top's tree runs from the
+``clk`` port along the spine, with one tap per partition column that feeds
+that column's two partition clock pins (``make narrow-clock-trunk``, R38).
+Inside the block the square
 partition keeps 240 ps from its input pins to its registers, where release
 1.2.2's keeps 200 ps; the spine has that much less, which no port budget of
 the block sees.
