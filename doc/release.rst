@@ -76,7 +76,8 @@ Verdicts
 - CI (``.ci/run``) on a fresh clone of ``21d3d1a`` with an empty HOME
   passed in 899 s; on a fresh clone of ``20f3040``, on a new build machine
   and beside the clean-clone ``make signoff`` below, in 996 s; on a fresh
-  clone of ``458322a``, beside the bad-input checks below, in 899 s.
+  clone of ``458322a``, beside the bad-input checks below, in 899 s; on a
+  fresh clone of ``1dc48e9``, which adds the clock tree's check, in 810 s.
 - A clean clone of commit ``20f3040`` (the later commits change documents
   only), on a new build machine with an empty build folder, ran ``make
   signoff`` in 2 h 47 min (10,029 s): it rebuilt release 1.1, the ECO, the
