@@ -58,6 +58,10 @@ module resolver_apb (
   logic update_in_flight;
   logic answering;
   logic answer_pending;
+  logic answer_start;
+  logic staged_load;
+  logic staged_clk;
+  logic [95:0] update_staged;
   logic holding_clk;
 
   function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] new_value,
@@ -178,6 +182,27 @@ module resolver_apb (
   assign update_in_flight = update_wanted | update_request | update_release;
   assign update_start = update_wanted & !update_request & !update_release & !update_acknowledge_sync;
 
+  assign answer_start = core_request_sync & !core_acknowledge & !answering;
+
+  // Take each update's values at the event that asks for it, since a commit held behind an
+  // update in flight is sent later, when the registers may already hold newer writes
+  assign staged_load = !reset_n | commit_write | answer_start;
+
+  clock_gate u_staged_gate (
+    .clk(pclk),
+    .enable(staged_load),
+    .test_enable(scan_mode),
+    .gated_clk(staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
+    if (!reset_n) begin
+      update_staged <= {CLEAR_ID_RESET, CLEAR_DEPTH_RESET, PATTERN_RESET};
+    end else begin
+      update_staged <= {clear_id, clear_depth, pattern};
+    end
+  end
+
   clock_gate u_holding_gate (
     .clk(pclk),
     .enable(update_start),
@@ -187,7 +212,7 @@ module resolver_apb (
 
   // No reset, so that the APB reset never changes it while the core samples it
   always_ff @(posedge holding_clk) begin
-    update_holding <= {clear_id, clear_depth, pattern};
+    update_holding <= update_staged;
   end
 
   always_ff @(posedge pclk) begin
@@ -221,7 +246,7 @@ module resolver_apb (
       end
 
       // Answer the core's request with a fresh update, then acknowledge it
-      if (core_request_sync && !core_acknowledge && !answering) begin
+      if (answer_start) begin
         answering <= 1'b1;
         update_wanted <= 1'b1;
       end

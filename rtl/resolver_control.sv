@@ -310,7 +310,8 @@ module resolver_control
     endcase
   end
 
-  assign status_capture = status_request_sync & !status_acknowledge;
+  // Answer only while running, so that nothing loaded in reset reaches the APB side
+  assign status_capture = status_request_sync & !status_acknowledge & core_running;
 
   always_ff @(posedge clk) begin
     if (status_capture) begin
@@ -318,19 +319,17 @@ module resolver_control
     end
   end
 
+  // No reset, so that a core reset never moves the acknowledge of a read in progress
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      status_acknowledge <= 1'b0;
-    end else begin
-      status_acknowledge <= status_request_sync;
-    end
+    status_acknowledge <= status_request_sync & (status_acknowledge | status_capture);
   end
 
-  // Tell the APB side that the core is out of reset
+  // Tell the APB side that the core is out of reset. A read that met the reset is still
+  // waiting, so stay low until it has ended, which makes the APB side end it with an error.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       core_running <= 1'b0;
-    end else begin
+    end else if (!status_request_sync) begin
       core_running <= 1'b1;
     end
   end
