@@ -255,12 +255,14 @@ Offset  Name          Type  Reset        Function
 0x004   CLEAR_DEPTH   rw    0xFFFFFFFF   depth written by a clear
 0x008   CLEAR_ID      rw    0xFFFFFFFF   primitive ID written by a clear
 0x00C   COMMIT        rw    0            a write sends an update; reads bit 0
-                                         high while an update is in flight
+                                         high while an update is in flight,
+                                         bits 31:1 read 0
 0x010   STATUS        ro    core         bit 0 ``ready`` (the core's
                                          ``tri_ready``), bit 1 ``dropped``
                                          (a record was dropped since
                                          ``rst_n``), bit 2 ``pending`` (an
-                                         update waits in the core)
+                                         update waits in the core), bits 31:3
+                                         read 0
 0x014   DROP_COUNT    ro    core         records dropped since ``rst_n``
 0x018   TILE_COUNT    ro    core         tiles closed since ``rst_n``
 ======= ============= ===== ============ ==========================================
@@ -269,8 +271,10 @@ The reset pattern puts sample 0 at (6, 2), sample 1 at (14, 6), sample 2 at
 (2, 10) and sample 3 at (10, 14) in 1/16 pixel.
 
 Every access ends with ``apb_pready`` driven by a register, so a transfer has
-at least one wait state. Reads of the registers at 0x000 to 0x00C and all
-writes take exactly one wait state. Reads of the core's registers (``core``
+at least one wait state. Reads of the registers at 0x000 to 0x00C, reads of
+unmapped addresses and all writes take exactly one wait state. After
+``presetn`` the port takes accesses from the third ``pclk`` edge after the
+one at which ``presetn`` is first sampled high. Reads of the core's registers (``core``
 in the table) are fetched from the ``clk`` domain and take several cycles.
 While the core is in reset such a read ends with ``apb_pslverr`` high and
 ``apb_prdata`` 0. A write to ``COMMIT`` while an update is in flight is held
@@ -339,7 +343,10 @@ at address ``(py div 2) * 8 + (px div 4)`` of banks 0 to 3.
 Port                    Dir   Function
 ======================= ===== =========================================================
 ``clk``                 in    core clock
-``rst_n``               in    reset from the top's synchronizer, piped inside
+``rst_n``               in    reset from the top's synchronizer, piped
+                              inside; inputs are taken from the second rising
+                              edge after the one at which ``rst_n`` is first
+                              sampled high
 ``rec_valid``           in    a record is sent in this cycle
 ``rec_pixel_valid``     in    the record covers a pixel of this partition
 ``rec_last``            in    the record ends the tile
@@ -353,12 +360,16 @@ Port                    Dir   Function
 ``drain_addr[6:0]``     in    bank address of the read
 ``drain_valid``         out   read data valid
 ``drain_data[255:0]``   out   the pixel, as in `Output word`_
-``drain_tile_done``     out   the tile's ``last`` record has acted
+``drain_tile_done``     out   the tile's ``last`` record has acted; driven
+                              low at the second rising edge after the one
+                              that samples the first ``drain_req``
 ``cfg_pattern[31:0]``   in    active ``PATTERN``
 ``cfg_clear_depth``     in    active ``CLEAR_DEPTH``, 32 bits
 ``cfg_clear_id``        in    active ``CLEAR_ID``, 32 bits
 ``cfg_clear``           in    one pulse starts a bank clear
-``cfg_clear_done``      out   no bank clear is running and one has ended since reset
+``cfg_clear_done``      out   no bank clear is running and one has ended since
+                              reset; driven low at the second rising edge
+                              after the one that samples ``cfg_clear``
 ``scan_en``             in    scan shift enable
 ``scan_mode``           in    scan mode
 ``scan_in[5:0]``        in    scan chain inputs
@@ -375,7 +386,9 @@ record that the partition takes out of its FIFO returns one credit on
 ``drain_tile_done`` rises once the record with ``rec_last`` has written the
 banks and falls at the first ``drain_req``. The top sends ``drain_req`` only
 while every partition has ``drain_tile_done`` high or the drain has started,
-and sends no record during a drain. ``drain_valid`` and ``drain_data`` follow
+and sends no record during a drain. ``drain_req`` may come in every cycle, in
+any order of addresses, each address once a tile, and the next tile's records
+may follow from the cycle after the last ``drain_req``. ``drain_valid`` and ``drain_data`` follow
 ``drain_req`` after a fixed latency, and the addressed entry of every bank is
 written with the clear values one cycle after it is read. The top sends
 ``cfg_clear`` only when no record is in the partition, and the configuration

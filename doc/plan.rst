@@ -126,8 +126,9 @@ Drain round trip and output buffer depth
   updated one edge later, so the credit is used again at D+10. The buffer
   therefore holds 10 words (nine entries and the output register, 2,560
   flops), and the drain runs at one word a cycle whenever ``vis_ready`` is
-  high. The first word of a tile leaves 28 cycles after its last record was
-  accepted.
+  high. With the output buffer empty and no bank clear between them, the
+  first word of a tile is valid at the 29th rising edge after the edge that
+  accepted its last record.
 
 Size
   The planned size is 26,000 cells per partition and about 17,000 in the
