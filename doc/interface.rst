@@ -293,8 +293,9 @@ reset, and start one cycle after it leaves reset.
   tile and undelivered words are lost. The APB registers keep their values.
   After release the core asks for an update, takes the APB registers' values
   as its active configuration, clears the banks and raises ``tri_ready``. The
-  status registers restart from 0. APB reads of the core's registers that
-  meet the reset end with ``apb_pslverr``.
+  status registers restart from 0. A read of a core register that meets
+  ``rst_n`` ends with ``apb_pslverr``, or with the register's value from
+  before the reset if the core answered it before its logic entered reset.
 
 ``presetn`` alone
   The APB registers return to their reset values, and an APB transfer in

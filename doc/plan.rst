@@ -203,14 +203,24 @@ be missing on every top-to-partition path.
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A commit loads a ``pclk`` holding register from the three configuration
-registers. The holding register has no reset and stays unchanged until the
+Each event that sends an update copies the three configuration registers
+into a staged copy in the ``pclk`` domain: a ``COMMIT`` write, the release of
+``presetn`` (which loads the reset values) and the answer to the core's
+request after ``rst_n``. When the update starts, a holding register loads the
+staged copy. The holding register has no reset and stays unchanged until the
 acknowledge comes back. A four-phase request and acknowledge cross through
 two-flop synchronizers. The core loads the held values into its pending copy
 under the synchronized request, so the crossing is qualified and the data is
-stable for at least two ``clk`` cycles before it is sampled. Status reads use
-a second four-phase handshake in the same way. A commit made while an update
-is in flight is held and sent afterwards.
+stable for at least two ``clk`` cycles before it is sampled. A commit made
+while an update is in flight is held and sent afterwards, with the values of
+its own write.
+
+Status reads use a second four-phase handshake in the same way. The core
+loads the answer only while it runs. The answer and its acknowledge have no
+reset, so ``rst_n`` never changes them while the APB side may sample them,
+and the acknowledge falls only with the request. After ``rst_n`` the core
+reports that it runs only once a read that met the reset has ended, so the
+APB side ends such a read with an error.
 
 Resets
 ~~~~~~
