@@ -617,5 +617,5 @@ pin-table-bad: $(RESOLVER)/final.def
 	  --sources tests/cases/bump_sources_moved.toml --run bad --pins-out $(HANDOFF)_bad/pins.rst \
 	  --bumps-out $(HANDOFF)_bad/bumps.rst > $(HANDOFF)_bad/pins.log
 	@cat $(HANDOFF)_bad/pins.log
-	grep -q "pin table: FAIL, VDD feed point M9 (40.464, 42.26) lies in no VDD bump square" $(HANDOFF)_bad/pins.log
+	grep -q "pin table: FAIL, VDD feed point M9 (65.464, 29.76) lies in no VDD bump square" $(HANDOFF)_bad/pins.log
 	@echo "pin-table-bad: the tables stopped on the moved feed point, as they must"

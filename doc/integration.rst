@@ -146,9 +146,12 @@ the sign-off, so run it at the shift clock.
 Power and drop
 --------------
 
-VDD and VSS each reach the block through bumps on a 50 um grid over the
-whole die, the two grids offset by 25 um on both axes. The sign-off feeds
-the block at the M9 straps under each bump.
+VDD and VSS reach the block through one array of bumps at a 50 um pitch
+over the whole die, centred on it, with VDD and VSS in turn along every row
+and every column. Relative to the die's south-west corner the bumps stand at
+x = 15.464 + 50 i um and y = 29.760 + 50 j um, VDD where i + j is even and
+VSS where it is odd.
+The sign-off feeds the block at the M9 straps under each bump.
 
 .. include:: integration_bumps.rst
 
@@ -476,13 +479,12 @@ and the bump table below from the derivative top's final layout.
 Bumps
 ~~~~~
 
-The bumps are centred on the die: each rail's grid has a 50 um pitch, and
-the VSS grid is offset from the VDD grid by 25 um on both axes, as
-released. The block assumes that the cluster's bump grid has this phase
-relative to the die's south-west corner: VDD bumps at x = 8.036 + 50 i um
-and y = 10.620 + 50 j um, VSS bumps at x = 33.036 + 50 i um and
-y = 35.620 + 50 j um. Place the block so that these points fall on the
-cluster's bumps of the same rail.
+The bumps form one array at a 50 um pitch, centred on the die, with VDD
+and VSS in turn along every row and every column, as released. The block
+assumes that the cluster's bump array has this phase relative to the die's
+south-west corner: bumps at x = 20.536 + 50 i um and y = 23.120 + 50 j um,
+VDD where i + j is even and VSS where it is odd. Place the block so that
+these points fall on the cluster's bumps of the same rail.
 
 .. include:: integration_narrow_bumps.rst
 

@@ -286,9 +286,17 @@ come in close VDD and VSS pairs, twelve to a column step, so that every
 channel has a pair inside its left halo, and one more pair stands inside the
 right halo of every channel. No channel cell is then fed along more than half
 a channel of M1 and M2 rail.
-VDD and VSS bumps each sit on a 50 um grid over the whole die, the two grids
-offset by 25 um on both axes. Each bump lands on a 16 um square on M9, and
-the top's feed points lie on the M9 straps inside those squares.
+The supply bumps form one array of 50 um pitch over the whole die, centred on
+it, and VDD and VSS alternate along every row and every column. A supply
+therefore has a bump every 100 um along a row, and the next row's bumps of it
+stand halfway between. On the released die the array has 11 columns and 4
+rows, 22 VDD and 22 VSS bumps. Each bump lands on a 16 um square on M9, and
+the top's feed points lie on the M9 straps inside those squares. Four M9
+straps, VDD and VSS in turn, run under each bump column, so that a bump of
+either supply has two straps of its own under it. Between two columns stand a
+group of three VDD straps and then a group of three VSS straps, so that each
+supply has five M9 straps in every 50 um and no cell lies more than about
+25 um across the M8 straps from an M9 strap of either supply.
 
 The limit is 3% static drop per rail at 1.25 times the virus power, and 2% at
 every clock buffer. Static drop scales with current, so at the virus power
@@ -936,10 +944,11 @@ Power grid and bumps
 ==================== ============================= ==================================================
 Item                 Derivative                    Derivation
 ==================== ============================= ==================================================
-bump lines           10 rows and 18 columns        50 um pitch, the VDD and VSS grids offset by
-                                                   25 um and centred on the die, which is 246.24 um
-                                                   tall and 441 um wide
-bumps                about 45 VDD and 45 VSS       release 1.2.2 had 44 VDD and 40 VSS
+bump array           5 rows and 9 columns          50 um pitch, centred on the die, which is
+                                                   246.24 um tall and 441 um wide
+bumps                23 VDD and 22 VSS             VDD and VSS in turn along every row and
+                                                   column, against 22 and 22 on the released
+                                                   die
 M7 straps            ten VDD and VSS pairs per     pitch 11.016 um, where the release has twelve per
                      column step of 110.16 um      132.48 um (11.04 um). Ten divide the step in
                                                    whole database units

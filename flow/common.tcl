@@ -162,8 +162,7 @@ proc snap_up {value step} {
   return [expr {$step * ceil($value / $step - 1e-9)}]
 }
 
-# Centres of the supply bump lines along one die edge, one step apart and centred on the die.
-# Even lines carry VDD bumps and odd lines VSS bumps, so each rail repeats at twice the step.
+# Centres of the bump array's lines along one die edge, one pitch apart and centred on the die
 proc bump_lines {low high step size} {
   set count [expr {int(floor(($high - $low - $size) / $step)) + 1}]
   set start [expr {$low + ($high - $low - ($count - 1) * $step) / 2.0}]

@@ -85,7 +85,7 @@ def setting(path, name):
 
 
 def bump_lines(low, high, step, size):
-    """Centres of the bump lines along one die edge, as the grid stage places them"""
+    """Centres of the bump array's lines along one die edge, as the grid stage places them"""
     count = int(math.floor((high - low - size) / step)) + 1
     start = low + (high - low - (count - 1) * step) / 2.0
     return [start + k * step for k in range(count)]
@@ -94,16 +94,14 @@ def bump_lines(low, high, step, size):
 def bump_rows(die, settings, sources):
     """Bumps of each supply, checked against the feed points of the sign-off configuration"""
     left, bottom, right, top = die
-    step = setting(settings, "bump_offset")
     size = setting(settings, "bump_size")
     pitch = setting(settings, "bump_pitch")
-    columns = bump_lines(left, right, step, size)
-    lines = bump_lines(bottom, top, step, size)
+    columns = bump_lines(left, right, pitch, size)
+    lines = bump_lines(bottom, top, pitch, size)
     bumps = {"VDD": [], "VSS": []}
     for i, x in enumerate(columns):
         for j, y in enumerate(lines):
-            if i % 2 == j % 2:
-                bumps["VSS" if i % 2 else "VDD"].append((x, y))
+            bumps["VSS" if (i + j) % 2 else "VDD"].append((x, y))
     try:
         points = tomllib.load(open(sources, "rb"))["power"]["sources"]
     except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
@@ -120,13 +118,13 @@ def bump_rows(die, settings, sources):
             fed.add(inside[0])
         if fed != set(places):
             raise TableError(f"{len(set(places) - fed)} {net} bumps have no feed point in {sources}")
-        xs = sorted({x for x, _ in places})
-        ys = sorted({y for _, y in places})
-        rows.append((net, str(len(places)), f"{xs[0]:.3f} to {xs[-1]:.3f}, every {pitch:g}",
-                     ", ".join(f"{y:.3f}" for y in ys), str(len(points.get(net, [])))))
-        print(f"pin table: {net} {len(places)} bumps, {len(points.get(net, []))} feed points, x {xs[0]:.3f} "
-              f"to {xs[-1]:.3f}, y {', '.join(f'{y:.3f}' for y in ys)}")
-    return rows, size
+        for y in sorted({y for _, y in places}):
+            xs = sorted(x for x, row in places if row == y)
+            feeds = [point for point in points.get(net, []) if abs(point[2] - y) <= size / 2]
+            rows.append((net, f"{y:.3f}", str(len(xs)), f"{xs[0]:.3f} to {xs[-1]:.3f}, every {2 * pitch:g}",
+                         str(len(feeds))))
+        print(f"pin table: {net} {len(places)} bumps, {len(points.get(net, []))} feed points")
+    return rows, size, pitch, len(columns), len(lines)
 
 
 def table(header, rows):
@@ -150,7 +148,7 @@ def main():
     try:
         die, pins = read_pins(args.def_file)
         rows = pin_rows(die, pins)
-        bumps, size = bump_rows(die, args.settings, args.sources)
+        bumps, size, pitch, array_columns, array_rows = bump_rows(die, args.settings, args.sources)
     except TableError as error:
         print(f"pin table: FAIL, {error}")
         sys.exit(1)
@@ -177,12 +175,14 @@ def main():
     print(f"pin table: wrote {args.pins_out}")
 
     lines = generated + [
-        f"Each bump is a {size:g} um square on M9, centred on the coordinates below, in the layout of run "
-        f"{args.run}. A supply has a bump at every crossing of its own columns and rows, and the last column "
-        "gives the number of feed points on the M9 straps under its bumps that the sign-off's drop analysis uses.",
+        f"The supply bumps form one array of {array_columns} columns and {array_rows} rows at a {pitch:g} um pitch, "
+        f"in the layout of run {args.run}. VDD and VSS alternate along every row and every column, so each row "
+        "holds a supply's bumps at every other column. Each bump is a "
+        f"{size:g} um square on M9, centred on the coordinates below, and the last column gives the number of "
+        "feed points on the M9 straps under a row's bumps that the sign-off's drop analysis uses.",
         "",
     ]
-    lines += table(("Supply", "Bumps", "Columns, x (um)", "Rows, y (um)", "Feed points"), bumps)
+    lines += table(("Supply", "Row, y (um)", "Bumps", "Columns, x (um)", "Feed points"), bumps)
     with open(args.bumps_out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"pin table: wrote {args.bumps_out}")

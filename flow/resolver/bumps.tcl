@@ -42,8 +42,8 @@ proc straps_inside {spans centre half} {
 
 # Feed each bump at every crossing of its own M8 and M9 straps under its square, where the
 # V8 arrays join the two layers
-set columns [bump_lines [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die xMax]] $bump_offset $bump_size]
-set rows [bump_lines [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die yMax]] $bump_offset $bump_size]
+set columns [bump_lines [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die xMax]] $bump_pitch $bump_size]
+set rows [bump_lines [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die yMax]] $bump_pitch $bump_size]
 set half [expr {$bump_size / 2.0}]
 foreach net {VDD VSS} {
   set points($net) {}
@@ -51,10 +51,7 @@ foreach net {VDD VSS} {
 }
 for {set i 0} {$i < [llength $columns]} {incr i} {
   for {set j 0} {$j < [llength $rows]} {incr j} {
-    if {$i % 2 != $j % 2} {
-      continue
-    }
-    set net [expr {$i % 2 ? "VSS" : "VDD"}]
+    set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
     set x [lindex $columns $i]
     set y [lindex $rows $j]
     set xs [straps_inside $straps($net,M9) $x $half]

@@ -36,14 +36,14 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 # Feed each rail at its bumps, a 16 um square on M9 for each, and estimate the drop from the
 # top's own cells. The partitions draw no current in their abstracts, so this is no sign-off figure.
 set die [$block getDieArea]
-set columns [bump_lines [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die xMax]] $bump_offset $bump_size]
-set rows [bump_lines [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die yMax]] $bump_offset $bump_size]
+set columns [bump_lines [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die xMax]] $bump_pitch $bump_size]
+set rows [bump_lines [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die yMax]] $bump_pitch $bump_size]
 foreach net {VDD VSS} volts [list $supply_volts 0] parity {0 1} {
   set file $build_dir/bumps_$net.vsrc
   set handle [open $file w]
   for {set i 0} {$i < [llength $columns]} {incr i} {
     for {set j 0} {$j < [llength $rows]} {incr j} {
-      if {$i % 2 == $parity && $j % 2 == $parity} {
+      if {($i + $j) % 2 == $parity} {
         puts $handle [format "%.3f, %.3f, %.1f, %.3f" [lindex $columns $i] [lindex $rows $j] $bump_size $volts]
       }
     }

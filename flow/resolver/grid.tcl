@@ -17,11 +17,13 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Centre a group of M9 straps on each bump column, VDD on even columns and VSS on odd ones.
-# The deck allows M9 no wider than 2 um, so each bump square is built from parallel straps. The
-# grid builder silently drops a strap that stands 2 um or less from another, hence the wide step.
-set columns [bump_lines [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die xMax]] $bump_offset $bump_size]
-set m9_first [expr {[lindex $columns 0] - ($m9_group_straps - 1) * $m9_strap_step / 2.0 - [ord::dbu_to_microns [$core xMin]]}]
+# Under each bump column lay four M9 straps, VDD and VSS in turn, so that a bump of either supply
+# has two straps of its own under it, and between two columns a group of three VDD straps and
+# then one of three VSS straps, so that each supply has five straps in every bump pitch. The deck
+# allows M9 no wider than 2 um, so each bump square is built from parallel straps. The grid
+# builder silently drops a strap that stands 2 um or less from another, hence the wide steps.
+set columns [bump_lines [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die xMax]] $bump_pitch $bump_size]
+set m9_first [expr {[lindex $columns 0] - [ord::dbu_to_microns [$core xMin]]}]
 
 # Build rails in the spine and channels, M7 straps over everything, and an M8 and M9 mesh
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -33,8 +35,13 @@ foreach set [m7_strap_sets] {
     -offset [ord::dbu_to_microns $offset] -spacing $m7_strap_spacing -starts_with $first
 }
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4}] -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -starts_with POWER
+foreach pair {-1.5 0.5} {
+  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset [expr {$m9_first + $pair * $m9_column_step}] -spacing [expr {$m9_column_step - $m9_strap_width}] -starts_with POWER
+}
+set m9_group_step [expr {$bump_pitch / 3.0}]
 for {set k 0} {$k < $m9_group_straps} {incr k} {
-  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset [expr {$m9_first + $k * $m9_strap_step}] -spacing [expr {$bump_offset - $m9_strap_width}] -starts_with POWER
+  set offset [expr {$m9_first + $m9_group_step + ($k - ($m9_group_straps - 1) / 2.0) * $m9_strap_step}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset $offset -spacing [expr {$m9_group_step - $m9_strap_width}] -starts_with POWER
 }
 add_pdn_connect -grid core -layers {M1 M2}
 

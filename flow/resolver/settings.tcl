@@ -47,9 +47,9 @@ set m8_strap_width 2.0
 set m8_strap_pitch 6.4
 set m9_strap_width 2.0
 set m9_strap_step 4.5
-set m9_group_straps 5
+set m9_group_straps 3
+set m9_column_step 4.1
 set bump_pitch 50
-set bump_offset 25
 set bump_size 16
 
 # Scan
