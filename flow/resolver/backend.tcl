@@ -43,7 +43,11 @@ proc buffer_bare_ports {} {
       }
     }
     if {$bare} {
-      set buffer [insert_buffer -net [$net getName] -buffer_cell $::port_buffer -buffer_name port_buffer \
+      set cell $::port_buffer
+      if {[dict exists $::port_buffer_cells [$bterm getName]]} {
+        set cell [dict get $::port_buffer_cells [$bterm getName]]
+      }
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name port_buffer \
         -net_name port_net]
       lappend buffers [get_cells [get_name $buffer]]
     }
@@ -255,4 +259,26 @@ proc pad_edge_rows {} {
   }
   set_placement_padding -instances $cells -left $::edge_row_padding -right $::edge_row_padding
   puts "place: padded [llength $cells] cells of the edge rows by $::edge_row_padding sites at each side"
+}
+
+# Clock each gate whose enable misses setup by the target or more one buffer later, ahead of
+# its clock pin. Its registers move later by as much, which costs setup only on the paths that
+# they launch and hold on the paths into them, and the repair after this takes up that hold.
+proc delay_late_gates {target cell} {
+  set gates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $target] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {[regexp {^(.*)/ENA$} $pin -> gate] && $gate ni $gates} {
+      lappend gates $gate
+      puts [format "eco: gate %s enable slack %.1f ps" $gate [get_property $path slack]]
+    }
+  }
+  set index 0
+  foreach gate $gates {
+    insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell $cell -buffer_name gate_delay$index \
+      -net_name gate_delay_net$index
+    incr index
+  }
+  puts "eco: clocked [llength $gates] gates one $cell later"
+  return [llength $gates]
 }

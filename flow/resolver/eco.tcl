@@ -61,10 +61,15 @@ proc ask_port_hold {} {
 }
 ask_port_hold
 
-if {$worst_setup < 0 || [sta::worst_slack -min] < $eco_hold_margin || $limit_lines > 0} {
+# A grade may repair setup here to a margin of its own, above the flow's
+set eco_setup [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+if {$worst_setup < $eco_setup || [sta::worst_slack -min] < $eco_hold_margin || $limit_lines > 0} {
   global_route -start_incremental
+  if {[info exists eco_gate_delay_cell]} {
+    delay_late_gates $eco_gate_delay_target $eco_gate_delay_cell
+  }
   repair_limits
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup
   ask_port_hold
   repair_hold $eco_hold_margin
   pad_edge_rows

@@ -94,6 +94,7 @@ set clock_pin_slew 40
 set clock_ports {clk pclk}
 set mode_ports {scan_en scan_mode}
 set port_buffer BUFx2_ASAP7_75t_R
+set port_buffer_cells {}
 
 # Timing repair after the tree
 set setup_margin 0

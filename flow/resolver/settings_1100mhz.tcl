@@ -34,3 +34,26 @@ set eco_shift_sdc constraints/resolver_shift.sdc
 # that legalisation takes some into the empty rows.
 set edge_row_padding 4
 set edge_row_band 4.6
+
+# A stronger buffer at vis_ready, whose net reaches the enables of the output buffer's clock
+# gates some 140 um from the pin. Those gates are clocked about 240 ps before the mean register,
+# so at 909 ps the enable has about 120 ps from the port. Behind the x2 port buffer, which repair
+# may not size, the top's first run on the mended RTL missed these checks by 65 ps at global route.
+set port_buffer_cells {vis_ready BUFx6f_ASAP7_75t_SL}
+
+# Route on with up to 45 ps of setup missing at global route, because those gate enables are the
+# grade's worst checks there and detailed routing gains on them. On the RTL before the mend the
+# same flow read -1.7 ps at global route and release 1.3's top signed off at +21.7 ps (R25); on
+# the mended RTL it read -39.7 ps at global route and -3.3 ps once routed.
+set route_setup_limit 45
+
+# At the routed ECO, clock each output buffer gate whose enable still has less than 10 ps of
+# setup one buffer later. The registers behind these gates launch only into the output register
+# and the next entry, with over 200 ps of setup to spare at placement.
+set eco_gate_delay_cell BUFx4_ASAP7_75t_L
+set eco_gate_delay_target 10
+
+# Repair setup at the routed ECO to 8 ps, the grade's setup goal of 4.5 ps and some of the
+# distance between the flow's timing and the sign-off's. With the flow's margin of 0 the ECO left
+# the pass-through inputs at +1.0 ps.
+set eco_setup_margin 8
