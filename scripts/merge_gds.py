@@ -171,7 +171,11 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             layout.delete_cell_rec(cell.cell_index())
-    layout.write(args.out)
+    # Write no time stamps, so that the same layout always gives the same file, whose checksum
+    # the sign-off runs and the hand-off manifest record
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: wrote {args.out} with {len(used)} cells in use")
     return 0
 
