@@ -4,7 +4,7 @@ ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PARTITION := $(ECO)/partition
 ECO_RESOLVER := $(ECO)/resolver
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/tb_crossing.patch
 ECO_PARTITION_SIGNOFF ?= build/signoff/partition_eco
 ECO_RESOLVER_SIGNOFF ?= build/signoff/resolver_eco
 
