@@ -68,8 +68,8 @@
       "+test=hazards +seed=3",
       "+test=contract +seed=4",
       "+test=drain +seed=5",
-      "+test=config +seed=6",
-      "+test=reset_core +seed=7",
+      "+test=config +seed=6 +next_test=held_commit +next_seed=13",
+      "+test=reset_core +seed=7 +next_test=status_reset +next_seed=14",
       "+test=reset_apb +seed=8",
       "+test=workload +seed=9",
       "+test=idle_update +seed=10",
