@@ -11,7 +11,7 @@ checks-bad: scan-partition-bad scan-resolver-bad four-state-bad vt-share-bad equ
   cell-groups-bad resolver-pins-bad eco-sources-bad eco-locate-bad eco-latency-bad eco-top-kept-bad eco-equiv-partition-bad \
   handoff-eco-bad eco-view-shift-bad grade-correlation-bad grade-pins-bad handoff-grade-bad grade-sources-bad grade-sweep-bad \
   narrow-pins-bad narrow-floorplan-bad narrow-equiv-bad handoff-narrow-bad path-groups-bad \
-  narrow-clock-trunk-bad
+  narrow-clock-trunk-bad crossing-tests-bad
 
 # Netlists of the placed databases, or of a later stage given as CHECK_STAGE
 CHECK_STAGE ?= 9_placed

@@ -41,6 +41,23 @@ eco-sources-bad:
 	grep -q "does not apply" $(ECO)/sources_bad/make.log
 	@echo "eco-sources-bad: the copy stopped on the stale patch as it must"
 
+# Show that the two crossing tests fail on the RTL before the crossing mend, each on its own check
+CROSSING_BAD := $(ECO)/crossing_bad
+CROSSING_BAD_LOGS := $(CROSSING_BAD)/build/tb/logs
+
+.PHONY: crossing-tests-bad
+crossing-tests-bad: eco-sources
+	rm -rf $(CROSSING_BAD) && mkdir -p $(CROSSING_BAD)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(CROSSING_BAD)/
+	patch -p1 -F0 --forward --no-backup-if-mismatch -d $(CROSSING_BAD) < tests/cases/rtl_before_crossing_mend.patch
+	! $(CROSSING_BAD)/tb/run.sh > $(CROSSING_BAD)/run.log 2>&1
+	grep "^FAIL  test=held_commit,seed=13 " $(CROSSING_BAD)/run.log
+	grep "^FAIL  test=status_reset,seed=14 " $(CROSSING_BAD)/run.log
+	grep -m 1 "held commit trial [0-9]*: the tile was resolved with pattern" '$(CROSSING_BAD_LOGS)/test=held_commit,seed=13.log'
+	grep -m 1 "read with rst_n low [0-9]* cycles after its setup edge (during the read) ended with pslverr 0" \
+	  '$(CROSSING_BAD_LOGS)/test=status_reset,seed=14.log'
+	@echo "crossing-tests-bad: held_commit and status_reset failed on the RTL before the mend as they must"
+
 # Patched sources
 ECO_PARTITION_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(PARTITION_RTL))
 ECO_RESOLVER_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RESOLVER_RTL))
