@@ -283,3 +283,57 @@ The patch changes only the sweep and what it needs:
 at 0.8 ns; R27 gives each bin's counts. In every bin the edge falls at offset
 +3.
 
+Configuration crossing tests
+----------------------------
+
+Two runs test the rules of the interface document for a commit held behind
+an update in flight and for a read of a core register that meets ``rst_n``.
+``eco/tb_crossing.patch`` adds them to the patched copy after
+``eco/tb.patch``, so that the ECO, the grade and the derivative run them.
+
+===================================== ============================================================
+Run (``+test=``)                      What it covers
+===================================== ============================================================
+``held_commit``                       16 trials of a commit held behind an update in flight,
+                                      followed after 0 to 3 idle ``pclk`` cycles by writes of
+                                      ``PATTERN`` and ``CLEAR_DEPTH`` (and ``CLEAR_ID`` in half of
+                                      them) with no commit, every other transfer back to back; in
+                                      four trials ``PATTERN`` is also written between the commits.
+                                      Each tile of 100 records is checked against the model, and
+                                      its first word, a probe whose depth plane encodes each
+                                      sample's offsets, names the pattern that resolved it
+``status_reset``                      reads of ``STATUS``, ``DROP_COUNT`` and ``TILE_COUNT`` with
+                                      ``rst_n`` low 0 to 23 ``clk`` cycles after the read's setup
+                                      edge and released 20 to 40 cycles after the read ends, at
+                                      three phases of ``pclk`` against ``clk``, with the counters
+                                      non-zero before each read. A read must end with
+                                      ``apb_pslverr`` and data 0, or without it and with the value
+                                      from before the reset
+===================================== ============================================================
+
+The phase of ``status_reset`` is moved within the run by stretching one low
+half of ``clk`` by a third of its period before each sweep, because the
+testbench's ``pclk`` keeps one period from the start. A ``STATUS`` read
+answered in the cycle before the logic enters reset may read ``ready`` low,
+since ``tri_ready`` falls one cycle earlier, and that is accepted.
+
+The sign-off bench allows twelve runs and already has twelve, so in the design
+files of the ECO, the grade and the derivative each new test follows a related
+run: ``+test=config +seed=6 +next_test=held_commit +next_seed=13`` and
+``+test=reset_core +seed=7 +next_test=status_reset +next_seed=14``. The second
+test starts from its own seed. ``tb/run.sh`` in the patched copy runs the two
+tests on their own with seeds 13 and 14. ``status_reset`` takes about 145,000
+cycles (1.9 s in Verilator), most of them in the 72 tiles that ``TILE_COUNT``
+needs closed before its reads.
+
+On the RTL before the crossing mend both runs fail in both simulators at
+1.0 ns. With the error limit raised in a copy of the testbench, Verilator
+shows ``held_commit`` resolving 6 of its 12 trials without a write between
+the commits with the later pattern (those with 0 or 1 idle cycles), and every
+sweep of ``status_reset`` ending the reads with ``rst_n`` low 9 to 17 cycles
+after the setup edge with ``apb_pslverr`` 0 and data 0. With the mend, every
+run passes in both simulators at 1.0 ns and 0.909 ns, and each sweep gives
+``apb_pslverr`` up to a delay of 8 (9 or 10 at 0.909 ns) and the value from
+before the reset after it. ``make crossing-tests-bad`` turns the mended RTL
+back with ``tests/cases/rtl_before_crossing_mend.patch`` and requires both
+runs to fail on their own checks.
