@@ -3,11 +3,11 @@
 
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 
-# The west and east pins are placed afresh on the derivative's edges, within the spine's span,
-# where the logic that they meet stands. Release 1.0's map puts the 316 east pins at x = 530.9 um,
-# 89.8 um beyond this die, and clk beside a partition; the pin stage stops on any pin off its edge.
-unset side_pin_file
-set side_pins_in_spine 1
+# The west and east pins stand where release 1.4's pin stage put them, within the spine's span,
+# so that a later layout keeps the derivative's pins. Release 1.0's map puts the 316 east pins at
+# x = 530.9 um, 89.8 um beyond this die, and clk beside a partition; the pin stage stops on any
+# pin off its edge.
+set side_pin_file side_pins_narrow.tcl
 
 # The column step is 110.16 um (a 100.008 um partition, a 10 um channel, on 0.432 um steps)
 # where it was 132.48 um. Ten VDD and VSS pairs a step keep the released strap pitch nearly as
