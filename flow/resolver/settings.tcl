@@ -43,8 +43,8 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.656
 set m7_pairs_per_column 12
 set m7_channel_inset 0.2
-set m8_strap_width 2.0
-set m8_strap_pitch 6.4
+set m8_strap_width 0.48
+set m8_strap_pitch 1.08
 set m9_strap_width 2.0
 set m9_strap_step 4.5
 set m9_group_straps 3
