@@ -22,6 +22,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # then one of three VSS straps, so that each supply has five straps in every bump pitch. The deck
 # allows M9 no wider than 2 um, so each bump square is built from parallel straps. The grid
 # builder silently drops a strap that stands 2 um or less from another, hence the wide steps.
+# Where the settings ask for fine M9, it is laid as M8 is instead, narrow straps of both supplies
+# in turn, so that every bump square holds straps of its own supply and each supply has 44% of
+# the layer.
 set columns [bump_lines [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die xMax]] $bump_pitch $bump_size]
 set m9_first [expr {[lindex $columns 0] - [ord::dbu_to_microns [$core xMin]]}]
 
@@ -35,13 +38,17 @@ foreach set [m7_strap_sets] {
     -offset [ord::dbu_to_microns $offset] -spacing $m7_strap_spacing -starts_with $first
 }
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset [expr {$m8_strap_pitch / 4}] -spacing [expr {$m8_strap_pitch / 2 - $m8_strap_width}] -starts_with POWER
-foreach pair {-1.5 0.5} {
-  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset [expr {$m9_first + $pair * $m9_column_step}] -spacing [expr {$m9_column_step - $m9_strap_width}] -starts_with POWER
-}
-set m9_group_step [expr {$bump_pitch / 3.0}]
-for {set k 0} {$k < $m9_group_straps} {incr k} {
-  set offset [expr {$m9_first + $m9_group_step + ($k - ($m9_group_straps - 1) / 2.0) * $m9_strap_step}]
-  add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset $offset -spacing [expr {$m9_group_step - $m9_strap_width}] -starts_with POWER
+if {$m9_fine} {
+  add_pdn_stripe -grid core -layer M9 -width $m9_fine_width -pitch $m9_fine_pitch -offset [expr {$m9_fine_pitch / 4}] -spacing [expr {$m9_fine_pitch / 2 - $m9_fine_width}] -starts_with POWER
+} else {
+  foreach pair {-1.5 0.5} {
+    add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset [expr {$m9_first + $pair * $m9_column_step}] -spacing [expr {$m9_column_step - $m9_strap_width}] -starts_with POWER
+  }
+  set m9_group_step [expr {$bump_pitch / 3.0}]
+  for {set k 0} {$k < $m9_group_straps} {incr k} {
+    set offset [expr {$m9_first + $m9_group_step + ($k - ($m9_group_straps - 1) / 2.0) * $m9_strap_step}]
+    add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $bump_pitch -offset $offset -spacing [expr {$m9_group_step - $m9_strap_width}] -starts_with POWER
+  }
 }
 add_pdn_connect -grid core -layers {M1 M2}
 

@@ -49,6 +49,9 @@ set m9_strap_width 2.0
 set m9_strap_step 4.5
 set m9_group_straps 3
 set m9_column_step 4.1
+set m9_fine 0
+set m9_fine_width 0.48
+set m9_fine_pitch 1.08
 set bump_pitch 50
 set bump_size 16
 

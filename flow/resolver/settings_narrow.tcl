@@ -28,3 +28,7 @@ set edge_row_band 4.6
 # and on the issue register's paths into the first column's spine stage, where it read the
 # released top's 1.1 ps worse (R17).
 set eco_hold_margin 9.5
+
+# Fine M9 of both supplies, as M8. With the released M9 groups the derivative's own drop read
+# 1.089% on VDD, at the north edge row, against its 1.0% share.
+set m9_fine 1
