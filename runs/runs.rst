@@ -50,6 +50,7 @@ R35   resolver  sign-off        +29.4    0        +5.8     0         0     84,68
 R36   partition sign-off        +12.1    0        +5.7     0         0     6,028      `r36-partition-narrow.rst`_
 R37   resolver  sign-off        +39.9    0        +4.3     0         0     84,695     `r37-resolver-narrow.rst`_
 R38   resolver  sign-off        +39.9    0        +5.4     0         0     84,696     `r38-resolver-narrow.rst`_
+R39   resolver  sign-off        +22.1    0        +5.6     0         0     84,872     `r39-resolver-eco.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -120,3 +121,4 @@ R09 are recorded in `hotspots.rst`_.
 .. _r36-partition-narrow.rst: r36-partition-narrow.rst
 .. _r37-resolver-narrow.rst: r37-resolver-narrow.rst
 .. _r38-resolver-narrow.rst: r38-resolver-narrow.rst
+.. _r39-resolver-eco.rst: r39-resolver-eco.rst
