@@ -51,6 +51,7 @@ R36   partition sign-off        +12.1    0        +5.7     0         0     6,028
 R37   resolver  sign-off        +39.9    0        +4.3     0         0     84,695     `r37-resolver-narrow.rst`_
 R38   resolver  sign-off        +39.9    0        +5.4     0         0     84,696     `r38-resolver-narrow.rst`_
 R39   resolver  sign-off        +22.1    0        +5.6     0         0     84,872     `r39-resolver-eco.rst`_
+R40   resolver  sign-off        +45.6    0        +6.6     0         0     84,729     `r40-resolver-narrow.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -122,3 +123,4 @@ R09 are recorded in `hotspots.rst`_.
 .. _r37-resolver-narrow.rst: r37-resolver-narrow.rst
 .. _r38-resolver-narrow.rst: r38-resolver-narrow.rst
 .. _r39-resolver-eco.rst: r39-resolver-eco.rst
+.. _r40-resolver-narrow.rst: r40-resolver-narrow.rst
