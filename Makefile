@@ -125,6 +125,7 @@ ci-function: srams eco-sources
 	signoff run signoff/resolver.toml --only lock,design,bench,coverage,mutants --out build/ci/resolver-function
 	signoff run signoff/partition.toml --only lock,design,bench,coverage,mutants --out build/ci/partition-function
 	signoff run signoff/partition_eco.toml --only lock,design,bench,mutants --out build/ci/partition-eco-function
+	signoff run signoff/resolver_eco.toml --only bench --out build/ci/resolver-eco-bench
 
 ci-flow: synth-partition synth-resolver
 	$(MAKE) partition-place partition-check partition-check-bad
