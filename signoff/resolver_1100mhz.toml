@@ -1,4 +1,4 @@
-include = ["signoff/resolver_1100mhz.limits.toml", "signoff/resolver.sources.toml"]
+include = ["signoff/resolver_1100mhz.limits.toml", "signoff/resolver_1100mhz.sources.toml"]
 design = "designs/resolver_1100mhz.json"
 patience = 3
 

@@ -236,7 +236,9 @@ proc check_drivers {stage} {
 # 1,024 cells in the two north rows, 0.1 uW in the ten below). Where the settings name
 # edge_row_padding, each movable cell within edge_row_band um of the core's north or south edge
 # keeps that many sites free at each side, so that legalisation moves some into the empty rows.
-# Without the setting nothing is padded.
+# Where they also name spine_row_band, so do the cells within that band of the partitions' inner
+# edges, where the pass-through bits' repeaters pack the spine's outer rows. Without the setting
+# nothing is padded.
 proc pad_edge_rows {} {
   if {![info exists ::edge_row_padding]} {
     return
@@ -244,6 +246,25 @@ proc pad_edge_rows {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set band [ord::microns_to_dbu $::edge_row_band]
+
+  # The spine's rows next to the partitions, where the settings name a band for them
+  set spine_band 0
+  if {[info exists ::spine_row_band]} {
+    set spine_band [ord::microns_to_dbu $::spine_row_band]
+    set south_top [$core yMin]
+    set north_bottom [$core yMax]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $::partition_master} {
+        set box [$inst getBBox]
+        if {[$box yMax] < $middle} {
+          set south_top [expr {max($south_top, [$box yMax])}]
+        } else {
+          set north_bottom [expr {min($north_bottom, [$box yMin])}]
+        }
+      }
+    }
+  }
   set cells {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
@@ -252,13 +273,16 @@ proc pad_edge_rows {} {
     set box [$inst getBBox]
     if {[$box yMax] > [$core yMax] - $band || [$box yMin] < [$core yMin] + $band} {
       lappend cells [sta::db_inst_to_sta $inst]
+    } elseif {$spine_band > 0 && (([$box yMin] >= $south_top && [$box yMin] < $south_top + $spine_band) \
+        || ([$box yMax] <= $north_bottom && [$box yMax] > $north_bottom - $spine_band))} {
+      lappend cells [sta::db_inst_to_sta $inst]
     }
   }
   if {[llength $cells] == 0} {
     stop "no cells within $::edge_row_band um of the core's north and south edges to pad"
   }
   set_placement_padding -instances $cells -left $::edge_row_padding -right $::edge_row_padding
-  puts "place: padded [llength $cells] cells of the edge rows by $::edge_row_padding sites at each side"
+  puts "place: padded [llength $cells] cells of the edge rows and the spine's outer rows by $::edge_row_padding sites at each side"
 }
 
 # Clock each gate whose enable misses setup by the target or more one buffer later, ahead of

@@ -17,10 +17,9 @@ set dont_use [lsearch -all -inline -not -exact $dont_use *_ASAP7_75t_SL]
 # with its scan flop barred from sizing drove its far loads through an x1 output at 217 ps.
 set dont_use [lsearch -all -inline -not -exact $dont_use SDF*]
 
-# Hold kept at the routed ECO. Sign-off read the top's hold 1.1 ps worse than the flow in R17
-# (+5.2 against +6.3 ps), so the ECO keeps the goal of +5 ps and 1.5 ps more; the grade top's own
-# correlation is read on its first sign-off run.
-set eco_hold_margin 6.5
+# Hold kept at the routed ECO. Sign-off read the grade top on the mended RTL 1.7 ps worse than
+# the flow (+4.9 against +6.6 ps), so the ECO keeps the goal of +5 ps and 3.5 ps more.
+set eco_hold_margin 8.5
 
 # The routed ECO repairs hold in scan shift too, on these constraints: R23's top met hold in
 # functional mode (+5.9 ps) but not in shift (+3.4 ps from scan_in[48] into its chain).
@@ -57,3 +56,15 @@ set eco_gate_delay_target 10
 # distance between the flow's timing and the sign-off's. With the flow's margin of 0 the ECO left
 # the pass-through inputs at +1.0 ps.
 set eco_setup_margin 8
+
+# Fine M9 of both supplies, as M8. On the 50 um bump array with the released M9 groups the grade
+# top's own drop read 1.222% on VSS against its 1.1% share, about 10% over the 1.0 GHz top's on
+# the same grid, as the grade's current is. The grade's bump feed points are then its own.
+set m9_fine 1
+
+# Spread the spine's outer rows too, those within 1.1 um of the partitions' inner edges. With
+# the fine M9 the grade top's own drop read 1.163% on VSS at the spine's south row, at 8.1 mV
+# over 5.5 mV at the partition terminals below: the repeaters of the pass-through bits packed
+# that row above the middle of each partition (about 150 uW in 25 um of one row, against
+# nothing between them).
+set spine_row_band 1.1
