@@ -66,3 +66,32 @@ SS and FF
 Coverage is 99.7% of lines (633 of 635) and 99.3% of branches (267 of
 269), and mutants 27 of 30 and 20 of 20 caught, the same three survivors
 as R38's.
+
+Project checks on R36 and R40 (``make narrow-signoff-checks``)
+--------------------------------------------------------------
+
+All passed: scan shift through 6 and 58 chains, the Vt share (SLVT 0.0%),
+equivalence of both derivative netlists with the patched RTL, the
+four-state runs, flat timing, the drop check, SRAM power, the drop maps and
+the clock trunk (nine repeaters along the spine, one tap per column five
+repeaters from the port feeding only that column's two partition clock
+pins, as in R38).
+
+=============================== ================ ================
+Flat timing, R36 with R40       SS               FF
+=============================== ================ ================
+setup                           +16.49 ps        +212.16 ps
+hold                            +17.21 ps        +5.71 ps
+insertion                       508.6 ps         314.7 ps
+skew                            57.8 ps          43.0 ps
+=============================== ================ ================
+
+====================================== ========== ================
+Drop, worse rail                       Limit      R40 with R36
+====================================== ========== ================
+top's own                              1.0%       0.976% VDD
+partition's own                        1.4%       0.363% VDD
+partition's clock buffers, own         0.6%       0.338% VDD
+summed x 1.25 at a partition cell      3.0%       1.249% VDD
+summed x 1.25 at a clock buffer        2.0%       1.218% VDD
+====================================== ========== ================
