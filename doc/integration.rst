@@ -156,16 +156,16 @@ The sign-off feeds the block at the M9 straps under each bump.
 .. include:: integration_bumps.rst
 
 At the virus run, the testbench's ``workload`` test with seed 9 counted from
-282.5 to 3,281.5 ns at TT, the block draws:
+282.5 to 3,281.5 ns at TT, the 1.0 GHz block of release 1.2.3 draws:
 
 ================================= =========== ======
 Part                              Power       Run
 ================================= =========== ======
-whole block                       187.5 mW    R15
-eight partitions                  167.5 mW    R15
-top's own cells                   20.0 mW     R15
-one partition                     20.9 mW     R14
-four SRAMs of one partition       6.2 mW      R14
+whole block                       190.6 mW    R39
+eight partitions                  170.1 mW    R16
+top's own cells                   20.5 mW     R39
+one partition                     21.3 mW     R16
+four SRAMs of one partition       6.2 mW      R16
 ================================= =========== ======
 
 The limit is 3% static drop per rail at 1.25 times that power, and 2% at
@@ -174,21 +174,21 @@ every clock buffer. The levels share it, and the block uses:
 ============================================== ========== =========== ========
 Drop, worse rail                               Share      Measured    Run
 ============================================== ========== =========== ========
-top, bump to any top cell                      1.0%       0.92% VDD   R15
-partition, pin to any cell                     1.4%       0.34% VDD   R14
-partition, pin to a clock buffer               0.6%       0.31% VDD   R14
-both levels at a partition cell, at 1.25x      3.0%       1.45% VSS   R14, R15
-both levels at a clock buffer, at 1.25x        2.0%       1.45% VSS   R14, R15
+top, bump to any top cell                      1.0%       0.952% VSS  R39
+partition, pin to any cell                     1.4%       0.347% VSS  R16
+partition, pin to a clock buffer               0.6%       0.347% VSS  R16
+both levels at a partition cell, at 1.25x      3.0%       1.480% VSS  R16, R39
+both levels at a clock buffer, at 1.25x        2.0%       1.480% VSS  R16, R39
 ============================================== ========== =========== ========
 
-VDD is the worse rail at the top's own cells, at the port buffers of the
-pass-through inputs on the north edge, and inside the partition, at the FIFO
-input registers of its pin edge; VSS is the worse in the sums. The first
-three rows are at the virus power. ``make ir-check`` sums the last two, adding the top's drop at each
-partition's supply pins to the partition's own drop at every cell, and
-``make ir-maps`` draws each level's drop and the sums. The figures take the
-bumps as ideal supplies, so the drop in the package and in the chip above
-the bumps comes on top.
+VSS is the worse rail at the top's own cells, in the spine's south row above
+the second column's partitions, where the partitions' current through the
+top's upper metals adds to the row's own.
+The first three rows are at the virus power. ``make eco-ir-check`` sums the
+last two, adding the top's drop at each partition's supply pins to the
+partition's own drop at every cell, and ``make eco-ir-maps`` draws each
+level's drop and the sums. The figures take the bumps as ideal supplies, so
+the drop in the package and in the chip above the bumps comes on top.
 
 Views
 -----
@@ -454,7 +454,10 @@ the port budgets outside the block, the scan chains, the IR limits, the
 bump pitch and the layer rules are release 1.2.2's. What an integrator
 changes is the outline, the pin places, the bump places and the views;
 the figures below that differ from release 1.2.2 name their runs. The plan
-(Release 1.4: the narrow derivative) derives the outline.
+(Release 1.4: the narrow derivative) derives the outline. Release 1.4.1
+keeps this outline and these pins; its own figures are in the table at the
+end of this section, and the clock figures below are release 1.4's (R38)
+unless that table gives them again.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -473,7 +476,7 @@ both edges, over 3.6 to 437.2 um.
 
 .. include:: integration_narrow_pins.rst
 
-``make narrow-pin-table HANDOFF_RUN_RESOLVER=R38`` writes these tables
+``make narrow-pin-table HANDOFF_RUN_RESOLVER=R40`` writes these tables
 and the bump table below from the derivative top's final layout.
 
 Bumps
@@ -565,26 +568,66 @@ The manifest stops on a file that the runs did not judge, and
 ``make handoff-narrow-bad`` shows it doing so. The hand-off's folder also
 holds the pin and bump tables of this section.
 
-Figures that differ from release 1.2.2
+Figures that differ from release 1.2.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================================================= ==================== ==================== ================
-Figure                                            Release 1.2.2        Release 1.4          Runs
+Figure                                            Release 1.2.3        Release 1.4.1        Runs
 ================================================= ==================== ==================== ================
-die of the block                                  530.928 x 209.520 um 441.072 x 246.240 um R30; R38
+die of the block                                  530.928 x 209.520 um 441.072 x 246.240 um R39; R40
 die of a partition                                122.472 x 82.080 um  100.008 x 100.440 um R16; R36
-bumps, VDD and VSS                                44 and 40            45 and 45            R30; R38
-mean arrival at the top's registers, SS and FF    471.0, 293.7 ps      472.0, 279.2 ps      R30; R38
-partition view latency, SS, TT, FF                197.3, 147.8,        194.6, 147.2,        R30; R36
+bumps, VDD and VSS                                22 and 22            23 and 22            R39; R40
+mean arrival at the top's registers, SS and FF    497.4, 302.3 ps      446.2, 272.3 ps      R39; R40
+partition view latency, SS, TT, FF                197.3, 147.8,        194.6, 147.2,        R16; R36
                                                   120.3 ps             120.5 ps
-top's worst setup at SS, hold at FF               +67.1, +5.2 ps       +39.9, +5.4 ps       R30; R38
-flat setup at SS, hold at FF                      +24.2, +3.2 ps       +16.8, +5.4 ps       R30; R38
-flat insertion and skew at SS                     525.8, 45.4 ps       535.3, 55.8 ps       R30; R38
-virus power, block and one partition              190.15, 21.26 mW     187.1, 20.54 mW      R30, R16; R38,
+top's worst setup at SS, hold at FF               +22.1, +5.6 ps       +45.6, +6.6 ps       R39; R40
+flat setup at SS, hold at FF                      +24.2, +6.1 ps       +16.5, +5.7 ps       R39; R40
+flat insertion and skew at SS                     557.1, 49.5 ps       508.6, 57.8 ps       R39; R40
+virus power, block and one partition              190.6, 21.26 mW      187.7, 20.54 mW      R39, R16; R40,
                                                                                             R36
-top's own drop                                    0.92% VDD            0.931% VDD           R30; R38
-summed drop at a cell, at a clock buffer          1.53%, 1.53%         1.232%, 1.201%       R30; R38
+top's own drop                                    0.952% VSS           0.976% VDD           R39; R40
+summed drop at a cell, at a clock buffer          1.480%, 1.480%       1.249%, 1.218%       R39; R40
 ================================================= ==================== ==================== ================
 
-Release 1.2.2's figures are those of its runs as this page gives them above;
-release 1.4's come from R36 and R38 and the project's checks on them.
+Release 1.2.3's figures come from R16 and R39, release 1.4.1's from R36 and
+R40, each with the project's checks on them. Release 1.4's were R38's:
+setup +39.9 ps and hold +5.4 ps, own drop 0.931% on the denser bumps.
+
+Releases 1.2.3, 1.3.2 and 1.4.1: the mended top and the bump array
+------------------------------------------------------------------
+
+These releases lay every top out again on the mended top RTL, with the
+supply bumps on one 50 um array. The outline, the pins and their order and
+the partitions are those of releases 1.2.2, 1.3.1 and 1.4; the derivative's
+side pins are placed from release 1.4's map. What an integrator sees
+change:
+
+- The bumps: one array at a 50 um pitch with VDD and VSS in turn along every
+  row and column (22 VDD and 22 VSS bumps on the released die, 23 and 22 on
+  the derivative's), where the earlier releases had each supply on its own
+  50 um grid, the two offset by 25 um (44 and 40, 45 and 45). The bump
+  tables of the released die and of the derivative give every bump.
+- A ``COMMIT`` held behind an update in flight now sends the registers as
+  they stood at its own write, and a read of a core register that meets
+  ``rst_n`` ends with ``apb_pslverr`` or with the register's value from
+  before the reset (the interface document, Registers and Resets).
+- The timing figures of the new layouts, below. Balance the cluster clock
+  to the new mean arrival at the top's registers.
+
+``make handoff-eco HANDOFF_RUN_PARTITION=R16 HANDOFF_RUN_RESOLVER=R39``
+writes release 1.2.3's views (28 views). The derivative's are written by
+``make handoff-narrow`` with R36 and R40 once its partition views are made
+again from the partition's latest sign-off run (see the release note).
+
+=============================================== ============== ============== ========
+Figure, 1.0 GHz                                 Release 1.2.2  Release 1.2.3  Runs
+=============================================== ============== ============== ========
+mean arrival at the top's registers, SS and FF  471.0, 293.7   497.4, 302.3   R30; R39
+                                                ps             ps
+top's worst setup at SS, hold at FF             +67.1, +5.2 ps +22.1, +5.6 ps R30; R39
+flat setup at SS, hold at FF                    +24.2, +3.2 ps +24.2, +6.1 ps R30; R39
+flat insertion and skew at SS                   525.8, 45.4 ps 557.1, 49.5 ps R30; R39
+top's own drop, worse rail                      0.92% VDD      0.952% VSS     R30; R39
+summed drop at 1.25x, cell and clock buffer     1.53%, 1.53%   1.48%, 1.48%   R30; R39
+virus power of the whole block                  190.15 mW      190.59 mW      R30; R39
+=============================================== ============== ============== ========

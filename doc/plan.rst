@@ -140,8 +140,10 @@ Size
   the placed sizes below start. The top was first estimated at 15,000 cells,
   but its output buffer alone holds 2,560 flops (ten drain words) and the
   spine's return merge a 256-bit register and selector in each of three
-  columns, so it synthesizes to 17,057 cells, of which 7,798 are registers.
-  The run record of the first synthesis has the details.
+  columns, so it synthesized to 17,057 cells, of which 7,798 were registers.
+  The mended top RTL (commit ``509eeb7``) adds a staged copy of the 96
+  configuration bits and synthesizes to 17,388 cells (R39). The run record
+  of the first synthesis has the details.
 
   As placed, taps and fill aside, one partition has 29,535 cells and the
   top 25,102, so the whole block holds 261,382 cells and 32 SRAMs

@@ -13,8 +13,92 @@ later change it only through ``eco/rtl.patch``, which make applies to a
 copy; the testbench in ``tb/`` and ``eco/tb.patch`` are locked, and the
 grade adds ``eco/tb_grade.patch``, locked too, for its bench only. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing
-test, named in its commit. The top synthesizes to about 17,000 cells with
-``LANES`` at 4, which the plan takes as its size.
+test, named in its commit: commit ``509eeb7`` changed the top's
+``resolver_apb.sv`` and ``resolver_control.sv`` for the two faults that the
+tests ``held_commit`` and ``status_reset`` expose (design review T-1 and
+T-2). The top synthesizes to about 17,400 cells with ``LANES`` at 4, which
+the plan takes as its size.
+
+Releases 1.2.3, 1.3.2 and 1.4.1: the mended top and the 50 um bump array
+------------------------------------------------------------------------
+
+These releases mend three faults that every top of releases 1.1 to 1.4
+carries, and lay each top out again. Releases 1.2.3 and 1.4.1 are signed
+off and not yet marked: no clean clone has rebuilt them. Release 1.3.2 is
+open.
+
+What changed
+~~~~~~~~~~~~
+
+- The top's RTL (commit ``509eeb7``, design review T-1 and T-2): a staged
+  copy of the three configuration registers, loaded at the event that asks
+  for an update, from which the holding register loads when the update
+  starts, so a ``COMMIT`` held behind an update in flight sends the values
+  of its own write; and the status answer and its acknowledge held through
+  ``rst_n``, with the core reporting that it runs only once a read that met
+  the reset has ended. The top synthesizes to 17,388 cells (17,057).
+- ``eco/tb_crossing.patch``, applied after ``eco/tb.patch``, adds the runs
+  ``held_commit`` and ``status_reset`` to the bench of the ECO, the grade
+  and the derivative, each after a related run because the bench allows
+  twelve runs; ``make crossing-tests-bad`` turns the RTL back and requires
+  both to fail (verification notes, Configuration crossing tests).
+- The bump stage lays one array of 50 um pitch with VDD and VSS in turn
+  along every row and column (design review T-3): 22 and 22 bumps on the
+  released die, 23 and 22 on the derivative's, where two offset grids gave
+  44 and 40, 45 and 45. M8 is laid as 0.48 um straps on a 1.08 um pair
+  pitch; the released die keeps M9 in groups, with four straps of both
+  supplies under every bump column, and the derivative and the grade lay M9
+  like M8 (``m9_fine``). The grade's feed points are its own
+  (``signoff/resolver_1100mhz.sources.toml``).
+- The routed ECO keeps 6.5 ps of hold on the released die (5 ps), and the
+  grade's flow takes a stronger buffer at ``vis_ready``, routes on from
+  global route at up to 45 ps, and at the routed ECO clocks late output
+  buffer gates one buffer later and repairs setup to 8 ps.
+- The derivative's side pins are placed from release 1.4's map, so its pin
+  table is release 1.4's; the released die keeps release 1.0's.
+- The GDS merge writes no time stamp, so the same layout gives the same
+  file and the same checksum.
+
+Verdicts
+~~~~~~~~
+
+- The four partitions were signed off again on this build machine, layouts
+  unchanged, each SIGNOFF PASS with its record check passing.
+- ``resolver_eco`` (R39, on R16's views): SIGNOFF PASS, 30 checks;
+  ``--release`` 31 checks, record 20 of 20. Setup +22.1 ps at SS, hold
+  +5.6 ps at FF, own drop 0.952% on VSS. ``make eco-signoff-checks`` on R16
+  and R39 passes (flat setup +24.17 ps at SS, hold +6.14 ps at FF,
+  insertion 557.1 ps, skew 49.5 ps, summed drop 1.480% at a cell and at a
+  clock buffer), and ``make handoff-eco HANDOFF_RUN_PARTITION=R16
+  HANDOFF_RUN_RESOLVER=R39`` wrote 28 views.
+- ``resolver_narrow`` (R40, on R36's views): SIGNOFF PASS, 29 checks.
+  Setup +45.6 ps at SS, hold +6.6 ps at FF, own drop 0.976% on VDD.
+  ``make narrow-signoff-checks`` on R36 and R40 passes (flat setup +16.49
+  ps at SS, hold +5.71 ps at FF, insertion 508.6 ps, skew 57.8 ps, summed
+  drop 1.249% at a cell and 1.218% at a clock buffer, the clock trunk as
+  in R38). ``--release`` has not run on it yet.
+- ``make crossing-tests-bad``, ``make pin-table-bad``, ``make
+  gds-merge-bad`` and ``make narrow-pins-bad`` pass.
+
+What is open or unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 1.3.2 is not signed off. Its latest layout (R41) meets the drop
+  share (1.090% on VSS against 1.1%) and the hold goal (+6.0 ps) and reads
+  +4.2 ps of setup at SS against the +4.5 ps goal in sign-off, on a
+  pass-through input that the flow read at +10.0 ps; the routed ECO needs a
+  setup margin that covers that difference, and then the whole sign-off.
+- ``make handoff-narrow`` stops on R40: the derivative's partition views
+  were made from the partition's first sign-off run on this build machine,
+  and the partition was signed off again afterwards, so the hand-off's
+  check finds the views' extraction unlike the latest run's (they differ
+  only in their date line). The views must be made again from the latest
+  run and the top signed off on them.
+- Release 1.1's configuration (``resolver``) was not signed off on the new
+  layout: its first whole run failed only its levels check, on partition
+  GDS merged again after their runs, and was not repeated.
+- No clean clone has run ``make signoff`` on these commits, and CI has not
+  run on them.
 
 Release 1.4, the narrow derivative
 ----------------------------------
