@@ -76,7 +76,8 @@ Verdicts
   ``make narrow-signoff-checks`` on R36 and R40 passes (flat setup +16.49
   ps at SS, hold +5.71 ps at FF, insertion 508.6 ps, skew 57.8 ps, summed
   drop 1.249% at a cell and 1.218% at a clock buffer, the clock trunk as
-  in R38). ``--release`` has not run on it yet.
+  in R38). ``--release`` (its own ``--out``): SIGNOFF PASS, 30 checks,
+  record 20 of 20.
 - ``make crossing-tests-bad``, ``make pin-table-bad``, ``make
   gds-merge-bad`` and ``make narrow-pins-bad`` pass.
 
@@ -97,8 +98,10 @@ What is open or unchecked
 - Release 1.1's configuration (``resolver``) was not signed off on the new
   layout: its first whole run failed only its levels check, on partition
   GDS merged again after their runs, and was not repeated.
-- No clean clone has run ``make signoff`` on these commits, and CI has not
-  run on them.
+- No clean clone has run ``make signoff`` on these commits. CI
+  (``.ci/run``) on a fresh clone of ``25850e5``, which adds the ECO's bench
+  to it, with an empty HOME and beside a whole sign-off run, passed in
+  1,232 s.
 
 Release 1.4, the narrow derivative
 ----------------------------------

@@ -6,14 +6,16 @@ Release 1.4's top laid out again from synthesis of the mended top RTL
 partition views (R36's layout, signed off again here). Its west and east
 pins are placed from release 1.4's map (``flow/resolver/side_pins_narrow.tcl``,
 written from the pin stage of R38's layout), so its pin table equals
-R38's. ``signoff/resolver_narrow.toml`` ran whole with ``--record``; the
-verdict lines are in ``r40-resolver-narrow-signoff.txt`` and the picture
-is ``r40-resolver-narrow-final.png``::
+R38's. ``signoff/resolver_narrow.toml`` ran whole with ``--record``, then with
+``--release`` (its own ``--out``); the verdict lines are in
+``r40-resolver-narrow-signoff.txt`` and ``r40-resolver-narrow-release.txt``
+and the picture is ``r40-resolver-narrow-final.png``::
 
     PASS  bench        16 of 16 items passed
     PASS  ir           2 of 2 items passed
     PASS  goals        4 of 4 items passed
     SIGNOFF PASS resolver_narrow: 29 passed
+    SIGNOFF PASS resolver_narrow: 30 passed   (--release, record 20 of 20)
 
 The bench's runs include ``held_commit`` and ``status_reset``, which pass.
 
