@@ -101,7 +101,8 @@ What is open or unchecked
 - No clean clone has run ``make signoff`` on these commits. CI
   (``.ci/run``) on a fresh clone of ``25850e5``, which adds the ECO's bench
   to it, with an empty HOME and beside a whole sign-off run, passed in
-  1,232 s.
+  1,232 s, and on a fresh clone of ``177b3c9``, with the grade's own feed
+  points, in 927 s.
 
 Release 1.4, the narrow derivative
 ----------------------------------
