@@ -61,8 +61,23 @@ proc ask_port_hold {} {
 }
 ask_port_hold
 
-# A grade may repair setup here to a margin of its own, above the flow's
+# A grade may repair setup here to a margin of its own, above the flow's, and its hold repair
+# then keeps that margin: hold repair's own bound is a setup slack of 0, so it may spend what the
+# setup repair gained.
 set eco_setup [expr {[info exists eco_setup_margin] ? $eco_setup_margin : $setup_margin}]
+proc eco_repair_hold {margin} {
+  if {![info exists ::eco_setup_margin]} {
+    repair_hold $margin
+    return
+  }
+  if {[info exists ::hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $::hold_delay_cells]
+  }
+  repair_timing -hold -hold_margin $margin -setup_margin $::eco_setup_margin {*}[tool_options hold_repair]
+  if {[info exists ::hold_delay_cells]} {
+    set_dont_use [get_lib_cells $::hold_delay_cells]
+  }
+}
 if {$worst_setup < $eco_setup || [sta::worst_slack -min] < $eco_hold_margin || $limit_lines > 0} {
   global_route -start_incremental
   if {[info exists eco_gate_delay_cell]} {
@@ -71,7 +86,7 @@ if {$worst_setup < $eco_setup || [sta::worst_slack -min] < $eco_hold_margin || $
   repair_limits
   repair_timing -setup -setup_margin $eco_setup
   ask_port_hold
-  repair_hold $eco_hold_margin
+  eco_repair_hold $eco_hold_margin
   pad_edge_rows
   detailed_placement
   check_placement -verbose
@@ -98,7 +113,7 @@ if {[info exists eco_shift_sdc]} {
   puts [format "eco: hold in scan shift %.1f ps" $shift_hold]
   if {$shift_hold < $eco_hold_margin} {
     global_route -start_incremental
-    repair_hold $eco_hold_margin
+    eco_repair_hold $eco_hold_margin
     pad_edge_rows
     detailed_placement
     check_placement -verbose

@@ -52,10 +52,13 @@ set route_setup_limit 45
 set eco_gate_delay_cell BUFx4_ASAP7_75t_L
 set eco_gate_delay_target 10
 
-# Repair setup at the routed ECO to 8 ps, the grade's setup goal of 4.5 ps and some of the
-# distance between the flow's timing and the sign-off's. With the flow's margin of 0 the ECO left
-# the pass-through inputs at +1.0 ps.
-set eco_setup_margin 8
+# Repair setup at the routed ECO to 12 ps, and keep it through the ECO's hold repair: the grade's
+# setup goal of 4.5 ps and the distance between the flow's timing and the sign-off's on the core
+# clock's inputs. Their budget counts from the mean clock arrival; the flow takes it over the top's
+# registers, the sign-off over both levels, which at SS came 11 ps later on the mended RTL's
+# layout. The sign-off then read the pass-through inputs about 6 ps under the flow (+4.2 ps where
+# the flow read +10.0 with a margin of 8 ps); with a margin of 0 the ECO left them at +1.0 ps.
+set eco_setup_margin 12
 
 # Fine M9 of both supplies, as M8. On the 50 um bump array with the released M9 groups the grade
 # top's own drop read 1.222% on VSS against its 1.1% share, about 10% over the 1.0 GHz top's on
