@@ -53,6 +53,7 @@ R38   resolver  sign-off        +39.9    0        +5.4     0         0     84,69
 R39   resolver  sign-off        +22.1    0        +5.6     0         0     84,872     `r39-resolver-eco.rst`_
 R40   resolver  sign-off        +45.6    0        +6.6     0         0     84,729     `r40-resolver-narrow.rst`_
 R41   resolver  checks          +4.2     0        +6.0     0         n/a   n/a        `r41-resolver-1100mhz.rst`_
+R42   resolver  sign-off        +22.1    0        +5.6     0         0     84,872     `r42-resolver.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -126,3 +127,4 @@ R09 are recorded in `hotspots.rst`_.
 .. _r39-resolver-eco.rst: r39-resolver-eco.rst
 .. _r40-resolver-narrow.rst: r40-resolver-narrow.rst
 .. _r41-resolver-1100mhz.rst: r41-resolver-1100mhz.rst
+.. _r42-resolver.rst: r42-resolver.rst
