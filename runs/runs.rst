@@ -54,6 +54,7 @@ R39   resolver  sign-off        +22.1    0        +5.6     0         0     84,87
 R40   resolver  sign-off        +45.6    0        +6.6     0         0     84,729     `r40-resolver-narrow.rst`_
 R41   resolver  checks          +4.2     0        +6.0     0         n/a   n/a        `r41-resolver-1100mhz.rst`_
 R42   resolver  sign-off        +22.1    0        +5.6     0         0     84,872     `r42-resolver.rst`_
+R43   resolver  sign-off        +15.6    0        +6.0     0         0     84,791     `r43-resolver-1100mhz.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -128,3 +129,4 @@ R09 are recorded in `hotspots.rst`_.
 .. _r40-resolver-narrow.rst: r40-resolver-narrow.rst
 .. _r41-resolver-1100mhz.rst: r41-resolver-1100mhz.rst
 .. _r42-resolver.rst: r42-resolver.rst
+.. _r43-resolver-1100mhz.rst: r43-resolver-1100mhz.rst
