@@ -17,6 +17,70 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
 set limit_lines [llength [regexp -all -inline {VIOLATED} [read [open $limits]]]]
 puts "eco: $limit_lines slew, capacitance or fanout violations"
 
+# Where the settings name an output margin (the grade's), time the core clock's outputs for
+# setup at SS from a top register clocked at the mean over both levels as well, the reference of
+# the flat timing across both levels, with the budget raised by that margin. The constraints' own
+# reference is a top register clocked after that mean (15 ps after it at SS on the grade's layout),
+# and the grade's outputs have 91 ps less inside the block than the 1.0 GHz design's. Each output
+# then keeps both budgets, and every reading of the constraints drops the second again.
+proc both_levels_mean {corner} {
+  set latency_file [file join [file dirname $::env(PARTITION_LATENCY_FF)] partition_$corner.latency]
+  if {![file exists $latency_file]} {
+    stop "no partition latency at $corner, which the outputs' reference needs"
+  }
+  lassign [read [open $latency_file]] partition_mean partition_sinks
+  set sum 0.0
+  set sinks 0
+  set top {}
+  dict for {pin time} [clock_arrivals $corner] {
+    if {![string match u_partition*/clk $pin]} {
+      set sum [expr {$sum + $time}]
+      incr sinks
+      dict set top $pin $time
+    }
+  }
+  foreach pin [get_pins u_partition*/clk] {
+    set sum [expr {$sum + $partition_sinks * ([clock_pin_arrival $corner $pin] + $partition_mean)}]
+    incr sinks $partition_sinks
+  }
+  return [list [expr {$sum / $sinks}] $top]
+}
+if {[info exists eco_output_margin]} {
+  lassign [both_levels_mean ss] output_mean top_arrivals
+  set output_reference ""
+  set best_gap ""
+  dict for {pin time} $top_arrivals {
+    if {[string match *u_sram/* $pin]} {
+      continue
+    }
+    set gap [expr {abs($time - $output_mean)}]
+    if {$best_gap eq "" || $gap < $best_gap} {
+      set best_gap $gap
+      set output_reference $pin
+    }
+  }
+  puts [format "eco: outputs also timed from %s, %.1f ps from the mean of %.1f ps over both levels at ss" \
+    $output_reference $best_gap $output_mean]
+  set at [lsearch $clk_outside -reference_pin]
+  if {$at >= 0} {
+    set own_reference [lindex $clk_outside [expr {$at + 1}]]
+    puts [format "eco: the constraints' own reference %s is clocked at %.1f ps at ss" \
+      [get_full_name [get_pins $own_reference]] [pin_arrival ss [get_pins $own_reference]]]
+  }
+}
+proc ask_output_setup {} {
+  if {![info exists ::output_reference]} {
+    return
+  }
+  set reference [list -clock clk -reference_pin [get_pins $::output_reference] -add_delay]
+  set margin $::eco_output_margin
+  set_output_delay {*}$reference -max [expr {$::triangle_delay + $margin}] [get_ports tri_ready]
+  set_output_delay {*}$reference -max [expr {$::visibility_delay + $margin}] $::visibility_out
+  set_output_delay {*}$reference -max [expr {$::pass_through_delay + $margin}] $::south
+  set_output_delay {*}$reference -max [expr {$::clk_port_delay + $margin}] [get_ports $::clk_scan_out]
+}
+ask_output_setup
+
 # Repair clocked paths and limits, then route only the touched nets. The reset input's bound is
 # left out, because no cell change mends it.
 set worst_setup 0
@@ -84,6 +148,7 @@ if {$worst_setup < $eco_setup || [sta::worst_slack -min] < $eco_hold_margin || $
     delay_late_gates $eco_gate_delay_target $eco_gate_delay_cell
   }
   repair_limits
+  ask_output_setup
   repair_timing -setup -setup_margin $eco_setup
   ask_port_hold
   eco_repair_hold $eco_hold_margin
@@ -98,6 +163,11 @@ if {$worst_setup < $eco_setup || [sta::worst_slack -min] < $eco_hold_margin || $
     stop "$count routing markers are left after the repair"
   }
   time_extracted $build_dir/eco.spef
+  if {[info exists output_reference]} {
+    ask_output_setup
+    puts [format "eco: setup %.1f ps with the outputs timed from the mean over both levels too" [sta::worst_slack -max]]
+    read_constraints
+  }
 } else {
   puts "eco: nothing to repair"
 }

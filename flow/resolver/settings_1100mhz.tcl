@@ -60,6 +60,14 @@ set eco_gate_delay_target 10
 # the flow read +10.0 with a margin of 8 ps); with a margin of 0 the ECO left them at +1.0 ps.
 set eco_setup_margin 12
 
+# At the routed ECO, time the core clock's outputs from a top register at the mean clock arrival
+# over both levels, with 10 ps more than their budget, as well as from the constraints' reference.
+# On R43's layout the flat timing across both levels, which takes that mean, read -7.9 ps of setup
+# at SS on l2_south_data[101], where the top's sign-off, on its own reference, read +52.7 ps. The
+# same flat timing on the flow's own extraction read +2.4 ps at worst, so the sign-off's extraction
+# reads these outputs about 10 ps slower, which the 10 ps cover.
+set eco_output_margin 10
+
 # Fine M9 of both supplies, as M8. On the 50 um bump array with the released M9 groups the grade
 # top's own drop read 1.222% on VSS against its 1.1% share, about 10% over the 1.0 GHz top's on
 # the same grid, as the grade's current is. The grade's bump feed points are then its own.
