@@ -7,15 +7,17 @@ one 50 um array) timed against release 1.1's partition (R14's layout,
 signed off again on this machine). Commit ``e924b40`` changed the routed
 ECO script of every top; the ECO stage of this top ran again on it and gave
 the same DEF and GDS byte for byte, as it did for the ECO's and the
-derivative's tops. ``signoff/resolver.toml`` ran whole with ``--record``;
-the verdict lines are in ``r42-resolver-signoff.txt``, the project's checks
-in ``r42-resolver-checks.txt`` and the picture is
+derivative's tops. ``signoff/resolver.toml`` ran whole with ``--record``, then with
+``--release`` (its own ``--out``); the verdict lines are in
+``r42-resolver-signoff.txt`` and ``r42-resolver-release.txt``, the
+project's checks in ``r42-resolver-checks.txt`` and the picture is
 ``r42-resolver-final.png``::
 
     PASS  bench        15 of 15 items passed
     PASS  ir           2 of 2 items passed
     PASS  levels       1 of 1 items passed
     SIGNOFF PASS resolver: 29 passed
+    SIGNOFF PASS resolver: 30 passed   (--release, record 20 of 20)
 
 The configuration's bench is release 1.1's (``design.json``), whose files
 stay as released, so its runs do not include ``held_commit`` and
