@@ -55,6 +55,7 @@ R40   resolver  sign-off        +45.6    0        +6.6     0         0     84,72
 R41   resolver  checks          +4.2     0        +6.0     0         n/a   n/a        `r41-resolver-1100mhz.rst`_
 R42   resolver  sign-off        +22.1    0        +5.6     0         0     84,872     `r42-resolver.rst`_
 R43   resolver  sign-off        +15.6    0        +6.0     0         0     84,791     `r43-resolver-1100mhz.rst`_
+R44   resolver  sign-off        +15.6    0        +6.0     0         0     84,798     `r44-resolver-1100mhz.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -130,3 +131,4 @@ R09 are recorded in `hotspots.rst`_.
 .. _r41-resolver-1100mhz.rst: r41-resolver-1100mhz.rst
 .. _r42-resolver.rst: r42-resolver.rst
 .. _r43-resolver-1100mhz.rst: r43-resolver-1100mhz.rst
+.. _r44-resolver-1100mhz.rst: r44-resolver-1100mhz.rst
