@@ -20,6 +20,7 @@ lines are in ``r44-resolver-1100mhz-signoff.txt`` and
     PASS  ir           2 of 2 items passed
     PASS  goals        4 of 4 items passed
     SIGNOFF PASS resolver_1100mhz: 30 passed
+    SIGNOFF PASS resolver_1100mhz: 31 passed   (--release, record 20 of 20)
 
 The bench's runs include ``held_commit`` and ``status_reset`` (after
 ``config`` and ``reset_core``), which pass.
