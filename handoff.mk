@@ -41,7 +41,7 @@ HANDOFF_EXTRACTION_RESOLVER ?=
 # names the run's folder. The level's SPEF is then that run's extraction, its DEF is handed off
 # and its netlists are written from that DEF, and the manifest stops unless the DEF and GDS are
 # the files that the run's report names, the SPEF is its extraction, and the run passed. This is
-# the recipe of releases 1.2.2 and 1.3.1; release 1.1's make handoff names no run.
+# the recipe of releases 1.2.2 and later; release 1.1's make handoff names no run.
 HANDOFF_SIGNOFF_PARTITION ?=
 HANDOFF_SIGNOFF_RESOLVER ?=
 ifneq ($(HANDOFF_SIGNOFF_PARTITION),)
@@ -371,12 +371,12 @@ handoff-bad: $(HANDOFF_FILES)
 	@echo "handoff-bad: the manifest failed the empty view and the Liberty check the swapped corners, as they must"
 
 # Views of a release whose two levels are signed off, from those runs, into a folder of its own:
-# releases 1.2.2 (make handoff-eco) and 1.3.1 (make handoff-grade), by one recipe. Nothing is laid
-# out or signed off here. Each level's SPEF of each corner is its sign-off run's extraction, on
-# which the top's Liberty views, the SDC files and the activity read are timed; the partition's
-# Liberty views were made from its run's extraction when its layout was built; each DEF and GDS is
-# the file that its run's report names, and the netlists are written from that DEF. The virus run
-# takes the patched bench.
+# releases 1.2.2 and 1.2.3 (make handoff-eco), 1.3.1 and 1.3.2 (make handoff-grade) and 1.4 and
+# 1.4.1 (make handoff-narrow), by one recipe. Nothing is laid out or signed off here. Each level's
+# SPEF of each corner is its sign-off run's extraction, on which the top's Liberty views, the SDC
+# files and the activity read are timed; the partition's Liberty views were made from its run's
+# extraction when its layout was built; each DEF and GDS is the file that its run's report names,
+# and the netlists are written from that DEF. The virus run takes the patched bench.
 #
 # The input check stops before any view is written unless the layouts of both levels, the
 # partition's views and a finished sign-off run of each level are in place; each run's report
@@ -448,22 +448,22 @@ handoff-signed-bad: $(HANDOFF_FILES)
 	grep -q "manifest: FAIL, resolver.def is not .* as $(HANDOFF_SIGNOFF_RESOLVER)/report.json names it" $(signed_bad)/def.log
 	@echo "handoff-signed-bad: the manifest stopped on the SPEF that is not sign-off's and on the DEF that the run does not name, as it must"
 
-# Release 1.2.2: the ECO partition (R16) and the top around it, signed off against the ECO
+# Release 1.2.3: the ECO partition (R16) and the top around it (R39), signed off against the ECO
 # partition's views made from R16's extraction
 HANDOFF_ECO := build/handoff_eco
-HANDOFF_ECO_NOTE := ``resolver.gds`` holds the top layout signed off as release 1.2.2, with the GDS of the ECO partition merged in.
+HANDOFF_ECO_NOTE := ``resolver.gds`` holds the top layout signed off as release 1.2.3, with the GDS of the ECO partition merged in.
 handoff_eco = HANDOFF=$(HANDOFF_ECO) ACTIVITY=build/activity_eco HANDOFF_PARTITION=$(ECO_PARTITION) \
   HANDOFF_RESOLVER=$(ECO_RESOLVER) HANDOFF_CONFIG_PARTITION=partition_eco HANDOFF_CONFIG_RESOLVER=resolver_eco \
   HANDOFF_SIGNOFF_PARTITION=$(ECO_PARTITION_SIGNOFF) HANDOFF_SIGNOFF_RESOLVER=$(ECO_RESOLVER_SIGNOFF) \
   ACTIVITY_SOURCES=$(ECO_SRC) VIRUS_RUN="the patched bench's run" HANDOFF_TARGET="make handoff-eco" \
-  HANDOFF_TITLE="Hand-off views of release 1.2.2" HANDOFF_STAGE="bank minimum ECO" HANDOFF_NOTES=HANDOFF_ECO_NOTE
+  HANDOFF_TITLE="Hand-off views of release 1.2.3" HANDOFF_STAGE="bank minimum ECO" HANDOFF_NOTES=HANDOFF_ECO_NOTE
 
 handoff-eco:
 	$(MAKE) handoff-inputs $(handoff_eco)
 	$(MAKE) eco-sources
 	$(MAKE) handoff-views $(handoff_eco)
 
-# Show the manifest, Liberty and provenance checks failing on release 1.2.2's views, and the input
+# Show the manifest, Liberty and provenance checks failing on the ECO's views, and the input
 # check on a missing sign-off run
 handoff-eco-bad:
 	$(MAKE) handoff-inputs $(handoff_eco)
@@ -475,7 +475,7 @@ handoff-eco-bad:
 	grep -q "handoff: FAIL, no $(HANDOFF_ECO)_bad/no_signoff/report.json" $(HANDOFF_ECO)_bad/inputs_missing.log
 	@echo "handoff-eco-bad: the manifest, the Liberty check, the provenance check and the input check failed, as they must"
 
-# Releases 1.3 and 1.3.1: the 1.1 GHz grade (R28, R29). Every session reads the constraints at the
+# Release 1.3.2: the 1.1 GHz grade (R28, R44). Every session reads the constraints at the
 # grade's period and partition input window.
 HANDOFF_GRADE := build/handoff_grade
 HANDOFF_GRADE_PERIOD_NOTE = The Liberty views, the SDC files and the activity read are timed at the core period of the \
@@ -489,7 +489,7 @@ handoff_grade = HANDOFF=$(HANDOFF_GRADE) ACTIVITY=build/activity_grade CORE_PERI
   HANDOFF_SIGNOFF_PARTITION=$(GRADE_PARTITION_SIGNOFF) HANDOFF_SIGNOFF_RESOLVER=$(GRADE_RESOLVER_SIGNOFF) \
   PNR_HOOKS=$(GRADE_HOOKS) \
   ACTIVITY_SOURCES=$(ECO_SRC) VIRUS_RUN="the patched bench's run" HANDOFF_TARGET="make handoff-grade" \
-  HANDOFF_TITLE="Hand-off views of releases 1.3 and 1.3.1" HANDOFF_STAGE="1.1 GHz grade" \
+  HANDOFF_TITLE="Hand-off views of release 1.3.2" HANDOFF_STAGE="1.1 GHz grade" \
   HANDOFF_NOTES="HANDOFF_GRADE_PERIOD_NOTE"
 
 handoff-grade:
@@ -532,13 +532,13 @@ activity-period-bad: $(ACTIVITY)/virus_nets.saif
 	grep -q "activity: FAIL, $(HANDOFF)_bad/bench.log does not clock the bench at $(VIRUS_PERIOD_NS) ns" \
 	  $(HANDOFF)_bad/period.log
 
-# Release 1.4: the narrow derivative, both levels laid out anew for the cluster's slot at 1.0 GHz.
+# Release 1.4.1: the narrow derivative (R36, R40), laid out for the cluster's slot at 1.0 GHz.
 # Every session reads the constraints with the partition's input window of the derivative. Its top
 # has bump feed points of its own, which its sign-off configuration includes. The pin and bump
 # tables are written beside the views from that file, so that every feed point is checked against
 # the derivative's bumps before any view is written.
 HANDOFF_NARROW := build/handoff_narrow
-HANDOFF_NARROW_NOTE := ``resolver.gds`` holds the top layout of the narrow derivative signed off as release 1.4, \
+HANDOFF_NARROW_NOTE := ``resolver.gds`` holds the top layout of the narrow derivative signed off as release 1.4.1, \
   with the GDS of its square partition merged in.
 HANDOFF_NARROW_SOURCES_NOTE = The drop analysis of the top in its sign-off run feeds the bumps at the points of \
   ``$(NARROW_SOURCES)``, which the bump stage of the narrow derivative writes for its outline. \
@@ -553,7 +553,7 @@ handoff_narrow = HANDOFF=$(HANDOFF_NARROW) ACTIVITY=build/activity_narrow PARTIT
   HANDOFF_SIGNOFF_PARTITION=$(NARROW_PARTITION_SIGNOFF) HANDOFF_SIGNOFF_RESOLVER=$(NARROW_RESOLVER_SIGNOFF) \
   HANDOFF_SOURCES=$(NARROW_SOURCES) PIN_TABLES=$(HANDOFF_NARROW)/integration \
   ACTIVITY_SOURCES=$(ECO_SRC) VIRUS_RUN="the patched bench's run" HANDOFF_TARGET="make handoff-narrow" \
-  HANDOFF_TITLE="Hand-off views of release 1.4" HANDOFF_STAGE="narrow derivative" \
+  HANDOFF_TITLE="Hand-off views of release 1.4.1" HANDOFF_STAGE="narrow derivative" \
   HANDOFF_NOTES="HANDOFF_NARROW_NOTE HANDOFF_NARROW_WINDOW_NOTE HANDOFF_NARROW_SOURCES_NOTE"
 
 .PHONY: handoff-narrow handoff-narrow-bad narrow-pin-table
