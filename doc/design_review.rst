@@ -288,19 +288,19 @@ each top was laid out and signed off again.
 ID     Failing case                                       Severity Fix                                                      Covered by
 ====== ================================================== ======== ======================================================== ============================
 T-1    A ``COMMIT`` held behind an update in flight       high     A staged copy of the three registers, loaded at the      ``held_commit`` in the
-       loaded the holding register from the live                   event that asks for an update (a ``COMMIT`` write,       benches of R39 and R40;
+       loaded the holding register from the live                   event that asks for an update (a ``COMMIT`` write,       benches of R39, R40, R44;
        registers when it was sent, so writes made after            ``presetn``, the answer to the core's request), from     ``make crossing-tests-bad``
        it reached the core without a commit: a tile was            which the holding register loads when the update
        resolved with a pattern never committed beside              starts.
        the old clear values.
 T-2    A status read that met ``rst_n`` could end         high     The core answers only while it runs, the answer and its  ``status_reset`` in the
-       without ``apb_pslverr`` and with 0, because the             acknowledge have no reset, and after ``rst_n`` the core  benches of R39 and R40;
+       without ``apb_pslverr`` and with 0, because the             acknowledge have no reset, and after ``rst_n`` the core  benches of R39, R40, R44;
        reset cleared the acknowledge while the request             reports that it runs only once a read that met the       ``make crossing-tests-bad``
        stayed high and ``status_value`` was loaded again           reset has ended.
        on every ``clk`` edge of the reset while the APB
        side could sample it.
 T-3    The bump stage put each supply on its own 50 um    high     One array of 50 um pitch, VDD and VSS in turn along      the tops' sign-off (ir): R39,
-       grid, the two offset by 25 um, so neighbouring              every row and column, with M9 of both supplies under     R40; R41 open; the summed
+       grid, the two offset by 25 um, so neighbouring              every row and column, with M9 of both supplies under     R40, R44; the summed
        bumps stood 25 um apart: 84 supply bumps on the             every bump column and M8 in narrow straps; fine M9 for   drop checks
        released die, where a 50 um array holds 44.                 the grade and the derivative.
 ====== ================================================== ======== ======================================================== ============================

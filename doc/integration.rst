@@ -615,9 +615,10 @@ change:
   to the new mean arrival at the top's registers.
 
 ``make handoff-eco HANDOFF_RUN_PARTITION=R16 HANDOFF_RUN_RESOLVER=R39``
-writes release 1.2.3's views (28 views). The derivative's are written by
-``make handoff-narrow`` with R36 and R40 once its partition views are made
-again from the partition's latest sign-off run (see the release note).
+writes release 1.2.3's views, ``make handoff-narrow HANDOFF_RUN_PARTITION=R36
+HANDOFF_RUN_RESOLVER=R40`` release 1.4.1's and ``make handoff-grade
+HANDOFF_RUN_PARTITION=R28 HANDOFF_RUN_RESOLVER=R44`` release 1.3.2's, 28
+views each.
 
 =============================================== ============== ============== ========
 Figure, 1.0 GHz                                 Release 1.2.2  Release 1.2.3  Runs
@@ -631,3 +632,21 @@ top's own drop, worse rail                      0.92% VDD      0.952% VSS     R3
 summed drop at 1.25x, cell and clock buffer     1.53%, 1.53%   1.48%, 1.48%   R30; R39
 virus power of the whole block                  190.15 mW      190.59 mW      R30; R39
 =============================================== ============== ============== ========
+
+=============================================== ============== ============== ========
+Figure, 1.1 GHz                                 Release 1.3.1  Release 1.3.2  Runs
+=============================================== ============== ============== ========
+mean arrival at the top's registers, SS and FF  487.9 ps at SS 500.3, 303.2   R25; R44
+                                                               ps
+top's worst setup at SS, hold at FF             +21.7, +5.4 ps +15.6, +6.0 ps R29; R44
+flat setup at SS, hold at FF                    +12.6, +5.4 ps +12.6, +6.0 ps R29; R44
+flat insertion and skew at SS                   n/a            574.2, 67.0 ps R44
+top's own drop, worse rail                      1.02% VSS      1.083% VSS     R25; R44
+summed drop at 1.25x, cell and clock buffer     1.62%, 1.62%   1.45%, 1.45%   R29; R44
+virus power of the whole block                  208.2 mW       207.9 mW       R25; R44
+=============================================== ============== ============== ========
+
+Release 1.3.2's figures come from R28 and R44 with the project's checks on
+them (``make grade-signoff-checks``); release 1.3.1's are those given
+earlier in this document's section on release 1.3 and in the release note.
+The grade's port budgets and drop shares are unchanged.

@@ -5,8 +5,8 @@ Each release is named by the commit that adds its section to this note;
 the repository carries no tags. Every result of a release can be rebuilt
 with ``make signoff`` from a clean clone of that commit. Its hand-off views
 come from ``make handoff`` (release 1.1), ``make handoff-eco`` (releases 1.2
-to 1.2.2), ``make handoff-grade`` (releases 1.3 and 1.3.1) or ``make
-handoff-narrow`` (release 1.4).
+to 1.2.3), ``make handoff-grade`` (releases 1.3 to 1.3.2) or ``make
+handoff-narrow`` (releases 1.4 and 1.4.1).
 
 The RTL of release 1.1 is frozen at commit ``877c760``. Releases 1.2 and
 later change it only through ``eco/rtl.patch``, which make applies to a
@@ -23,9 +23,8 @@ Releases 1.2.3, 1.3.2 and 1.4.1: the mended top and the 50 um bump array
 ------------------------------------------------------------------------
 
 These releases mend three faults that every top of releases 1.1 to 1.4
-carries, and lay each top out again. Releases 1.2.3 and 1.4.1 are signed
-off and not yet marked: no clean clone has rebuilt them. Release 1.3.2 is
-open.
+carries, and lay each top out again. All three are signed off at both
+levels and not yet marked: no clean clone has rebuilt them.
 
 What changed
 ~~~~~~~~~~~~
@@ -53,7 +52,10 @@ What changed
 - The routed ECO keeps 6.5 ps of hold on the released die (5 ps), and the
   grade's flow takes a stronger buffer at ``vis_ready``, routes on from
   global route at up to 45 ps, and at the routed ECO clocks late output
-  buffer gates one buffer later and repairs setup to 8 ps.
+  buffer gates one buffer later, repairs setup to 12 ps and keeps that
+  margin through hold repair, and times the core clock's outputs from a
+  top register at the mean clock arrival over both levels as well as from
+  the constraints' reference, with 10 ps more than their budget.
 - The derivative's side pins are placed from release 1.4's map, so its pin
   table is release 1.4's; the released die keeps release 1.0's.
 - The GDS merge writes no time stamp, so the same layout gives the same
@@ -78,31 +80,38 @@ Verdicts
   drop 1.249% at a cell and 1.218% at a clock buffer, the clock trunk as
   in R38). ``--release`` (its own ``--out``): SIGNOFF PASS, 30 checks,
   record 20 of 20.
+  ``make handoff-narrow HANDOFF_RUN_PARTITION=R36 HANDOFF_RUN_RESOLVER=R40``
+  wrote 28 views at commit ``e924b40``, after the partition's views were
+  made again from its latest sign-off run (the same Liberty files byte for
+  byte, since the two extractions differ only in their date line).
+- ``resolver_1100mhz`` (R44, on R28's views): SIGNOFF PASS, 30 checks;
+  ``--release`` 31 checks, record 20 of 20. Setup +15.6 ps at SS, hold
+  +6.0 ps at FF, own drop 1.083% on VSS against the grade's 1.1% share.
+  ``make grade-signoff-checks`` on R28 and R44 passes (flat setup +12.58 ps
+  at SS, hold +6.04 ps at FF, insertion 574.2 ps, skew 67.0 ps, summed drop
+  1.454% at a cell and at a clock buffer), and ``make handoff-grade
+  HANDOFF_RUN_PARTITION=R28 HANDOFF_RUN_RESOLVER=R44`` wrote 28 views. The
+  grade's first signed-off layout on the mended RTL (R43, setup +15.6 ps)
+  failed the flat check at -7.91 ps on a pass-through output and is not
+  released.
+- Release 1.1's configuration ``resolver`` (R42, the top of R39 on release
+  1.1's partition): SIGNOFF PASS, 29 checks; ``--release`` 30 checks,
+  record 20 of 20; ``make signoff-checks`` passes (flat +24.14 / +5.99 ps,
+  summed drop 1.443% at a cell, 1.414% at a clock buffer).
 - ``make crossing-tests-bad``, ``make pin-table-bad``, ``make
   gds-merge-bad`` and ``make narrow-pins-bad`` pass.
 
 What is open or unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 1.3.2 is not signed off. Its latest layout (R41) meets the drop
-  share (1.090% on VSS against 1.1%) and the hold goal (+6.0 ps) and reads
-  +4.2 ps of setup at SS against the +4.5 ps goal in sign-off, on a
-  pass-through input that the flow read at +10.0 ps; the routed ECO needs a
-  setup margin that covers that difference, and then the whole sign-off.
-- ``make handoff-narrow`` stops on R40: the derivative's partition views
-  were made from the partition's first sign-off run on this build machine,
-  and the partition was signed off again afterwards, so the hand-off's
-  check finds the views' extraction unlike the latest run's (they differ
-  only in their date line). The views must be made again from the latest
-  run and the top signed off on them.
-- Release 1.1's configuration (``resolver``) was not signed off on the new
-  layout: its first whole run failed only its levels check, on partition
-  GDS merged again after their runs, and was not repeated.
-- No clean clone has run ``make signoff`` on these commits. CI
-  (``.ci/run``) on a fresh clone of ``25850e5``, which adds the ECO's bench
-  to it, with an empty HOME and beside a whole sign-off run, passed in
-  1,232 s, and on a fresh clone of ``177b3c9``, with the grade's own feed
-  points, in 927 s.
+- No clean clone has run ``make signoff`` on these commits, so the three
+  releases are not marked, and ``make -k checks-bad`` has not run on them
+  as a whole. CI (``.ci/run``) on a fresh clone, with an empty HOME and
+  beside a whole sign-off run, passed on ``25850e5`` (which adds the ECO's
+  bench to it) in 1,232 s, on ``317497d`` in 1,190 s and on ``1176cc4``,
+  which carries the grade's output budgets at the routed ECO, in 1,109 s.
+- With fine M9 (the derivative and the grade) the sign-off's drop check
+  takes about 40 minutes of a whole run.
 
 Release 1.4, the narrow derivative
 ----------------------------------
