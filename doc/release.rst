@@ -104,12 +104,26 @@ Verdicts
 What is open or unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- Open fault of all three: the pin maps give each side pin's centre to
+  1 nm, and a 69 nm M6 shape centred between two database units is placed
+  1 nm off it, so on every top's east edge those pins reach 1 nm beyond
+  the die: 136 on the released die (R39, R42, R44) and 133 on the
+  derivative's (R40). The pin stage's own check allows 1 nm; the
+  derivative's floorplan check (``make narrow-floorplan-resolver``) fails
+  its pin sides on R40. The tops must be laid out again with those pins
+  inside the die and signed off again.
 - No clean clone has run ``make signoff`` on these commits, so the three
-  releases are not marked, and ``make -k checks-bad`` has not run on them
-  as a whole. CI (``.ci/run``) on a fresh clone, with an empty HOME and
-  beside a whole sign-off run, passed on ``25850e5`` (which adds the ECO's
-  bench to it) in 1,232 s, on ``317497d`` in 1,190 s and on ``1176cc4``,
-  which carries the grade's output budgets at the routed ECO, in 1,109 s.
+  releases are not marked. ``make -k checks-bad`` in the build folder at
+  ``c50fa9b`` passed every bad-input check but two:
+  ``narrow-floorplan-tall-bad``, which requires the check to find one
+  fault in its taller die and finds two, the outline and the pins above;
+  and ``grade-correlation-bad``, which needs ``make grade-correlation``
+  first and then passed.
+- CI (``.ci/run``) on a fresh clone with an empty HOME passed on
+  ``25850e5`` (which adds the ECO's bench to it) in 1,232 s, on
+  ``317497d`` in 1,190 s and on ``1176cc4``, which carries the grade's
+  output budgets at the routed ECO, in 1,109 s, each beside a whole
+  sign-off run, and on ``c50fa9b`` in 888 s, beside the bad-input checks.
 - With fine M9 (the derivative and the grade) the sign-off's drop check
   takes about 40 minutes of a whole run.
 
