@@ -170,6 +170,29 @@ if {[info exists side_pin_file]} {
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
     lappend listed $name
   }
+  # The map gives each shape's centre to 1 nm, so a 69 nm shape centred between two database
+  # units lands 1 nm to one side, outside the die on the east edge: move such a shape back by
+  # that 1 nm, onto the edge
+  set die [$block getDieArea]
+  set moved 0
+  foreach name $listed {
+    foreach bpin [[$block findBTerm $name] getBPins] {
+      foreach box [$bpin getBoxes] {
+        set dx [expr {max(0, [$die xMin] - [$box xMin]) - max(0, [$box xMax] - [$die xMax])}]
+        set dy [expr {max(0, [$die yMin] - [$box yMin]) - max(0, [$box yMax] - [$die yMax])}]
+        if {($dx == 0 && $dy == 0) || abs($dx) > 1 || abs($dy) > 1} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        set corners [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+          [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer {*}$corners
+        incr moved
+      }
+    }
+  }
+  puts "pins: $moved mapped pin shapes moved 1 nm back onto the die edge"
   set unlisted [lmap name [concat $west $east] {expr {$name in $listed ? [continue] : $name}}]
   set unknown [lmap name $listed {expr {$name in [concat $west $east] ? [continue] : $name}}]
   if {[llength $unlisted] > 0 || [llength $unknown] > 0} {
@@ -200,9 +223,8 @@ foreach name $west { lappend sides $name west }
 foreach name $east { lappend sides $name east }
 foreach name $north { lappend sides $name north [string map {l2_north_ l2_south_} $name] south }
 array set side_of $sides
-# A pin map gives each shape's centre to 1 nm, and a 69 nm shape centred between two database
-# units lands 1 nm to either side, so the check allows that much
-set tolerance 1
+# Every shape lies inside the die and meets its edge exactly
+set tolerance 0
 set off {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {

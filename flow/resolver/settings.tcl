@@ -103,11 +103,12 @@ set port_buffer_cells {}
 set setup_margin 0
 set hold_margin 0
 
-# Keep 6.5 ps of hold in hand once the parasitics are extracted. With none kept, sign-off found
-# 49 scan ends up to 3 ps short, and with 5 ps it read the top on the mended RTL at +4.7 ps where
-# the flow read +5.2 ps. Estimated wires before extraction read hold worse than it is, so the
-# margin waits for the extracted layout.
-set eco_hold_margin 6.5
+# Keep 9.5 ps of hold in hand once the parasitics are extracted. With none kept, sign-off found
+# 49 scan ends up to 3 ps short; with 5 ps it read the top on the mended RTL at +4.7 ps where the
+# flow read +5.2 ps, and with 6.5 ps, once the side pins lay on the die edge, at +3.7 ps where the
+# flow read +6.7 ps, on a pass-through stage. Estimated wires before extraction read hold worse
+# than it is, so the margin waits for the extracted layout.
+set eco_hold_margin 9.5
 set port_hold_inputs {tri_valid tri_data[*] vis_ready l2_north_data[*] l2_north_sideband[*]}
 set port_hold_guard 3
 set hold_delay_cells {HB*xp67_ASAP7_75t_R}
