@@ -613,11 +613,13 @@ change:
   before the reset (the interface document, Registers and Resets).
 - The timing figures of the new layouts, below. Balance the cluster clock
   to the new mean arrival at the top's registers.
-- Open: on the east edge of every top of these releases the M6 pins reach
-  1 nm beyond the die (136 pins on the released die, 133 on the
-  derivative's), from the pin maps' 1 nm rounding of their centres; the
-  release note lists it. The pin tables' spans along the edges are as
-  placed.
+- Open: on the east edge of the signed-off tops of these releases (R39,
+  R40, R44) the M6 pins reach 1 nm beyond the die (136 pins on the released
+  die, 133 on the derivative's), from the pin maps' 1 nm rounding of their
+  centres. The pin stage now puts them on the edge, which lays every top
+  out again; those layouts are not yet signed off, and the figures below
+  are of the signed-off layouts before that fix. The pin tables' spans
+  along the edges do not change.
 
 ``make handoff-eco HANDOFF_RUN_PARTITION=R16 HANDOFF_RUN_RESOLVER=R39``
 writes release 1.2.3's views, ``make handoff-narrow HANDOFF_RUN_PARTITION=R36

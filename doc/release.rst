@@ -23,8 +23,10 @@ Releases 1.2.3, 1.3.2 and 1.4.1: the mended top and the 50 um bump array
 ------------------------------------------------------------------------
 
 These releases mend three faults that every top of releases 1.1 to 1.4
-carries, and lay each top out again. All three are signed off at both
-levels and not yet marked: no clean clone has rebuilt them.
+carries, and lay each top out again. All three were signed off at both
+levels (R39, R44, R40) on layouts whose east side pins reach 1 nm beyond the
+die; commit ``59457ce`` puts those pins on the edge, which lays every top out
+again, and the new layouts are not signed off, so the three are open.
 
 What changed
 ~~~~~~~~~~~~
@@ -49,7 +51,10 @@ What changed
   supplies under every bump column, and the derivative and the grade lay M9
   like M8 (``m9_fine``). The grade's feed points are its own
   (``signoff/resolver_1100mhz.sources.toml``).
-- The routed ECO keeps 6.5 ps of hold on the released die (5 ps), and the
+- The pin stage moves each side pin shape that a pin map places 1 nm beyond
+  the die back onto its edge and checks every pin with no tolerance
+  (commit ``59457ce``).
+- The routed ECO keeps 9.5 ps of hold on the released die (5 ps), and the
   grade's flow takes a stronger buffer at ``vis_ready``, routes on from
   global route at up to 45 ps, and at the routed ECO clocks late output
   buffer gates one buffer later, repairs setup to 12 ps and keeps that
@@ -104,14 +109,19 @@ Verdicts
 What is open or unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Open fault of all three: the pin maps give each side pin's centre to
-  1 nm, and a 69 nm M6 shape centred between two database units is placed
-  1 nm off it, so on every top's east edge those pins reach 1 nm beyond
-  the die: 136 on the released die (R39, R42, R44) and 133 on the
-  derivative's (R40). The pin stage's own check allows 1 nm; the
-  derivative's floorplan check (``make narrow-floorplan-resolver``) fails
-  its pin sides on R40. The tops must be laid out again with those pins
-  inside the die and signed off again.
+- The signed-off tops have a fault: the pin maps give each side pin's
+  centre to 1 nm, and a 69 nm M6 shape centred between two database units
+  is placed 1 nm off it, so on every top's east edge those pins reach 1 nm
+  beyond the die: 136 on the released die (R39, R42, R44) and 133 on the
+  derivative's (R40). The pin stage's check allowed 1 nm; the derivative's
+  floorplan check (``make narrow-floorplan-resolver``) fails its pin sides
+  on R40. Commit ``59457ce`` fixes the pin stage; every top's layout
+  changes with it. On the new layouts sign-off timing alone (``--only
+  slack``) read setup +52.4 ps and hold +7.0 ps on the released die (after
+  its routed ECO's hold margin went from 6.5 to 9.5 ps, at which it read
+  +3.7 ps), +45.5 and +7.2 ps on the derivative and +9.1 and +7.5 ps on the
+  grade. None of them has run a whole sign-off, the project's checks or a
+  hand-off.
 - No clean clone has run ``make signoff`` on these commits, so the three
   releases are not marked. ``make -k checks-bad`` in the build folder at
   ``c50fa9b`` passed every bad-input check but two:
