@@ -30,11 +30,14 @@ run_stage = mkdir -p $(dir $(2)) && { $(PNR) $(1) 2>&1; echo $$? > $(2).rc; } | 
 
 # Stage rule: $(1) level folder, $(2) stage, $(3) script, $(4) stage before, $(5) other inputs.
 # The stamp holds the inputs' checksums, so a stage runs again only when their content changes.
+# The database depends on the stamp alone: its inputs are the stamp's prerequisites, and a
+# newer date on an input whose content is unchanged (a new checkout, a stage before that ran
+# again and wrote the same database) leaves the stamp, and so the stage, alone.
 define stage
 $(1)/$(2).stamp: FORCE $(if $(4),$(1)/$(4).odb) $(5)
 	@scripts/stamp.sh $$@ $(3) $(COMMON) $(if $(4),$(1)/$(4).odb) $(5)
 
-$(1)/$(2).odb: $(1)/$(2).stamp $(if $(4),$(1)/$(4).odb) $(5)
+$(1)/$(2).odb: $(1)/$(2).stamp
 	$$(call run_stage,$(3),$(1)/logs/$(2).log)
 endef
 
@@ -231,12 +234,13 @@ resolver_view_files := $(filter $(RESOLVER)/%,$(resolver_views))
 resolver_inputs := $(resolver_settings_files) $(RESOLVER_SDC) $(wildcard $(PNR_HOOKS)/*.tcl) \
   $(wildcard $(PNR_HOOKS)/resolver/*.tcl) $(PNR_HOOKS_READ)
 
-# Stage rule of the top: $(1) stage, $(2) script, $(3) stage before, $(4) other inputs
+# Stage rule of the top: $(1) stage, $(2) script, $(3) stage before, $(4) other inputs; the
+# database depends on the stamp alone, as in the partition's rule
 define resolver_stage
 $(RESOLVER)/$(1).stamp: FORCE $(if $(3),$(RESOLVER)/$(3).odb) $(4) $(resolver_view_files)
 	@scripts/stamp.sh $$@ $(2) $(COMMON) $(if $(3),$(RESOLVER)/$(3).odb) $(4) $(resolver_views)
 
-$(RESOLVER)/$(1).odb: $(RESOLVER)/$(1).stamp $(if $(3),$(RESOLVER)/$(3).odb) $(4) $(resolver_view_files)
+$(RESOLVER)/$(1).odb: $(RESOLVER)/$(1).stamp
 	$$(call run_stage,$(2),$(RESOLVER)/logs/$(1).log)
 endef
 
