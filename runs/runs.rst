@@ -56,6 +56,7 @@ R41   resolver  checks          +4.2     0        +6.0     0         n/a   n/a  
 R42   resolver  sign-off        +22.1    0        +5.6     0         0     84,872     `r42-resolver.rst`_
 R43   resolver  sign-off        +15.6    0        +6.0     0         0     84,791     `r43-resolver-1100mhz.rst`_
 R44   resolver  sign-off        +15.6    0        +6.0     0         0     84,798     `r44-resolver-1100mhz.rst`_
+R45   resolver  sign-off        +52.4    0        +7.0     0         0     84,874     `r45-resolver-eco.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -132,3 +133,4 @@ R09 are recorded in `hotspots.rst`_.
 .. _r42-resolver.rst: r42-resolver.rst
 .. _r43-resolver-1100mhz.rst: r43-resolver-1100mhz.rst
 .. _r44-resolver-1100mhz.rst: r44-resolver-1100mhz.rst
+.. _r45-resolver-eco.rst: r45-resolver-eco.rst

@@ -108,19 +108,19 @@ resolver_eco,bench_drain_cycles,1024
 resolver_eco,bench_records_per_cycle,1
 resolver_eco,bench_virus_end_ns,3281.5
 resolver_eco,bench_virus_start_ns,282.5
-resolver_eco,cell_area_um2,4451.49
+resolver_eco,cell_area_um2,4453.69
 resolver_eco,core_area_um2,110442
 resolver_eco,die_area_um2,111240
 resolver_eco,excepted_endpoints,676
 resolver_eco,exceptions,9
-resolver_eco,hold_slack_ns,0.005568
+resolver_eco,hold_slack_ns,0.00699
 resolver_eco,max_delays_ns,38
 resolver_eco,period_ns,1
-resolver_eco,power_mw,190.588
-resolver_eco,setup_slack_ns,0.022073
+resolver_eco,power_mw,190.338
+resolver_eco,setup_slack_ns,0.052446
 resolver_eco,synth_cells,17388
 resolver_eco,timed_endpoints,38848
-resolver_eco,wire_length_um,762942
+resolver_eco,wire_length_um,755515
 resolver_narrow,bench_cycles,4477
 resolver_narrow,bench_drain_cycles,1024
 resolver_narrow,bench_records_per_cycle,1
