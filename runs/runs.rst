@@ -57,6 +57,7 @@ R42   resolver  sign-off        +22.1    0        +5.6     0         0     84,87
 R43   resolver  sign-off        +15.6    0        +6.0     0         0     84,791     `r43-resolver-1100mhz.rst`_
 R44   resolver  sign-off        +15.6    0        +6.0     0         0     84,798     `r44-resolver-1100mhz.rst`_
 R45   resolver  sign-off        +52.4    0        +7.0     0         0     84,874     `r45-resolver-eco.rst`_
+R46   resolver  sign-off        +52.4    0        +7.0     0         0     84,874     `r46-resolver.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -134,3 +135,4 @@ R09 are recorded in `hotspots.rst`_.
 .. _r43-resolver-1100mhz.rst: r43-resolver-1100mhz.rst
 .. _r44-resolver-1100mhz.rst: r44-resolver-1100mhz.rst
 .. _r45-resolver-eco.rst: r45-resolver-eco.rst
+.. _r46-resolver.rst: r46-resolver.rst

@@ -72,19 +72,19 @@ resolver,bench_drain_cycles,1024
 resolver,bench_records_per_cycle,1
 resolver,bench_virus_end_ns,3281.5
 resolver,bench_virus_start_ns,282.5
-resolver,cell_area_um2,4451.49
+resolver,cell_area_um2,4453.69
 resolver,core_area_um2,110442
 resolver,die_area_um2,111240
 resolver,excepted_endpoints,676
 resolver,exceptions,9
-resolver,hold_slack_ns,0.005568
+resolver,hold_slack_ns,0.00699
 resolver,max_delays_ns,38
 resolver,period_ns,1
-resolver,power_mw,187.985
-resolver,setup_slack_ns,0.022073
+resolver,power_mw,187.736
+resolver,setup_slack_ns,0.052446
 resolver,synth_cells,17388
 resolver,timed_endpoints,38848
-resolver,wire_length_um,762942
+resolver,wire_length_um,755515
 resolver_1100mhz,bench_cycles,4502
 resolver_1100mhz,bench_drain_cycles,1024
 resolver_1100mhz,bench_records_per_cycle,1
