@@ -237,8 +237,9 @@ proc check_drivers {stage} {
 # edge_row_padding, each movable cell within edge_row_band um of the core's north or south edge
 # keeps that many sites free at each side, so that legalisation moves some into the empty rows.
 # Where they also name spine_row_band, so do the cells within that band of the partitions' inner
-# edges, where the pass-through bits' repeaters pack the spine's outer rows. Without the setting
-# nothing is padded.
+# edges, where the pass-through bits' repeaters pack the spine's outer rows; those keep
+# spine_row_padding sites free at each side where the settings name it, else edge_row_padding.
+# Without the settings nothing is padded.
 proc pad_edge_rows {} {
   if {![info exists ::edge_row_padding]} {
     return
@@ -266,6 +267,8 @@ proc pad_edge_rows {} {
     }
   }
   set cells {}
+  set spine_cells {}
+  set own_spine_padding [info exists ::spine_row_padding]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
       continue
@@ -275,14 +278,26 @@ proc pad_edge_rows {} {
       lappend cells [sta::db_inst_to_sta $inst]
     } elseif {$spine_band > 0 && (([$box yMin] >= $south_top && [$box yMin] < $south_top + $spine_band) \
         || ([$box yMax] <= $north_bottom && [$box yMax] > $north_bottom - $spine_band))} {
-      lappend cells [sta::db_inst_to_sta $inst]
+      if {$own_spine_padding} {
+        lappend spine_cells [sta::db_inst_to_sta $inst]
+      } else {
+        lappend cells [sta::db_inst_to_sta $inst]
+      }
     }
   }
   if {[llength $cells] == 0} {
     stop "no cells within $::edge_row_band um of the core's north and south edges to pad"
   }
   set_placement_padding -instances $cells -left $::edge_row_padding -right $::edge_row_padding
-  puts "place: padded [llength $cells] cells of the edge rows and the spine's outer rows by $::edge_row_padding sites at each side"
+  if {!$own_spine_padding} {
+    puts "place: padded [llength $cells] cells of the edge rows and the spine's outer rows by $::edge_row_padding sites at each side"
+    return
+  }
+  if {[llength $spine_cells] == 0} {
+    stop "no cells within $::spine_row_band um of the partitions' inner edges to pad"
+  }
+  set_placement_padding -instances $spine_cells -left $::spine_row_padding -right $::spine_row_padding
+  puts "place: padded [llength $cells] cells of the edge rows by $::edge_row_padding sites and [llength $spine_cells] of the spine's outer rows by $::spine_row_padding at each side"
 }
 
 # Clock each gate whose enable misses setup by the target or more one buffer later, ahead of

@@ -78,4 +78,14 @@ set m9_fine 1
 # over 5.5 mV at the partition terminals below: the repeaters of the pass-through bits packed
 # that row above the middle of each partition (about 150 uW in 25 um of one row, against
 # nothing between them).
-set spine_row_band 1.1
+#
+# The band now takes both rows on the outer rail, 1.4 um, and keeps 10 sites free at each side of
+# their cells. With the side pins on the die edge (commit 59457ce) the top's own drop read 1.165%
+# on VSS at (169.6, 88.56) um: 31 inverters driving l2_south_data bits, 6.1 uW each, lay along
+# 32 um of the two rows that share the VSS rail at 88.56 um, above the partition's halo, and drew
+# 0.22 mW from that rail in 45 um against 0.04 mW or less on each rail above. The band of 1.1 um
+# had padded only the lower of the two rows, and at 4 sites their cells still fitted (65 cells of
+# 34 um in the 80 um of the two rows from x = 150 to 190 um), so none moved up; at 10 sites they
+# need some 104 um.
+set spine_row_band 1.4
+set spine_row_padding 10
