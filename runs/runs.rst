@@ -58,6 +58,8 @@ R43   resolver  sign-off        +15.6    0        +6.0     0         0     84,79
 R44   resolver  sign-off        +15.6    0        +6.0     0         0     84,798     `r44-resolver-1100mhz.rst`_
 R45   resolver  sign-off        +52.4    0        +7.0     0         0     84,874     `r45-resolver-eco.rst`_
 R46   resolver  sign-off        +52.4    0        +7.0     0         0     84,874     `r46-resolver.rst`_
+R47   resolver  sign-off        +9.1     0        +7.5     0         0     84,819     `r47-resolver-1100mhz.rst`_
+R48   resolver  sign-off        +45.5    0        +7.2     0         0     84,744     `r48-resolver-narrow.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -136,3 +138,5 @@ R09 are recorded in `hotspots.rst`_.
 .. _r44-resolver-1100mhz.rst: r44-resolver-1100mhz.rst
 .. _r45-resolver-eco.rst: r45-resolver-eco.rst
 .. _r46-resolver.rst: r46-resolver.rst
+.. _r47-resolver-1100mhz.rst: r47-resolver-1100mhz.rst
+.. _r48-resolver-narrow.rst: r48-resolver-narrow.rst

@@ -126,16 +126,16 @@ resolver_narrow,bench_drain_cycles,1024
 resolver_narrow,bench_records_per_cycle,1
 resolver_narrow,bench_virus_end_ns,3281.5
 resolver_narrow,bench_virus_start_ns,282.5
-resolver_narrow,cell_area_um2,4370.66
+resolver_narrow,cell_area_um2,4385.59
 resolver_narrow,core_area_um2,107868
 resolver_narrow,die_area_um2,108610
 resolver_narrow,excepted_endpoints,676
 resolver_narrow,exceptions,9
-resolver_narrow,hold_slack_ns,0.006576
+resolver_narrow,hold_slack_ns,0.007219
 resolver_narrow,max_delays_ns,38
 resolver_narrow,period_ns,1
-resolver_narrow,power_mw,187.686
-resolver_narrow,setup_slack_ns,0.045598
+resolver_narrow,power_mw,187.473
+resolver_narrow,setup_slack_ns,0.045536
 resolver_narrow,synth_cells,17388
 resolver_narrow,timed_endpoints,38848
-resolver_narrow,wire_length_um,782342
+resolver_narrow,wire_length_um,780917
