@@ -8,15 +8,17 @@ ECO keeps 9.5 ps of hold (6.5 ps in R39). The move changes the placement,
 so every stage from the pins on ran again. The partition views are the ECO
 partition's (R16's layout, signed off again on this machine). The ECO top's
 own stage found no change needed (``eco: the views need no change of the
-top``). ``signoff/resolver_eco.toml`` ran whole with ``--record``. The
-verdict lines are in ``r45-resolver-eco-signoff.txt``, the project's checks
-in ``r45-resolver-eco-checks.txt`` and the picture is
+top``). ``signoff/resolver_eco.toml`` ran whole with ``--record``, then with
+``--release`` (its own ``--out``). The verdict lines are in
+``r45-resolver-eco-signoff.txt`` and ``r45-resolver-eco-release.txt``, the
+project's checks in ``r45-resolver-eco-checks.txt`` and the picture is
 ``r45-resolver-eco-final.png``::
 
     PASS  bench        16 of 16 items passed
     PASS  frozen       5 of 5 items passed
     PASS  ir           2 of 2 items passed
     SIGNOFF PASS resolver_eco: 30 passed
+    SIGNOFF PASS resolver_eco: 31 passed   (--release, record 20 of 20)
 
 An earlier whole run of this layout ended SIGNOFF FAIL on its frozen check
 alone (29 passed): the frozen check's reference, ``build/eco/resolver/
@@ -24,6 +26,9 @@ start.odb``, was still made from the layout before the fix, because the top
 had been rebuilt with ``make eco-resolver eco-resolver-gds``, which does not
 remake it (``make eco`` does). The reference was remade from the new top
 and the run's figures were not kept.
+
+``make handoff-eco HANDOFF_RUN_PARTITION=R16 HANDOFF_RUN_RESOLVER=R45``
+wrote 28 views at commit ``76a08db``.
 
 The pin stage's log: ``136 mapped pin shapes moved 1 nm back onto the die
 edge`` and ``every signal pin lies on its die edge``; 407 side pins on the
