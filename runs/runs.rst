@@ -60,6 +60,7 @@ R45   resolver  sign-off        +52.4    0        +7.0     0         0     84,87
 R46   resolver  sign-off        +52.4    0        +7.0     0         0     84,874     `r46-resolver.rst`_
 R47   resolver  sign-off        +9.1     0        +7.5     0         0     84,819     `r47-resolver-1100mhz.rst`_
 R48   resolver  sign-off        +45.5    0        +7.2     0         0     84,744     `r48-resolver-narrow.rst`_
+R49   resolver  sign-off        +10.5    0        +5.9     0         0     84,853     `r49-resolver-1100mhz.rst`_
 ===== ========= =============== ======== ======== ======== ========= ===== ========== =================================
 
 Area is that of the cells and macros, so the resolver's includes its eight
@@ -140,3 +141,4 @@ R09 are recorded in `hotspots.rst`_.
 .. _r46-resolver.rst: r46-resolver.rst
 .. _r47-resolver-1100mhz.rst: r47-resolver-1100mhz.rst
 .. _r48-resolver-narrow.rst: r48-resolver-narrow.rst
+.. _r49-resolver-1100mhz.rst: r49-resolver-1100mhz.rst

@@ -90,19 +90,19 @@ resolver_1100mhz,bench_drain_cycles,1024
 resolver_1100mhz,bench_records_per_cycle,1
 resolver_1100mhz,bench_virus_end_ns,3001.64
 resolver_1100mhz,bench_virus_start_ns,272.545
-resolver_1100mhz,cell_area_um2,4377.97
+resolver_1100mhz,cell_area_um2,4433.14
 resolver_1100mhz,core_area_um2,110442
 resolver_1100mhz,die_area_um2,111240
 resolver_1100mhz,excepted_endpoints,676
 resolver_1100mhz,exceptions,9
-resolver_1100mhz,hold_slack_ns,0.006013
+resolver_1100mhz,hold_slack_ns,0.005866
 resolver_1100mhz,max_delays_ns,37.727
 resolver_1100mhz,period_ns,0.909
-resolver_1100mhz,power_mw,207.944
-resolver_1100mhz,setup_slack_ns,0.015606
+resolver_1100mhz,power_mw,208.933
+resolver_1100mhz,setup_slack_ns,0.010523
 resolver_1100mhz,synth_cells,17442
 resolver_1100mhz,timed_endpoints,38848
-resolver_1100mhz,wire_length_um,757465
+resolver_1100mhz,wire_length_um,759395
 resolver_eco,bench_cycles,4477
 resolver_eco,bench_drain_cycles,1024
 resolver_eco,bench_records_per_cycle,1
