@@ -280,7 +280,8 @@ Releases 1.2.3, 1.3.2 and 1.4.1
 
 Two faults of the top's RTL and one fault of the top's bump stage were found
 after release 1.4 by directed inputs against the released design, each with
-a failing case. Every top configuration carried them, since all share
+a failing case; a fault of the top's pin stage (T-4) was then found in the
+layouts laid out for them, by the derivative's floorplan check. Every top configuration carried them, since all share
 release 1.1's top RTL and bump stage. The plan was changed as stated, and
 each top was laid out and signed off again.
 
@@ -288,19 +289,26 @@ each top was laid out and signed off again.
 ID     Failing case                                       Severity Fix                                                      Covered by
 ====== ================================================== ======== ======================================================== ============================
 T-1    A ``COMMIT`` held behind an update in flight       high     A staged copy of the three registers, loaded at the      ``held_commit`` in the
-       loaded the holding register from the live                   event that asks for an update (a ``COMMIT`` write,       benches of R39, R40, R44;
+       loaded the holding register from the live                   event that asks for an update (a ``COMMIT`` write,       benches of R45, R48, R49;
        registers when it was sent, so writes made after            ``presetn``, the answer to the core's request), from     ``make crossing-tests-bad``
        it reached the core without a commit: a tile was            which the holding register loads when the update
        resolved with a pattern never committed beside              starts.
        the old clear values.
 T-2    A status read that met ``rst_n`` could end         high     The core answers only while it runs, the answer and its  ``status_reset`` in the
-       without ``apb_pslverr`` and with 0, because the             acknowledge have no reset, and after ``rst_n`` the core  benches of R39, R40, R44;
+       without ``apb_pslverr`` and with 0, because the             acknowledge have no reset, and after ``rst_n`` the core  benches of R45, R48, R49;
        reset cleared the acknowledge while the request             reports that it runs only once a read that met the       ``make crossing-tests-bad``
        stayed high and ``status_value`` was loaded again           reset has ended.
        on every ``clk`` edge of the reset while the APB
        side could sample it.
-T-3    The bump stage put each supply on its own 50 um    high     One array of 50 um pitch, VDD and VSS in turn along      the tops' sign-off (ir): R39,
-       grid, the two offset by 25 um, so neighbouring              every row and column, with M9 of both supplies under     R40, R44; the summed
+T-3    The bump stage put each supply on its own 50 um    high     One array of 50 um pitch, VDD and VSS in turn along      the tops' sign-off (ir): R45,
+       grid, the two offset by 25 um, so neighbouring              every row and column, with M9 of both supplies under     R48, R49; the summed
        bumps stood 25 um apart: 84 supply bumps on the             every bump column and M8 in narrow straps; fine M9 for   drop checks
        released die, where a 50 um array holds 44.                 the grade and the derivative.
+T-4    The pin maps give each side pin's centre to 1 nm,  medium   The pin stage moves each mapped shape that reaches       the pin stage's check, which
+       and a 69 nm M6 shape centred between two                    beyond the die back onto its edge and checks every       stops the stage; ``make
+       database units was placed 1 nm off it, so on                signal pin with no tolerance (commit ``59457ce``).       narrow-floorplan-resolver``;
+       every top's east edge those pins reached 1 nm                                                                        R45, R48, R49
+       beyond the die (136 on the released die, 133 on
+       the derivative's); the pin stage's check allowed
+       1 nm.
 ====== ================================================== ======== ======================================================== ============================

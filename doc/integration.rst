@@ -161,9 +161,9 @@ At the virus run, the testbench's ``workload`` test with seed 9 counted from
 ================================= =========== ======
 Part                              Power       Run
 ================================= =========== ======
-whole block                       190.6 mW    R39
+whole block                       190.3 mW    R45
 eight partitions                  170.1 mW    R16
-top's own cells                   20.5 mW     R39
+top's own cells                   20.3 mW     R45
 one partition                     21.3 mW     R16
 four SRAMs of one partition       6.2 mW      R16
 ================================= =========== ======
@@ -174,11 +174,11 @@ every clock buffer. The levels share it, and the block uses:
 ============================================== ========== =========== ========
 Drop, worse rail                               Share      Measured    Run
 ============================================== ========== =========== ========
-top, bump to any top cell                      1.0%       0.952% VSS  R39
+top, bump to any top cell                      1.0%       0.992% VSS  R45
 partition, pin to any cell                     1.4%       0.347% VSS  R16
 partition, pin to a clock buffer               0.6%       0.347% VSS  R16
-both levels at a partition cell, at 1.25x      3.0%       1.480% VSS  R16, R39
-both levels at a clock buffer, at 1.25x        2.0%       1.480% VSS  R16, R39
+both levels at a partition cell, at 1.25x      3.0%       1.480% VSS  R16, R45
+both levels at a clock buffer, at 1.25x        2.0%       1.480% VSS  R16, R45
 ============================================== ========== =========== ========
 
 VSS is the worse rail at the top's own cells, in the spine's south row above
@@ -476,7 +476,7 @@ both edges, over 3.6 to 437.2 um.
 
 .. include:: integration_narrow_pins.rst
 
-``make narrow-pin-table HANDOFF_RUN_RESOLVER=R40`` writes these tables
+``make narrow-pin-table HANDOFF_RUN_RESOLVER=R48`` writes these tables
 and the bump table below from the derivative top's final layout.
 
 Bumps
@@ -574,23 +574,23 @@ Figures that differ from release 1.2.3
 ================================================= ==================== ==================== ================
 Figure                                            Release 1.2.3        Release 1.4.1        Runs
 ================================================= ==================== ==================== ================
-die of the block                                  530.928 x 209.520 um 441.072 x 246.240 um R39; R40
+die of the block                                  530.928 x 209.520 um 441.072 x 246.240 um R45; R48
 die of a partition                                122.472 x 82.080 um  100.008 x 100.440 um R16; R36
-bumps, VDD and VSS                                22 and 22            23 and 22            R39; R40
-mean arrival at the top's registers, SS and FF    497.4, 302.3 ps      446.2, 272.3 ps      R39; R40
+bumps, VDD and VSS                                22 and 22            23 and 22            R45; R48
+mean arrival at the top's registers, SS and FF    472.3, 289.1 ps      446.8, 268.1 ps      R45; R48
 partition view latency, SS, TT, FF                197.3, 147.8,        194.6, 147.2,        R16; R36
                                                   120.3 ps             120.5 ps
-top's worst setup at SS, hold at FF               +22.1, +5.6 ps       +45.6, +6.6 ps       R39; R40
-flat setup at SS, hold at FF                      +24.2, +6.1 ps       +16.5, +5.7 ps       R39; R40
-flat insertion and skew at SS                     557.1, 49.5 ps       508.6, 57.8 ps       R39; R40
-virus power, block and one partition              190.6, 21.26 mW      187.7, 20.54 mW      R39, R16; R40,
+top's worst setup at SS, hold at FF               +52.4, +7.0 ps       +45.5, +7.2 ps       R45; R48
+flat setup at SS, hold at FF                      +24.2, +5.5 ps       +16.8, +5.7 ps       R45; R48
+flat insertion and skew at SS                     528.9, 40.9 ps       503.7, 44.5 ps       R45; R48
+virus power, block and one partition              190.3, 21.26 mW      187.5, 20.54 mW      R45, R16; R48,
                                                                                             R36
-top's own drop                                    0.952% VSS           0.976% VDD           R39; R40
-summed drop at a cell, at a clock buffer          1.480%, 1.480%       1.249%, 1.218%       R39; R40
+top's own drop                                    0.992% VSS           0.996% VSS           R45; R48
+summed drop at a cell, at a clock buffer          1.480%, 1.480%       1.248%, 1.217%       R45; R48
 ================================================= ==================== ==================== ================
 
-Release 1.2.3's figures come from R16 and R39, release 1.4.1's from R36 and
-R40, each with the project's checks on them. Release 1.4's were R38's:
+Release 1.2.3's figures come from R16 and R45, release 1.4.1's from R36 and
+R48, each with the project's checks on them. Release 1.4's were R38's:
 setup +39.9 ps and hold +5.4 ps, own drop 0.931% on the denser bumps.
 
 Releases 1.2.3, 1.3.2 and 1.4.1: the mended top and the bump array
@@ -606,54 +606,56 @@ change:
   row and column (22 VDD and 22 VSS bumps on the released die, 23 and 22 on
   the derivative's), where the earlier releases had each supply on its own
   50 um grid, the two offset by 25 um (44 and 40, 45 and 45). The bump
-  tables of the released die and of the derivative give every bump.
+  tables of the released die and of the derivative give every bump. The
+  grade's bumps stand where the released die's do; with its fine M9 its
+  sign-off feeds the grid at 4,496 VDD and 4,524 VSS points under them
+  (``signoff/resolver_1100mhz.sources.toml``, R49), where the released die's
+  table counts 626 of each.
 - A ``COMMIT`` held behind an update in flight now sends the registers as
   they stood at its own write, and a read of a core register that meets
   ``rst_n`` ends with ``apb_pslverr`` or with the register's value from
   before the reset (the interface document, Registers and Resets).
 - The timing figures of the new layouts, below. Balance the cluster clock
   to the new mean arrival at the top's registers.
-- Open: on the east edge of the signed-off tops of these releases (R39,
-  R40, R44) the M6 pins reach 1 nm beyond the die (136 pins on the released
-  die, 133 on the derivative's), from the pin maps' 1 nm rounding of their
-  centres. The pin stage now puts them on the edge, which lays every top
-  out again; those layouts are not yet signed off, and the figures below
-  are of the signed-off layouts before that fix. The pin tables' spans
-  along the edges do not change.
+- The side pins: on the east edge the M6 pins that the pin maps place now
+  lie on the die edge; in the first layouts on the mended RTL (R39, R40,
+  R44), which were not released, 136 of them on the released die and 133
+  on the derivative's reached 1 nm beyond it. The pin tables' spans along
+  the edges do not change.
 
-``make handoff-eco HANDOFF_RUN_PARTITION=R16 HANDOFF_RUN_RESOLVER=R39``
+``make handoff-eco HANDOFF_RUN_PARTITION=R16 HANDOFF_RUN_RESOLVER=R45``
 writes release 1.2.3's views, ``make handoff-narrow HANDOFF_RUN_PARTITION=R36
-HANDOFF_RUN_RESOLVER=R40`` release 1.4.1's and ``make handoff-grade
-HANDOFF_RUN_PARTITION=R28 HANDOFF_RUN_RESOLVER=R44`` release 1.3.2's, 28
+HANDOFF_RUN_RESOLVER=R48`` release 1.4.1's and ``make handoff-grade
+HANDOFF_RUN_PARTITION=R28 HANDOFF_RUN_RESOLVER=R49`` release 1.3.2's, 28
 views each.
 
 =============================================== ============== ============== ========
 Figure, 1.0 GHz                                 Release 1.2.2  Release 1.2.3  Runs
 =============================================== ============== ============== ========
-mean arrival at the top's registers, SS and FF  471.0, 293.7   497.4, 302.3   R30; R39
+mean arrival at the top's registers, SS and FF  471.0, 293.7   472.3, 289.1   R30; R45
                                                 ps             ps
-top's worst setup at SS, hold at FF             +67.1, +5.2 ps +22.1, +5.6 ps R30; R39
-flat setup at SS, hold at FF                    +24.2, +3.2 ps +24.2, +6.1 ps R30; R39
-flat insertion and skew at SS                   525.8, 45.4 ps 557.1, 49.5 ps R30; R39
-top's own drop, worse rail                      0.92% VDD      0.952% VSS     R30; R39
-summed drop at 1.25x, cell and clock buffer     1.53%, 1.53%   1.48%, 1.48%   R30; R39
-virus power of the whole block                  190.15 mW      190.59 mW      R30; R39
+top's worst setup at SS, hold at FF             +67.1, +5.2 ps +52.4, +7.0 ps R30; R45
+flat setup at SS, hold at FF                    +24.2, +3.2 ps +24.2, +5.5 ps R30; R45
+flat insertion and skew at SS                   525.8, 45.4 ps 528.9, 40.9 ps R30; R45
+top's own drop, worse rail                      0.92% VDD      0.992% VSS     R30; R45
+summed drop at 1.25x, cell and clock buffer     1.53%, 1.53%   1.48%, 1.48%   R30; R45
+virus power of the whole block                  190.15 mW      190.34 mW      R30; R45
 =============================================== ============== ============== ========
 
 =============================================== ============== ============== ========
 Figure, 1.1 GHz                                 Release 1.3.1  Release 1.3.2  Runs
 =============================================== ============== ============== ========
-mean arrival at the top's registers, SS and FF  487.9 ps at SS 500.3, 303.2   R25; R44
+mean arrival at the top's registers, SS and FF  487.9 ps at SS 492.9, 299.3   R25; R49
                                                                ps
-top's worst setup at SS, hold at FF             +21.7, +5.4 ps +15.6, +6.0 ps R29; R44
-flat setup at SS, hold at FF                    +12.6, +5.4 ps +12.6, +6.0 ps R29; R44
-flat insertion and skew at SS                   n/a            574.2, 67.0 ps R44
-top's own drop, worse rail                      1.02% VSS      1.083% VSS     R25; R44
-summed drop at 1.25x, cell and clock buffer     1.62%, 1.62%   1.45%, 1.45%   R29; R44
-virus power of the whole block                  208.2 mW       207.9 mW       R25; R44
+top's worst setup at SS, hold at FF             +21.7, +5.4 ps +10.5, +5.9 ps R29; R49
+flat setup at SS, hold at FF                    +12.6, +5.4 ps +12.6, +5.9 ps R29; R49
+flat insertion and skew at SS                   n/a            558.9, 56.6 ps R49
+top's own drop, worse rail                      1.02% VSS      0.953% VSS     R25; R49
+summed drop at 1.25x, cell and clock buffer     1.62%, 1.62%   1.46%, 1.46%   R29; R49
+virus power of the whole block                  208.2 mW       208.9 mW       R25; R49
 =============================================== ============== ============== ========
 
-Release 1.3.2's figures come from R28 and R44 with the project's checks on
+Release 1.3.2's figures come from R28 and R49 with the project's checks on
 them (``make grade-signoff-checks``); release 1.3.1's are those given
 earlier in this document's section on release 1.3 and in the release note.
 The grade's port budgets and drop shares are unchanged.

@@ -83,6 +83,13 @@ the fix. R34 and R37 missed the top's hold goal.
 R30 is release 1.2.2: R18's layout signed off again against the ECO
 partition's views made from its sign-off extraction (R16's).
 
+R39 to R49 are the tops on the mended top RTL and the 50 um bump array
+(releases 1.2.3, 1.3.2 and 1.4.1). R39, R40, R42 and R44 passed sign-off
+but had their east side pins 1 nm beyond the die; R45, R46, R48 and R49 are
+the tops laid out again with those pins on the edge. R41 and R43 are the
+grade's earlier tries (setup, then flat timing), and R47 missed the grade
+top's drop share, which R49 meets.
+
 R26 and R27 are simulations of the testbench's ``idle_update`` run, not of
 the flow: R26 diagnoses the locked sweep at 0.909 ns, R27 runs the grade's
 patched sweep at four periods and phases. R28 and R29 sign off R22's and
