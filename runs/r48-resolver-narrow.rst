@@ -6,20 +6,24 @@ east M6 pin shapes that release 1.4's pin map had placed 1 nm beyond the
 die back onto the edge and checks every signal pin with no tolerance. The
 move changes the placement, so every stage from the pins on ran again. The
 partition views are R36's (R36's layout, signed off again on this machine).
-``signoff/resolver_narrow.toml`` ran whole with ``--record``. The verdict
-lines are in ``r48-resolver-narrow-signoff.txt``, the project's checks in
-``r48-resolver-narrow-checks.txt`` and the picture is
-``r48-resolver-narrow-final.png``::
+``signoff/resolver_narrow.toml`` ran whole with ``--record``, then with
+``--release`` (its own ``--out``). The verdict lines are in
+``r48-resolver-narrow-signoff.txt`` and ``r48-resolver-narrow-release.txt``,
+the project's checks in ``r48-resolver-narrow-checks.txt`` and the picture
+is ``r48-resolver-narrow-final.png``::
 
     PASS  bench        16 of 16 items passed
     PASS  ir           2 of 2 items passed
     PASS  goals        4 of 4 items passed
     SIGNOFF PASS resolver_narrow: 29 passed
+    SIGNOFF PASS resolver_narrow: 30 passed   (--release, record 20 of 20)
 
 The pin stage's log: ``133 mapped pin shapes moved 1 nm back onto the die
 edge`` and ``every signal pin lies on its die edge``. The routed ECO read
 hold -0.4 ps before its repair and +9.7 ps after it, with 0 markers left.
 The bench's runs include ``held_commit`` and ``status_reset``, which pass.
+``make handoff-narrow HANDOFF_RUN_PARTITION=R36 HANDOFF_RUN_RESOLVER=R48``
+wrote 28 views at commit ``57a8f82``.
 
 Figures
 -------
