@@ -9,18 +9,23 @@ partition views are R28's (R28's layout, signed off again on this
 machine). Before the whole run, ``signoff run signoff/resolver_1100mhz.toml
 --only power,ir,slack`` on this layout read the top's own drop at 0.953% on
 VSS and 0.948% on VDD. ``signoff/resolver_1100mhz.toml`` then ran whole with
-``--record``. The verdict lines are in ``r49-resolver-1100mhz-signoff.txt``,
-the project's checks in ``r49-resolver-1100mhz-checks.txt`` and the picture
-is ``r49-resolver-1100mhz-final.png``::
+``--record``, then with ``--release`` (its own ``--out``). The verdict lines
+are in ``r49-resolver-1100mhz-signoff.txt`` and
+``r49-resolver-1100mhz-release.txt``, the project's checks in
+``r49-resolver-1100mhz-checks.txt`` and the picture is
+``r49-resolver-1100mhz-final.png``::
 
     PASS  bench        16 of 16 items passed
     PASS  slack        36 of 36 items passed
     PASS  ir           2 of 2 items passed
     PASS  goals        4 of 4 items passed
     SIGNOFF PASS resolver_1100mhz: 30 passed
+    SIGNOFF PASS resolver_1100mhz: 31 passed   (--release, record 20 of 20)
 
 The bench's runs include ``held_commit`` and ``status_reset`` (after
-``config`` and ``reset_core``), which pass.
+``config`` and ``reset_core``), which pass. ``make handoff-grade
+HANDOFF_RUN_PARTITION=R28 HANDOFF_RUN_RESOLVER=R49`` wrote 28 views at
+commit ``4255a06``.
 
 The layout
 ----------
