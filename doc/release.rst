@@ -19,14 +19,15 @@ tests ``held_commit`` and ``status_reset`` expose (design review T-1 and
 T-2). The top synthesizes to about 17,400 cells with ``LANES`` at 4, which
 the plan takes as its size.
 
-Releases 1.2.3, 1.3.2 and 1.4.1: the mended top and the 50 um bump array
-------------------------------------------------------------------------
+Releases 1.2.3, 1.3.2 and 1.4.1: the mended top and the 50 um bump array (not yet marked)
+-----------------------------------------------------------------------------------------
 
 These releases mend three faults that every top of releases 1.1 to 1.4
-carries, and lay each top out again. All three were signed off at both
-levels (R39, R44, R40) on layouts whose east side pins reach 1 nm beyond the
-die; commit ``59457ce`` puts those pins on the edge, which lays every top out
-again, and the new layouts are not signed off, so the three are open.
+carries (design review T-1 to T-3), and lay each top out again. The first
+signed-off layouts on the mended top (R39, R40, R42, R44) had their east
+side pins reach 1 nm beyond the die (T-4) and were not released; every top
+was laid out again with those pins on the edge and signed off (R45, R46,
+R48, R49).
 
 What changed
 ~~~~~~~~~~~~
@@ -65,77 +66,82 @@ What changed
   table is release 1.4's; the released die keeps release 1.0's.
 - The GDS merge writes no time stamp, so the same layout gives the same
   file and the same checksum.
+- The grade pads both rows on the spine's outer rails, 1.4 um from the
+  partitions' inner edges, by 10 sites at each side of their cells
+  (``spine_row_padding``, commit ``5054b9b``), where it padded one row by 4.
+- A layout stage's database depends on its content stamp alone (commit
+  ``d05626c``), so a new checkout, whose files all have new dates, redoes
+  no stage whose inputs' content is unchanged.
 
 Verdicts
 ~~~~~~~~
 
 - The four partitions were signed off again on this build machine, layouts
   unchanged, each SIGNOFF PASS with its record check passing.
-- ``resolver_eco`` (R39, on R16's views): SIGNOFF PASS, 30 checks;
-  ``--release`` 31 checks, record 20 of 20. Setup +22.1 ps at SS, hold
-  +5.6 ps at FF, own drop 0.952% on VSS. ``make eco-signoff-checks`` on R16
-  and R39 passes (flat setup +24.17 ps at SS, hold +6.14 ps at FF,
-  insertion 557.1 ps, skew 49.5 ps, summed drop 1.480% at a cell and at a
+- ``resolver_eco`` (R45, on R16's views): SIGNOFF PASS, 30 checks;
+  ``--release`` 31 checks, record 20 of 20. Setup +52.4 ps at SS, hold
+  +7.0 ps at FF, own drop 0.992% on VSS. ``make eco-signoff-checks`` on R16
+  and R45 passes (flat setup +24.17 ps at SS, hold +5.54 ps at FF,
+  insertion 528.9 ps, skew 40.9 ps, summed drop 1.480% at a cell and at a
   clock buffer), and ``make handoff-eco HANDOFF_RUN_PARTITION=R16
-  HANDOFF_RUN_RESOLVER=R39`` wrote 28 views.
-- ``resolver_narrow`` (R40, on R36's views): SIGNOFF PASS, 29 checks.
-  Setup +45.6 ps at SS, hold +6.6 ps at FF, own drop 0.976% on VDD.
-  ``make narrow-signoff-checks`` on R36 and R40 passes (flat setup +16.49
-  ps at SS, hold +5.71 ps at FF, insertion 508.6 ps, skew 57.8 ps, summed
-  drop 1.249% at a cell and 1.218% at a clock buffer, the clock trunk as
-  in R38). ``--release`` (its own ``--out``): SIGNOFF PASS, 30 checks,
-  record 20 of 20.
-  ``make handoff-narrow HANDOFF_RUN_PARTITION=R36 HANDOFF_RUN_RESOLVER=R40``
-  wrote 28 views at commit ``e924b40``, after the partition's views were
-  made again from its latest sign-off run (the same Liberty files byte for
-  byte, since the two extractions differ only in their date line).
-- ``resolver_1100mhz`` (R44, on R28's views): SIGNOFF PASS, 30 checks;
-  ``--release`` 31 checks, record 20 of 20. Setup +15.6 ps at SS, hold
-  +6.0 ps at FF, own drop 1.083% on VSS against the grade's 1.1% share.
-  ``make grade-signoff-checks`` on R28 and R44 passes (flat setup +12.58 ps
-  at SS, hold +6.04 ps at FF, insertion 574.2 ps, skew 67.0 ps, summed drop
-  1.454% at a cell and at a clock buffer), and ``make handoff-grade
-  HANDOFF_RUN_PARTITION=R28 HANDOFF_RUN_RESOLVER=R44`` wrote 28 views. The
-  grade's first signed-off layout on the mended RTL (R43, setup +15.6 ps)
-  failed the flat check at -7.91 ps on a pass-through output and is not
-  released.
-- Release 1.1's configuration ``resolver`` (R42, the top of R39 on release
-  1.1's partition): SIGNOFF PASS, 29 checks; ``--release`` 30 checks,
-  record 20 of 20; ``make signoff-checks`` passes (flat +24.14 / +5.99 ps,
-  summed drop 1.443% at a cell, 1.414% at a clock buffer).
-- ``make crossing-tests-bad``, ``make pin-table-bad``, ``make
-  gds-merge-bad`` and ``make narrow-pins-bad`` pass.
+  HANDOFF_RUN_RESOLVER=R45`` wrote 28 views at commit ``76a08db``.
+- ``resolver_narrow`` (R48, on R36's views): SIGNOFF PASS, 29 checks;
+  ``--release`` 30 checks, record 20 of 20. Setup +45.5 ps at SS, hold +7.2 ps at FF, own drop 0.996% on
+  VSS. ``make narrow-signoff-checks`` on R36 and R48 passes (flat setup
+  +16.77 ps at SS, hold +5.71 ps at FF, insertion 503.7 ps, skew 44.5 ps,
+  summed drop 1.248% at a cell and 1.217% at a clock buffer, the clock
+  trunk as in R40), and ``make handoff-narrow HANDOFF_RUN_PARTITION=R36
+  HANDOFF_RUN_RESOLVER=R48`` wrote 28 views at commit ``57a8f82``.
+- ``resolver_1100mhz`` (R49, on R28's views): SIGNOFF PASS, 30 checks;
+  ``--release`` 31 checks, record 20 of 20. Setup +10.5 ps at SS, hold +5.9 ps at FF, own drop 0.953% on
+  VSS against the grade's 1.1% share. ``make grade-signoff-checks`` on R28
+  and R49 passes (flat setup +12.58 ps at SS, hold +5.86 ps at FF,
+  insertion 558.9 ps, skew 56.6 ps, summed drop 1.456% at a cell and at a
+  clock buffer), and ``make handoff-grade HANDOFF_RUN_PARTITION=R28
+  HANDOFF_RUN_RESOLVER=R49`` wrote 28 views at commit ``4255a06``. The
+  grade's whole run before it (R47, the side pins' fix alone) failed the
+  drop check at 1.165% on VSS, which commit ``5054b9b`` mends.
+- Release 1.1's configuration ``resolver`` (R46, the top of R45 on release
+  1.1's partition): SIGNOFF PASS, 29 checks; ``--release`` 30 checks, record 20 of 20; ``make
+  signoff-checks`` passes (flat +24.14 / +5.54 ps, summed drop 1.444% at a
+  cell, 1.414% at a clock buffer).
+- Not released: R39, R40, R42 and R44, signed off whole (R39, R40, R42 and
+  R44 each passing ``--release`` as well) but with the pin fault; R43, whose
+  flat timing across both levels failed at -7.91 ps; and R47.
+- ``make -k checks-bad`` in the build folder at commit ``57a8f82``, beside
+  whole sign-off runs: every bad input failed its check as it must, but
+  ``handoff-grade-bad`` stopped because the grade's sign-off folder had
+  been emptied by the run then in progress; run again after that run, it
+  passed. ``narrow-floorplan-tall-bad`` now finds the one fault that it
+  requires.
+- A clean clone of commit ``2e53522``, and of ``57a8f82`` for the grade top
+  of ``5054b9b``, rebuilt every partition and top layout of these releases
+  (R47's grade top at the first commit, R49's at the second) with the same
+  DEF, GDS and Liberty files, byte for byte, as the build folder's that the
+  runs judged; the tops' partition views came from extractions written in
+  the clone by ``signoff run --only parasitics``, which differ from the
+  signed-off runs' only in their date line. The clone ran no whole
+  sign-off.
+- CI (``.ci/run``) on a fresh clone with an empty HOME passed on
+  ``9c5717e``, whose flow and checks are those of this release, in 1,065 s,
+  beside a whole sign-off run.
 
 What is open or unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The signed-off tops have a fault: the pin maps give each side pin's
-  centre to 1 nm, and a 69 nm M6 shape centred between two database units
-  is placed 1 nm off it, so on every top's east edge those pins reach 1 nm
-  beyond the die: 136 on the released die (R39, R42, R44) and 133 on the
-  derivative's (R40). The pin stage's check allowed 1 nm; the derivative's
-  floorplan check (``make narrow-floorplan-resolver``) fails its pin sides
-  on R40. Commit ``59457ce`` fixes the pin stage; every top's layout
-  changes with it. On the new layouts sign-off timing alone (``--only
-  slack``) read setup +52.4 ps and hold +7.0 ps on the released die (after
-  its routed ECO's hold margin went from 6.5 to 9.5 ps, at which it read
-  +3.7 ps), +45.5 and +7.2 ps on the derivative and +9.1 and +7.5 ps on the
-  grade. None of them has run a whole sign-off, the project's checks or a
-  hand-off.
-- No clean clone has run ``make signoff`` on these commits, so the three
-  releases are not marked. ``make -k checks-bad`` in the build folder at
-  ``c50fa9b`` passed every bad-input check but two:
-  ``narrow-floorplan-tall-bad``, which requires the check to find one
-  fault in its taller die and finds two, the outline and the pins above;
-  and ``grade-correlation-bad``, which needs ``make grade-correlation``
-  first and then passed.
-- CI (``.ci/run``) on a fresh clone with an empty HOME passed on
-  ``25850e5`` (which adds the ECO's bench to it) in 1,232 s, on
-  ``317497d`` in 1,190 s and on ``1176cc4``, which carries the grade's
-  output budgets at the routed ECO, in 1,109 s, each beside a whole
-  sign-off run, and on ``c50fa9b`` in 888 s, beside the bad-input checks.
+- No clean clone has run ``make signoff`` on these commits: the whole
+  sign-off of all eight configurations from a clean clone takes longer than
+  the rest of the work left room for, so only the layouts were rebuilt
+  there (above).
+- Thin margins: the 1.0 GHz top's own drop, 0.992% on VSS against 1.0%;
+  the derivative's, 0.996% on VSS against 1.0%; the grade top's hold at FF,
+  +5.9 ps against the +5 ps goal; flat hold at FF +5.54, +5.71 and +5.86 ps.
+- The tops' own drop moved with the side pins' 1 nm shift, which changed
+  only their placement: 0.952% to 0.992% on the released die and 1.083% to
+  1.165% on the grade before its padding.
 - With fine M9 (the derivative and the grade) the sign-off's drop check
-  takes about 40 minutes of a whole run.
+  ends 2,004 to 2,160 s into a whole run (R48, R47, R49), against about 600 s
+  with the released die's M9 groups (R45).
 
 Release 1.4, the narrow derivative
 ----------------------------------

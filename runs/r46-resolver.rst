@@ -5,14 +5,16 @@ Release 1.1's own top configuration, ``signoff/resolver.toml``: the top of
 R45 (commit ``59457ce``, the side pins on the die edge and 9.5 ps of hold
 kept at the routed ECO) timed against release 1.1's partition (R14's
 layout, signed off again on this machine). ``signoff/resolver.toml`` ran
-whole with ``--record``. The verdict lines are in
-``r46-resolver-signoff.txt``, the project's checks in
+whole with ``--record``, then with ``--release`` (its own ``--out``). The
+verdict lines are in ``r46-resolver-signoff.txt`` and
+``r46-resolver-release.txt``, the project's checks in
 ``r46-resolver-checks.txt`` and the picture is ``r46-resolver-final.png``::
 
     PASS  bench        15 of 15 items passed
     PASS  ir           2 of 2 items passed
     PASS  levels       1 of 1 items passed
     SIGNOFF PASS resolver: 29 passed
+    SIGNOFF PASS resolver: 30 passed   (--release, record 20 of 20)
 
 The configuration's bench is release 1.1's (``design.json``), whose files
 stay as released, so its runs do not include ``held_commit`` and
