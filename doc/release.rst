@@ -19,11 +19,12 @@ tests ``held_commit`` and ``status_reset`` expose (design review T-1 and
 T-2). The top synthesizes to about 17,400 cells with ``LANES`` at 4, which
 the plan takes as its size.
 
-Releases 1.2.3, 1.3.2 and 1.4.1: the mended top and the 50 um bump array (not yet marked)
------------------------------------------------------------------------------------------
+Releases 1.2.3, 1.3.2 and 1.4.1: the mended top and the 50 um bump array
+------------------------------------------------------------------------
 
 These releases mend three faults that every top of releases 1.1 to 1.4
-carries (design review T-1 to T-3), and lay each top out again. The first
+carries (design review T-1 to T-3), and lay each top out again. They are as
+of commit ``8c297fb``, which completed this section. The first
 signed-off layouts on the mended top (R39, R40, R42, R44) had their east
 side pins reach 1 nm beyond the die (T-4) and were not released; every top
 was laid out again with those pins on the edge and signed off (R45, R46,
