@@ -362,14 +362,14 @@ Port                    Dir   Function
 ``drain_valid``         out   read data valid
 ``drain_data[255:0]``   out   the pixel, as in `Output word`_
 ``drain_tile_done``     out   the tile's ``last`` record has acted; driven
-                              low at the second rising edge after the one
+                              low at the first rising edge after the one
                               that samples the first ``drain_req``
 ``cfg_pattern[31:0]``   in    active ``PATTERN``
 ``cfg_clear_depth``     in    active ``CLEAR_DEPTH``, 32 bits
 ``cfg_clear_id``        in    active ``CLEAR_ID``, 32 bits
 ``cfg_clear``           in    one pulse starts a bank clear
 ``cfg_clear_done``      out   no bank clear is running and one has ended since
-                              reset; driven low at the second rising edge
+                              reset; driven low at the first rising edge
                               after the one that samples ``cfg_clear``
 ``scan_en``             in    scan shift enable
 ``scan_mode``           in    scan mode
