@@ -115,14 +115,25 @@ Verdicts
   been emptied by the run then in progress; run again after that run, it
   passed. ``narrow-floorplan-tall-bad`` now finds the one fault that it
   requires.
-- A clean clone of commit ``2e53522``, and of ``57a8f82`` for the grade top
-  of ``5054b9b``, rebuilt every partition and top layout of these releases
-  (R47's grade top at the first commit, R49's at the second) with the same
-  DEF, GDS and Liberty files, byte for byte, as the build folder's that the
-  runs judged; the tops' partition views came from extractions written in
-  the clone by ``signoff run --only parasitics``, which differ from the
-  signed-off runs' only in their date line. The clone ran no whole
-  sign-off.
+- A clean clone of commit ``1f983f7`` (the release commit ``8c297fb`` and
+  the README's and this note's marking of it), with an empty build folder,
+  ran ``make signoff SIGNOFF_OPTIONS=--release`` in 2 h 48 min (10,071 s):
+  it rebuilt release 1.1, the ECO, the grade and the derivative from
+  synthesis, signed off the three later partitions before their tops'
+  views were made, and signed off all eight configurations, each in
+  SIGNOFF PASS with its record check passing (the lock check does not apply
+  in a clone). Every recorded figure of the eight reports equals
+  ``runs/signoff.csv``; every other figure but the simulation's run time
+  equals that of the build folder's runs (the tops' ``--release`` runs of
+  R45, R46, R48 and R49, the partitions' latest runs); every partition and
+  top DEF and GDS and every partition timing view is the same file, byte
+  for byte; and the project's checks in the same make wrote the same
+  flat-timing, drop and Vt results as the build folder's, which give this
+  section's figures. In the same clone, ``make handoff-eco``,
+  ``handoff-grade`` and ``handoff-narrow`` (R16 with R45, R28 with R49,
+  R36 with R48) wrote 28 views each, the same files as the build folder's
+  hand-offs but the SPEF views' date line and the manifests' commit and
+  SPEF checksums.
 - CI (``.ci/run``) on a fresh clone with an empty HOME passed on
   ``9c5717e``, whose flow and checks are those of this release, in 1,065 s,
   beside a whole sign-off run.
@@ -130,10 +141,6 @@ Verdicts
 What is open or unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- No clean clone has run ``make signoff`` on these commits: the whole
-  sign-off of all eight configurations from a clean clone takes longer than
-  the rest of the work left room for, so only the layouts were rebuilt
-  there (above).
 - Thin margins: the 1.0 GHz top's own drop, 0.992% on VSS against 1.0%;
   the derivative's, 0.996% on VSS against 1.0%; the grade top's hold at FF,
   +5.9 ps against the +5 ps goal; flat hold at FF +5.54, +5.71 and +5.86 ps.
