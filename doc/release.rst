@@ -133,10 +133,12 @@ Verdicts
   ``handoff-grade`` and ``handoff-narrow`` (R16 with R45, R28 with R49,
   R36 with R48) wrote 28 views each, the same files as the build folder's
   hand-offs but the SPEF views' date line and the manifests' commit and
-  SPEF checksums.
+  SPEF checksums. After ``make grade-correlation`` there, ``make -k
+  checks-bad`` passed: every bad input failed its check as it must.
 - CI (``.ci/run``) on a fresh clone with an empty HOME passed on
   ``9c5717e``, whose flow and checks are those of this release, in 1,065 s,
-  beside a whole sign-off run.
+  beside a whole sign-off run, and on ``ac4379b``, which records the clean
+  clone, in 780 s.
 
 What is open or unchecked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
